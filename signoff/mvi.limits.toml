@@ -1,0 +1,82 @@
+# Beavertail-MVI, flat block, ASAP7
+kind = "block"
+kit = "asap7"
+cells = 100000                        # twice the planned 50,000, as a ceiling
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"                      # M8 and M9 carry power only
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram7_128x64 = 3.0, fakeram_256x128 = 4.0, fakeram7_64x256 = 5.0, fakeram7_2048x39 = 6.0 }
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+# PORTS
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ren_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pnl_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# GOALS
+[[goal]]
+figure = "bench_line_subpixels_per_cycle"
+min = 1.6
