@@ -1,0 +1,186 @@
+Beavertail-MVI microarchitecture
+================================
+
+This note fixes the unit boundaries and the signals between units. Every
+signal is on core_clk unless stated. "Registered" means driven straight from a
+flip-flop. A bank read port has a latency of two: a request granted in cycle t
+is sampled by the macro at the end of t, and its data is registered beside the
+bank and valid during t+2, unless a port below says otherwise.
+
+Hierarchy
+---------
+
+::
+
+  mvi
+    u_reset_core, u_reset_cfg, u_reset_cfg_in_core, u_reset_core_in_cfg : mvi_reset_sync
+    u_regs            : mvi_regs          (cfg_clk)
+    u_config_sync     : mvi_config_sync   (both clocks)
+    u_est_l, u_est_r, u_ren_l, u_ren_r : mvi_stream_in
+    u_pyramid_l, u_pyramid_r : mvi_pyramid
+    u_quarter_l, u_quarter_r : mvi_quarter_banks   (4 x mvi_sram_64x256 each)
+    u_coarse          : mvi_coarse        (2 x mvi_sram_64x256, estimation row sequencer)
+    u_estimator_lr, u_estimator_rl : mvi_estimator (mvi_cost_tree, 1 x mvi_sram_128x64 each)
+    u_consistency     : mvi_consistency
+    u_field_store     : mvi_field_store   (4 x mvi_sram_2048x39, frame sequencer)
+    u_row_writer      : mvi_row_writer
+    u_row_crossbar    : mvi_row_crossbar  (8 x mvi_sram_256x128)
+    u_lane[0..3]      : mvi_lane
+    u_vector_fetch    : mvi_vector_fetch
+    u_panel_out       : mvi_panel_out
+
+Clock gates (mvi_clock_gate) sit inside each pyramid, the coarse estimator,
+each estimator direction, the consistency check and each lane. Their enable is
+``busy | rst`` and their test enable is scan_en.
+
+Configuration in the core
+-------------------------
+
+mvi_config_sync presents the captured configuration, registered:
+
+================= ====== ==================================================
+signal            width  meaning
+================= ====== ==================================================
+cfg_valid         1      a configuration was captured since the core reset
+cfg_run           1      CTRL.RUN
+cfg_slant         3      CTRL.SLANT
+cfg_w64           5      W / 64, 1..30
+cfg_h8            8      H / 8, 2..135
+cfg_cons_thr      6      EST_PARAM.CONS_THR
+cfg_amb_thr       12     EST_PARAM.AMB_THR
+cfg_pair_wait     16     PAIR_WAIT
+cfg_debug_addr    17     DEBUG_ADDR[16:0]
+================= ====== ==================================================
+
+The frame sequencer in mvi_field_store latches cfg_w64, cfg_h8, cfg_cons_thr
+and cfg_amb_thr at each estimation frame start as est_w64, est_h8,
+est_cons_thr and est_amb_thr, and the render frame's size as ren_w64 and
+ren_h8, with ren_field_valid and ren_pair. cfg_slant is latched as ren_slant at
+a render frame start.
+
+Pixel stream (mvi_stream_in to its consumer)
+--------------------------------------------
+
+=================== ====== ===================================================
+signal              width  meaning
+=================== ====== ===================================================
+px_valid            1      a beat of two pixels
+px_ready            1      from the consumer
+px_data             60     {pixel 2b+1, pixel 2b}, 30 bits each
+px_frame_first      1      first beat of the frame
+px_row_last         1      last beat of a row (beat W/2 - 1)
+px_frame_last       1      last beat of the frame
+px_row              11     source row of the beat
+=================== ====== ===================================================
+
+Frame start handshake of a stream pair: each mvi_stream_in drives at_start
+(holding a tuser beat, tready low) and receives partner_at_start, and frame_go
+(one cycle, from the frame sequencer, to both streams of the pair) with the
+frame size frame_w64 and frame_h8 valid in that cycle. The stream input
+discards the frame on a partner timeout, as the specification states, and then
+reports timeout for one cycle.
+
+Pyramid to quarter banks (per view)
+-----------------------------------
+
+====================== ========= ============================================
+signal                 width     meaning
+====================== ========= ============================================
+qw_valid               [3:0]     a word waits for bank b
+qw_urgent              [3:0]     its buffer is full and a new word is waiting
+qw_addr                [3:0][5:0]
+qw_data                [3:0][255:0]
+qw_ready               [3:0]     from the banks: written at the end of this cycle
+q_rows_written         9         quarter rows of this frame written, pads included
+q_row_limit            9         from the sequencer: no word of row >= limit may be written
+====================== ========= ============================================
+
+Pyramid to the eighth word assembler in mvi_coarse (per view): ep_valid,
+ep_ready and ep_data[7:0], one eighth pixel at a time in raster order of the
+eighth rows 0..He-1 and pixels 0..We-1. The assembler writes the words and the
+pad rows, and counts e_rows_written. e_row_limit bounds the eighth rows that it
+may write.
+
+Quarter banks (mvi_quarter_banks, per view)
+-------------------------------------------
+
+Two read ports read the same address in all four banks and return the 4x4
+window at a byte offset. Port C serves the candidate reads of the direction
+whose candidates lie in this view (LR in the right view, RL in the left), and
+port R the reference reads of the other direction.
+
+================= ====== =====================================================
+signal            width  meaning
+================= ====== =====================================================
+c_req             1      candidate read request, registered by the estimator
+c_winner          1      the read uses the left winner (top priority)
+c_addr            6      slot * 18 + word
+c_offset          5      byte offset 0..27 of the window in the word
+c_gnt             1      combinational grant in the request cycle
+c_pix             128    window, row dy pixel dx at [8(4dy+dx)+7 : 8(4dy+dx)]
+c_pix_valid       1
+r_*               same   reference port
+================= ====== =====================================================
+
+Unlike the other bank ports, the window is registered one cycle after the
+grant cycle (plan table: t banks sample, t+1 window registered), so c_pix is
+valid during t+1... see the estimator loop table in the plan. Priority per bank:
+winner-based read, urgent pyramid write, other candidate read, reference read,
+pyramid write. A read needs all four banks.
+
+Estimation row sequencer (in mvi_coarse)
+----------------------------------------
+
+For each eighth block row ey, the sequencer waits for eighth rows up to
+4 ey + 3 in both views, runs the coarse search of the row in both directions,
+then for each of the quarter block rows 2 ey and 2 ey + 1 (below NBy) waits for
+quarter rows up to 4 by + 3 in both views and for the consistency check of
+block row by - 2, and starts it in both directions:
+
+================= ====== =====================================================
+qrow_start        1      one cycle, to both estimators
+qrow_by           7      block row
+qrow_done_lr/rl   1      one cycle, from each estimator
+cons_rows_done    7      from the checker: block rows checked in this frame
+================= ====== =====================================================
+
+The sequencer drives q_row_limit = 4 (by_est + 3) and e_row_limit =
+4 (ey_done + 2), where by_est counts quarter block rows finished by both
+directions and ey_done coarse rows finished.
+
+Cost banks (inside mvi_estimator, per direction)
+------------------------------------------------
+
+Port priority: the estimator's own upper read and write-back, the coarse port,
+the consistency port. Word bx (0..119) holds {odd row entry, even row entry},
+each {winner[7:0], best[11:0], next[11:0]}. Words 120..127 hold the coarse
+winners, winner ex in byte ex mod 8 of word 120 + ex / 8.
+
+========================= ====== ===========================================
+co_req, co_we, co_addr[6:0], co_wdata[63:0], co_gnt, co_rdata[63:0], co_rvalid
+                                 coarse port, latency two
+cc_req, cc_addr[6:0], cc_gnt, cc_rdata[63:0], cc_rvalid
+                                 consistency port, read only, latency two
+========================= ====== ===========================================
+
+Field store
+-----------
+
+================================ ============================================
+fw_req, fw_bank, fw_addr[10:0], fw_data[38:0], fw_gnt
+                                 consistency write into the estimation pair
+vf_req, vf_bank, vf_addr[10:0], vf_gnt, vf_rdata[38:0], vf_rvalid
+                                 vector fetch read from the render pair
+tp_lr_*, tp_rl_*                 estimator previous-frame reads, latest pair
+est_frame_done                   from the checker, last block row written
+ren_frame_done                   from the panel output, last beat sent
+================================ ============================================
+
+Render side
+-----------
+
+mvi_row_writer takes the two render pixel streams and writes rows through
+mvi_row_crossbar. mvi_vector_fetch reads the field entries of the current block
+row ahead of the lanes. Each lane sends word requests for its left and right
+samples to the crossbar, which returns words tagged with lane and slot.
+mvi_panel_out collects three subpixels from each lane into a beat.
