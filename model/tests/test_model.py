@@ -253,3 +253,14 @@ def test_cases_run(name):
     result = run_case(case)
     for k, rendered in enumerate(result.renders):
         assert len(rendered.crcs) == 2 * case.sizes[k][1]
+
+
+def test_committed_cases_match_the_generator(tmp_path):
+    from model.gen_cases import CASE_ROOT, main
+
+    main(["--out", str(tmp_path)])
+    generated = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*.hex"))
+    committed = sorted(p.relative_to(CASE_ROOT) for p in CASE_ROOT.rglob("*.hex"))
+    assert generated == committed
+    for name in generated:
+        assert (tmp_path / name).read_text() == (CASE_ROOT / name).read_text(), name
