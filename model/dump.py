@@ -83,8 +83,10 @@ def dump(args, out):
         blocks = [(bx, by) for by in range(g.nby) for bx in range(g.nbx)]
         for bx, by in block_filter(blocks, args.block):
             result = results[(bx, by)]
+            cost_entry = result.winner << 24 | result.best << 12 | result.next
             print(f"{bx:02x} {by:02x} best {result.best:03x} next {result.next:03x} "
-                  f"win {result.win:x} winner {result.winner:02x}", file=out)
+                  f"win {result.win:x} winner {result.winner:02x} "
+                  f"cost entry {cost_entry:08x}", file=out)
             for k, raw, d, cost in result.candidates:
                 print(f"  {k:x} {mm.QUARTER_CANDIDATES[k]:<4} {signed_hex(raw)} "
                       f"{d:02x} {cost:03x}", file=out)

@@ -264,3 +264,15 @@ def test_committed_cases_match_the_generator(tmp_path):
     assert generated == committed
     for name in generated:
         assert (tmp_path / name).read_text() == (CASE_ROOT / name).read_text(), name
+
+
+def test_well_formed_beats_deliver_the_case_pictures():
+    from model.gen_cases import stream_beats
+
+    case = CASES["resize"]
+    for stream in range(4):
+        count = len(case.sizes) if stream < 2 else case.renders
+        frames, errors = mm.receive_stream(stream_beats(case, stream, count), case.sizes)
+        assert errors.word() == 0 and len(frames) == count
+        for k, frame in enumerate(frames):
+            assert np.array_equal(frame, views(case.profile, *case.sizes[k], k)[stream % 2])
