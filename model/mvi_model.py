@@ -175,11 +175,16 @@ def receive_stream(beats, sizes):
                     frame = None
             continue
 
+        # Pads and fills repeat the last pixel stored in the frame. Pixels of
+        # dropped beats never count as received.
         frame[row, column] = beat.data & 0x3FFFFFFF
         frame[row, column + 1] = (beat.data >> 32) & 0x3FFFFFFF
         last_pixel = frame[row, column + 1]
         column += 2
 
+        # A full row without tlast drops what follows up to the next tlast,
+        # which is normally the whole next row. The long row error is set
+        # only when a beat is actually dropped.
         if column == width:
             row += 1
             column = 0
