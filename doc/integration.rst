@@ -1,0 +1,226 @@
+Beavertail-MVI integration notes
+================================
+
+Beavertail-MVI is a flat hard block with one instance in the SoC. It reads the
+left and right views of frame n for estimation and of frame n-1 for rendering
+from the SoC frame buffer, and sends the panel stream of frame n-1 to the panel
+timing controller. The input streams sit on the west edge, the panel stream on
+the east edge, and the register port, clocks, resets and scan pins on the
+south edge. Signals use M1 to M7. M8 and M9 carry power only, and the M9
+straps are the supply pins.
+
+Ports and budgets
+-----------------
+
+The ports, their protocols and the register map are listed in Beavertail-MVI
+interface, sections Ports and Registers. The external delays below count from
+the mean clock arrival at our registers, because the SoC fabric and the panel
+controller balance their clock trees to the same insertion delay as ours.
+
+================= ========== ======== ======= ======= =============
+ports             clock      edge     input   output  share inside
+================= ========== ======== ======= ======= =============
+est_l_*, est_r_*  core_clk   west     550 ps  550 ps  420 ps
+ren_l_*, ren_r_*  core_clk   west     550 ps  550 ps  420 ps
+pnl_*             core_clk   east     400 ps  400 ps  570 ps
+reg_*             cfg_clk    south    2.5 ns  2.5 ns  2.47 ns
+================= ========== ======== ======= ======= =============
+
+- The share inside is the period less the external delay and 30 ps of setup
+  uncertainty (1,000 - 550 - 30 = 420 ps for the frame buffer streams). Every
+  input goes straight into a register at its edge, and every output, tready
+  and pnl_tvalid included, comes straight from one.
+- The minimum external delay is 0 ps on every port, against 10 ps of hold
+  uncertainty.
+- Data inputs are modelled as driven by BUFx2_ASAP7_75t_R and outputs as
+  loaded with 10 fF. The clock inputs are driven by BUFx4_ASAP7_75t_R.
+- The budgets apply at SS (0.63 V, 100 C) with 5% OCV, and for hold also at
+  FF.
+- scan_en, scan_in and scan_out are used in shift mode only.
+
+Clocks
+------
+
+============ ========== ========= ===================================================
+clock        func       shift     notes
+============ ========== ========= ===================================================
+core_clk     1.0 GHz    100 MHz   insertion delay at most 350 ps, skew at most 80 ps
+cfg_clk      200 MHz    100 MHz   asynchronous to core_clk, register file only
+============ ========== ========= ===================================================
+
+The SoC balances its fabric and the panel controller to the same 350 ps figure,
+so that the port budgets above hold. Inside the block the macro clock pins run
+about 40 ps ahead of the registers, and the registers keep within 40 ps of each
+other. Neither is visible at the ports.
+
+In shift mode the SoC test controller drives both clocks at 100 MHz and holds
+scan_en high. Chains 0 to 15 are clocked by core_clk and chain 16 by cfg_clk.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are active low and may be asserted and released at
+any time. The block synchronizes both edges of each reset into its own domain
+and into the other, so every port changes only at a clock edge. Hold each
+reset low for at least two cfg_clk cycles (10 ns) with both clocks running,
+because both domains sample it only at their clock edges. The rules are stated
+in Beavertail-MVI specification, section Resets. What the SoC sees is as
+follows.
+
+A core reset alone:
+
+- Every tready and pnl_tvalid goes low at the third or fourth core_clk edge
+  after core_rst_n falls (two synchronizer stages, then the port register).
+  Beats taken up to that edge are dropped with the rest of their frame, and the
+  panel stream can stop in the middle of a line.
+- The register port keeps working. The configuration side sends its current
+  values again after the release, and every tready stays low until the core
+  has captured them.
+- Each stream then accepts and discards beats up to a tuser. The two streams of
+  a pair start their frame together, so the left and right views resume on the
+  same frame. A stream whose partner does not reach tuser within PAIR_WAIT x 16
+  cycles discards that frame and sets the pair timeout bit in STATUS.
+- Both field pairs become invalid, so render frames use zero disparity until an
+  estimation frame has completed. The frame counts restart from zero. The next
+  panel beat after the reset carries pnl_tuser.
+
+A configuration reset alone:
+
+- reg_ack stays low while cfg_clk logic is in reset, and the register file
+  returns to its reset values (CTRL.RUN is set by default).
+- The core keeps running and takes the default configuration at the next
+  estimation frame start. The streams are not interrupted.
+
+Frame buffer timing
+-------------------
+
+The SoC sends render frame n-1 alongside estimation frame n. The block renders
+frame n-1 with the field that it estimated from frame n-1 one frame earlier, so
+that field must be complete when the render frame starts, and the next field
+must not yet be. We ask the SoC for the following:
+
+- Offer the first beat of render frame n-1 only after the block has accepted
+  the first beat of estimation frame n. An estimation frame starts only once
+  the previous one is complete, so this beat shows that the field of frame n-1
+  is ready.
+- Start render frame n-1 before estimation frame n completes. Sending the two
+  frames together meets this easily, because estimation of frame n cannot
+  complete before its last rows arrive.
+- Expect back-pressure at tuser. Estimation of frame n+1 waits at tuser until
+  rendering of frame n-1 has released its field pair, so a stalled panel also
+  stalls the estimation streams.
+
+After a core reset there is no valid field, and the first render frames use
+zero disparity until this sequence has run once.
+
+Render row delivery
+-------------------
+
+The panel needs 1.6 subpixels a cycle over every line, counted from the
+previous line's tlast to this line's tlast. A line has 3840 x 3 = 11,520
+subpixels, so a line may take at most 7,200 cycles. Panel lines 2y and 2y+1
+are rendered from source row y, and neither can start before row y is complete
+in both render streams. A late row therefore stretches the first line that
+needs it.
+
+Let row y be complete at R(y), and let D(k) be the time that line k takes from
+the moment it may start (its row is present and line k-1 has ended) to its
+tlast, pipeline fill included. Line 2y+2 ends at
+
+::
+
+    E(2y+2) = max(E(2y+1), R(y+1)) + D(2y+2)
+
+and must end within 7,200 cycles of E(2y+1). The earliest that line 2y+1 can
+end is E(2y+1) = R(y) + D(2y) + D(2y+1). A row that arrives late is thus
+allowed
+
+::
+
+    R(y+1) - R(y) <= D(2y) + D(2y+1) + 7,200 - D(2y+2)
+
+The worst case is two fast lines followed by a slow one:
+
+- Lines 2y and 2y+1 at the peak of 4 subpixels a cycle take 2,880 cycles each.
+  No line can be faster.
+- The slowest line that we know of is the one at a uniform disparity of 112
+  pixels, at about 3.0 subpixels a cycle, which is 3,840 cycles.
+
+This gives 2,880 + 2,880 + 7,200 - 3,840 = 9,120 cycles. Every render row must
+be complete within 9,120 cycles of the previous row, not counting cycles in
+which the block holds that stream's tready low. That is 960 beats in 9,120
+cycles, or 10.5% of cycles on each render stream, against an average of 6.2%.
+
+A disparity step shows the case. Let block row 0 (source rows 0 to 15) have
+zero disparity and block row 1 have 112 pixels (the step profile of the
+testbench):
+
+========================== ============ ===============
+event                      at 9,120     at 10,080
+========================== ============ ===============
+row 15 complete            0            0
+line 31 tlast              5,760        5,760
+row 16 complete            9,120        10,080
+line 32 tlast              12,960       13,920
+line 32, tlast to tlast    7,200        8,160
+subpixels a cycle          1.60         1.41
+========================== ============ ===============
+
+The limit rests on the line time of 3,840 cycles, which is an estimate. Each
+cycle that the slowest line takes beyond it lowers the limit by one cycle. The
+step run of the top testbench delivers rows at this limit and measures the
+smallest line rate (planned). The first line of a frame has no previous line
+in that frame, and we count it from the render frame start.
+
+Power and IR drop
+-----------------
+
+The SoC feeds VDD and VSS on the M9 straps. Our IR analysis assumes a feed
+point every 40 um along each strap, and the SoC grid must connect at least that
+densely. The static drop is limited to 3% of the supply at SS (18.9 mV at
+0.63 V) on each rail, from the SoC supply to our cells. The drops of the two
+levels add, so we share the limit:
+
+================================ ======== =========
+part                             share    at 0.63 V
+================================ ======== =========
+SoC grid up to our feed points   1%       6.3 mV
+block grid from the feed points  2%       12.6 mV
+================================ ======== =========
+
+Our planned power is 162 to 192 mW (112 mW of it the macros at their specified
+read power), which is 0.26 to 0.30 A. These are estimates until the workload
+has given the activity.
+
+Hand-off views
+--------------
+
+========== ========================================================= ==========
+view       content                                                   status
+========== ========================================================= ==========
+GDS        full layout with the macros merged                        planned
+LEF        abstract with pins, M9 supply pins and obstructions       planned
+Liberty    timing model at SS and at FF, one corner a view           planned
+netlist    routed Verilog netlist with scan                          planned
+SPEF       parasitics at SS and at FF                                planned
+SDC        constraints of the func and shift modes                   planned
+========== ========================================================= ==========
+
+The Makefile will build these views from the routed database, together with the
+macro placement script. The SRAM macros have only a typical timing model, so
+every arc in the Liberty view that passes through a macro is an estimate.
+
+Not yet measured
+----------------
+
+None of the following exists yet:
+
+- Cell count, area and the final outline, which follow from the trial
+  synthesis.
+- Insertion delay, skew and the macro clock offset after clock tree synthesis.
+- Setup and hold at SS and FF with extracted parasitics, and the port budgets.
+- Power from the workload's activity, and the static IR drop at the feed
+  points.
+- The slowest panel line with its row present, and with it the render row
+  limit.
+- The time from an estimation frame's last rows to its completed field.
