@@ -1,6 +1,10 @@
 Beavertail-MVI interface
 ========================
 
+Beavertail-MVI has four AXI4-Stream inputs and one AXI4-Stream output on
+core_clk, and a register port on cfg_clk. All ports are listed below with the
+pin edge on which they are placed.
+
 Ports
 -----
 
@@ -47,21 +51,21 @@ Registers
 
 Addresses are byte addresses. Unlisted addresses read zero and ignore writes.
 
-======= ============= ====== ======================================================= ==========
-address name          access fields                                                  reset
-======= ============= ====== ======================================================= ==========
-0x00    ID            RO     [31:0] 0x4D564901                                        0x4D564901
-0x04    CTRL          RW     [0] RUN, frames may start. [6:4] SLANT                   0x00000011
-0x08    FRAME_SIZE    RW     [10:0] width W, [26:16] height H                         0x04380780
-0x0C    EST_PARAM     RW     [5:0] CONS_THR, [19:8] AMB_THR                           0x00001002
-0x10    PAIR_WAIT     RW     [15:0] partner wait in units of 16 core cycles           0x00001000
-0x20    STATUS        RW1C   sticky errors, see below                                 0
-0x24    FRAME_COUNT   RO     [15:0] estimation frames done, [31:16] render frames done 0
-0x28    FIELD_STATE   RO     [1:0] valid, [4] latest, [8] est busy, [9] render busy,  0x10
-                             [12] render pair
-0x30    DEBUG_ADDR    RW     [6:0] bx, [14:8] by, [16] pair                            0
-0x34    DEBUG_DATA    RO     [18:0] field entry at DEBUG_ADDR                          0
-======= ============= ====== ======================================================= ==========
+======= =========== ====== ========================================================== ==========
+address name        access fields                                                     reset
+======= =========== ====== ========================================================== ==========
+0x00    ID          RO     [31:0] 0x4D564901                                          0x4D564901
+0x04    CTRL        RW     [0] RUN, frames may start. [6:4] SLANT                     0x00000011
+0x08    FRAME_SIZE  RW     [10:0] width W, [26:16] height H                           0x04380780
+0x0C    EST_PARAM   RW     [5:0] CONS_THR, [19:8] AMB_THR                             0x00001002
+0x10    PAIR_WAIT   RW     [15:0] partner wait in units of 16 core cycles             0x00001000
+0x20    STATUS      RW1C   sticky errors, see below                                   0
+0x24    FRAME_COUNT RO     [15:0] estimation frames done, [31:16] render frames done  0
+0x28    FIELD_STATE RO     [1:0] valid, [4] latest, [8] est busy, [9] render busy,    0x10
+                           [12] render pair
+0x30    DEBUG_ADDR  RW     [6:0] bx, [14:8] by, [16] pair                             0
+0x34    DEBUG_DATA  RO     [18:0] field entry at DEBUG_ADDR                           0
+======= =========== ====== ========================================================== ==========
 
 FRAME_SIZE is stored as W / 64 and H / 8. Low bits read as zero, and a written
 value is clamped to 64..1920 and 16..1080.
