@@ -1,14 +1,14 @@
 Beavertail-MVI verification plan
 ================================
 
-The top bench drives the four input streams with generated pictures, programs
-the registers, and compares every panel line with the Python reference model.
-The model writes the expected data of each case into tests/cases/.
+The top-level testbench drives the four input streams with generated pictures,
+programs the registers and compares every panel line with the Python reference
+model. The model writes the expected data of each case into tests/cases/.
 
 Test pictures
 -------------
 
-Both the model and the bench compute the input pixels from one texture, so no
+The model and the testbench compute the input pixels from one texture, and no
 picture is stored. For frame f, the left view is ``L(x, y) = tex(x, y, f)`` and
 the right view ``R(x, y) = tex(x + D(x, y), y, f)``, with D the case's
 disparity in source pixels. The texture is constant over 4x4 source pixels::
@@ -42,7 +42,6 @@ plain hexadecimal, one value a line, read with $readmemh.
 Sequencing in the bench
 -----------------------
 
-Estimation frame k is sent, the bench waits until FRAME_COUNT shows it
-complete, and then sends render frame k (the same pictures) together with
-estimation frame k+1. Render frame k therefore uses the field of estimation
-frame k.
+The testbench sends estimation frame k and waits until FRAME_COUNT shows it
+complete. It then sends render frame k (the same pictures) together with
+estimation frame k+1, so render frame k uses the field of estimation frame k.
