@@ -183,11 +183,12 @@ A slot is allocated when its miss is issued and freed once the blend stage has
 passed the last subpixel that uses it. The address stage runs at least 8
 subpixels ahead of the blend and waits while no slot is free.
 
-At a constant disparity a view advances 4 source pixels in three uses (6
-cycles), because any three consecutive steps of 8 subpixels cover 8 panel
-pixels. A sample at position p uses pixels floor(p) and floor(p) + 1, so the
-last use of word w and the first use of word w+2 are more than 3 source pixels
-apart, which takes at least three uses. The 6 cycles cover the 5-cycle access.
+At a constant disparity a view steps by 8 subpixels every two cycles, and
+three steps cover exactly 8 panel pixels (4 source pixels). A sample at
+position p uses pixels floor(p) and floor(p) + 1, so the last use of word w and
+the first use of word w+2 are more than 3 source pixels apart. Two steps cover
+at most 6 panel pixels (3 source pixels), so at least three steps (6 cycles)
+lie between them, which covers the 5-cycle access.
 A lane then stalls only on contention, on a full output buffer, or where the
 disparity changes at a block edge and the sample jumps to a word that is not
 yet fetched.
@@ -252,18 +253,18 @@ Clocks, resets and test
   the reset is captured, and each stream then discards beats up to a tuser.
   The two streams of a pair start a frame together, and a stream whose partner
   does not reach tuser within the partner wait (PAIR_WAIT) discards that
-  frame. Beavertail-MVI specification, sections Input streams and Resets, gives
-  the rules. Both
-  field valid bits are cleared, and rendering and the temporal candidate use
-  zero disparity until a complete field is written.
+  frame. Both field valid bits are cleared, and rendering and the temporal
+  candidate use zero disparity until a complete field is written. The rules
+  are given in Beavertail-MVI specification, sections Input streams and
+  Resets.
 - Estimation of frame n+1 does not start writing a field pair while rendering
   still reads it. The estimation streams wait at tuser until then.
 - Clock gates (mvi_clock_gate on ICGx1_ASAP7_75t_R) sit on each estimator
   direction, the coarse estimator, each pyramid builder, each lane and the
   consistency check. The enable is forced on during reset so that gated
   registers see it, and the test enable is scan_en.
-- The design has full scan in 17 chains. Chains 0 to 15 hold core_clk registers and chain 16
-  holds cfg_clk registers, so no chain crosses a clock. The synchronizer
+- The design has full scan in 17 chains. Chains 0 to 15 hold core_clk
+  registers and chain 16 holds cfg_clk registers, so no chain crosses a clock. The synchronizer
   stages stay out of the chains. Scan flops are swapped in after the
   floorplan, and the chains are stitched by location after the first global
   placement.
