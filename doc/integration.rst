@@ -132,8 +132,8 @@ tlast, pipeline fill included. Line 2y+2 ends at
     E(2y+2) = max(E(2y+1), R(y+1)) + D(2y+2)
 
 and must end within 7,200 cycles of E(2y+1). The earliest that line 2y+1 can
-end is E(2y+1) = R(y) + D(2y) + D(2y+1). A row that arrives late is thus
-allowed
+end is E(2y+1) = R(y) + D(2y) + D(2y+1), and with it the gap between two rows
+is bounded by
 
 ::
 
@@ -175,9 +175,9 @@ in that frame, and we count it from the render frame start.
 Power and IR drop
 -----------------
 
-The SoC feeds VDD and VSS on the M9 straps. Our IR analysis assumes a feed
-point every 40 um along each strap, and the SoC grid must connect at least that
-densely. The static drop is limited to 3% of the supply at SS (18.9 mV at
+The SoC feeds VDD and VSS on the M9 straps. Our IR analysis (planned) assumes
+a feed point every 40 um along each strap, and the SoC grid must connect at
+least that densely. The static drop is limited to 3% of the supply at SS (18.9 mV at
 0.63 V) on each rail, from the SoC supply to our cells. The drops of the two
 levels add, so we share the limit:
 
