@@ -10,8 +10,8 @@ port on its own configuration clock.
 
 This document is the reference for the RTL, the Python reference model
 (``model/``) and the testbenches. Every rule that a test needs is given once.
-The register map and port protocols are in the interface document. Floorplan,
-clocking and budgets are in the implementation plan.
+The register map and the port protocols are given in Beavertail-MVI interface,
+and the floorplan, clocking and budgets in Beavertail-MVI implementation plan.
 
 Frame geometry
 --------------
@@ -20,22 +20,22 @@ The frame size is programmed in FRAME_SIZE. The width ``W`` is a multiple of 64
 from 64 to 1920 and the height ``H`` a multiple of 8 from 16 to 1080. Sizes
 derived from them:
 
-=========================== ================================ ===============
-quantity                    formula                           at 1920x1080
-=========================== ================================ ===============
-quarter width ``Wq``        W / 4                             480
-quarter rows ``Hq``         H / 4                             270
-quarter blocks a row ``NBx`` W / 16                           120
-quarter block rows ``NBy``  ceil(Hq / 4)                      68
-eighth width ``We``         W / 8                             240
-eighth rows ``He``          H / 8                             135
-eighth blocks a row ``NEx`` W / 32                            60
-eighth block rows ``NEy``   ceil(He / 4)                      34
-quarter words a row ``NWq`` floor((Wq - 4) / 28) + 1          18
-eighth words a row ``NWe``  ceil(We / 32)                     8
-panel width ``Wp``          2 W                               3840
-panel lines                 2 H                               2160
-=========================== ================================ ===============
+============================= ========================= =============
+quantity                      formula                   at 1920x1080
+============================= ========================= =============
+quarter width ``Wq``          W / 4                     480
+quarter rows ``Hq``           H / 4                     270
+quarter blocks a row ``NBx``  W / 16                    120
+quarter block rows ``NBy``    ceil(Hq / 4)              68
+eighth width ``We``           W / 8                     240
+eighth rows ``He``            H / 8                     135
+eighth blocks a row ``NEx``   W / 32                    60
+eighth block rows ``NEy``     ceil(He / 4)              34
+quarter words a row ``NWq``   floor((Wq - 4) / 28) + 1  18
+eighth words a row ``NWe``    ceil(We / 32)             8
+panel width ``Wp``            2 W                       3840
+panel lines                   2 H                       2160
+============================= ========================= =============
 
 Pixels
 ------
