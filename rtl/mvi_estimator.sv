@@ -39,6 +39,8 @@ module mvi_estimator
   input  logic         tp_gnt,
   input  logic [15:0]  tp_rdata,
   input  logic         tp_rvalid,
+  input  logic [4:0]   tp_w64,
+  input  logic [7:0]   tp_h8,
 
   // COARSE PORT
   input  logic         co_req,
@@ -168,6 +170,7 @@ module mvi_estimator
   logic [10:0] field_base;
   logic [6:0]  nbx;
   logic [8:0]  wq;
+  logic        row_in_field;
 
   // PREFETCH STATE
   typedef enum logic [2:0] {PF_IDLE, PF_WINDOW, PF_FETCH, PF_CLAMP, PF_ADDR, PF_READY} prefetch_t;
@@ -302,6 +305,7 @@ module mvi_estimator
       field_base <= '0;
       nbx <= '0;
       wq <= '0;
+      row_in_field <= 1'b0;
     end else if (qrow_start) begin
       row_active <= 1'b1;
       row_by <= qrow_by;
@@ -309,6 +313,7 @@ module mvi_estimator
       field_base <= 11'(qrow_by[6:1]) * 11'd60;
       nbx <= {est_w64, 2'b00};
       wq <= {est_w64, 4'b0000};
+      row_in_field <= ({1'b0, qrow_by} < ((tp_h8 + 8'd1) >> 1));
     end else if (qrow_done) begin
       row_active <= 1'b0;
     end
@@ -360,9 +365,13 @@ module mvi_estimator
 
   // Upper and coarse words come from the own cost bank, the temporal word
   // from the latest field pair. A field word covers two blocks and a coarse
-  // word sixteen, so those are read at the first block they serve.
+  // word sixteen, so those are read at the first block they serve. A block
+  // outside the latest field's frame size, or with no valid field, takes T = 0.
   logic own_upper;
   logic own_coarse;
+  logic in_field;
+
+  assign in_field = row_in_field && (pf_bx < {tp_w64, 2'b00});
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -377,7 +386,7 @@ module mvi_estimator
       if (pf_state == PF_WINDOW) begin
         upper_todo <= 1'b1;
         coarse_todo <= (pf_bx[3:0] == 4'd0);
-        field_todo <= ~pf_bx[0];
+        field_todo <= ~pf_bx[0] & in_field;
         ref_todo <= 1'b1;
       end else begin
         if (own_upper)
@@ -456,7 +465,10 @@ module mvi_estimator
   logic [8:0]  value_u;
 
   always_comb begin
-    value_t = pf_bx[0] ? field_word[15:8] : field_word[7:0];
+    if (!in_field)
+      value_t = '0;
+    else
+      value_t = pf_bx[0] ? field_word[15:8] : field_word[7:0];
     value_c = coarse_word[8 * pf_bx[3:1] +: 8];
     if (row_by == 7'd0)
       value_u = {value_c, 1'b0};

@@ -52,6 +52,8 @@ module estimator_tb;
   logic         tp_gnt [2];
   logic [15:0]  tp_rdata [2];
   logic         tp_rvalid [2];
+  logic [4:0]   field_w64;
+  logic [7:0]   field_h8;
   logic         co_req [2];
   logic         co_we [2];
   logic [6:0]   co_addr [2];
@@ -73,7 +75,7 @@ module estimator_tb;
     .r_req (r_req[0]), .r_winner (r_winner[0]), .r_addr (r_addr[0]), .r_offset (r_offset[0]),
     .r_gnt (r_gnt[0]), .r_pix (r_pix[0]), .r_pix_valid (r_pix_valid[0]),
     .tp_req (tp_req[0]), .tp_bank (tp_bank[0]), .tp_addr (tp_addr[0]), .tp_gnt (tp_gnt[0]),
-    .tp_rdata (tp_rdata[0]), .tp_rvalid (tp_rvalid[0]),
+    .tp_rdata (tp_rdata[0]), .tp_rvalid (tp_rvalid[0]), .tp_w64 (field_w64), .tp_h8 (field_h8),
     .co_req (co_req[0]), .co_we (co_we[0]), .co_addr (co_addr[0]), .co_wdata (co_wdata[0]),
     .co_gnt (co_gnt[0]), .co_rdata (co_rdata[0]), .co_rvalid (co_rvalid[0]),
     .cc_req (cc_req[0]), .cc_addr (cc_addr[0]), .cc_gnt (cc_gnt[0]), .cc_rdata (cc_rdata[0]),
@@ -88,7 +90,7 @@ module estimator_tb;
     .r_req (r_req[1]), .r_winner (r_winner[1]), .r_addr (r_addr[1]), .r_offset (r_offset[1]),
     .r_gnt (r_gnt[1]), .r_pix (r_pix[1]), .r_pix_valid (r_pix_valid[1]),
     .tp_req (tp_req[1]), .tp_bank (tp_bank[1]), .tp_addr (tp_addr[1]), .tp_gnt (tp_gnt[1]),
-    .tp_rdata (tp_rdata[1]), .tp_rvalid (tp_rvalid[1]),
+    .tp_rdata (tp_rdata[1]), .tp_rvalid (tp_rvalid[1]), .tp_w64 (field_w64), .tp_h8 (field_h8),
     .co_req (co_req[1]), .co_we (co_we[1]), .co_addr (co_addr[1]), .co_wdata (co_wdata[1]),
     .co_gnt (co_gnt[1]), .co_rdata (co_rdata[1]), .co_rvalid (co_rvalid[1]),
     .cc_req (cc_req[1]), .cc_addr (cc_addr[1]), .cc_gnt (cc_gnt[1]), .cc_rdata (cc_rdata[1]),
@@ -271,7 +273,7 @@ module estimator_tb;
       int win;
       c = 2 * coarse[by / 2][bx / 2];
       u = (by == 0) ? c : model_win[dir][by - 1][bx];
-      t = temporal[dir][by][bx];
+      t = (bx < 4 * field_w64 && by < (field_h8 + 1) / 2) ? temporal[dir][by][bx] : 0;
       l = (bx == 0) ? 0 : model_win[dir][by][bx - 1];
       cand = '{u, t, c, u + 1, u - 1, l, l + 1, l - 1, l + 2, l - 2};
       dmax = (dir == 0) ? ((4 * bx < 63) ? 4 * bx : 63) : ((WQ - 4 - 4 * bx < 63) ? WQ - 4 - 4 * bx : 63);
@@ -461,6 +463,21 @@ module estimator_tb;
     for (int f = 0; f < frames; f++) begin
       pattern = f % 3;
       make_pictures();
+      // Frame 0 has no valid field, later frames alternate a full and a smaller field
+      case (f % 3)
+        0: begin
+          field_w64 = '0;
+          field_h8 = '0;
+        end
+        1: begin
+          field_w64 = 5'(W64);
+          field_h8 = 8'(2 * NBY);
+        end
+        default: begin
+          field_w64 = 5'(W64 / 2);
+          field_h8 = 8'(NBY - 1);
+        end
+      endcase
       for (int by = 0; by < NBY; by++) begin
         int start;
         load_row(by);
