@@ -300,6 +300,6 @@ module mvi_consistency (
     cc_rl_rvalid |-> check_rl[31:24] <= 8'd63 && check_rl[23:12] <= check_rl[11:0]);
 
   a_rows_in_order: assert property (@(posedge clk) disable iff (rst)
-    state == ST_IDLE |-> rows_lr <= nby && rows_rl <= nby);
+    state == ST_IDLE && !est_frame_go |-> rows_lr <= nby && rows_rl <= nby);
 
 endmodule

@@ -25,7 +25,6 @@ module mvi_estimator
 
   // REFERENCE PORT, OWN VIEW
   output logic         r_req,
-  output logic         r_winner,
   output logic [5:0]   r_addr,
   output logic [4:0]   r_offset,
   input  logic         r_gnt,
@@ -159,8 +158,6 @@ module mvi_estimator
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
-
-  assign r_winner = 1'b0;
 
   // ROW STATE
   logic        row_active;

@@ -6,13 +6,15 @@ module ICGx1_ASAP7_75t_R (
   input  wire CLK
 );
 
-  reg open_q;
+  reg enable_latch;
 
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE) begin
     if (!CLK)
-      open_q <= ENA | SE;
+      enable_latch = ENA | SE;
   end
+  /* verilator lint_on LATCH */
 
-  assign GCLK = CLK & open_q;
+  assign GCLK = CLK & enable_latch;
 
 endmodule

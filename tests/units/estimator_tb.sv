@@ -40,7 +40,6 @@ module estimator_tb;
   logic [127:0] c_pix [2];
   logic         c_pix_valid [2];
   logic         r_req [2];
-  logic         r_winner [2];
   logic [5:0]   r_addr [2];
   logic [4:0]   r_offset [2];
   logic         r_gnt [2];
@@ -72,7 +71,7 @@ module estimator_tb;
     .qrow_start (qrow_start), .qrow_by (qrow_by), .qrow_done (qrow_done[0]), .est_w64 (5'(W64)),
     .c_req (c_req[0]), .c_winner (c_winner[0]), .c_addr (c_addr[0]), .c_offset (c_offset[0]),
     .c_gnt (c_gnt[0]), .c_pix (c_pix[0]), .c_pix_valid (c_pix_valid[0]),
-    .r_req (r_req[0]), .r_winner (r_winner[0]), .r_addr (r_addr[0]), .r_offset (r_offset[0]),
+    .r_req (r_req[0]), .r_addr (r_addr[0]), .r_offset (r_offset[0]),
     .r_gnt (r_gnt[0]), .r_pix (r_pix[0]), .r_pix_valid (r_pix_valid[0]),
     .tp_req (tp_req[0]), .tp_bank (tp_bank[0]), .tp_addr (tp_addr[0]), .tp_gnt (tp_gnt[0]),
     .tp_rdata (tp_rdata[0]), .tp_rvalid (tp_rvalid[0]), .tp_w64 (field_w64), .tp_h8 (field_h8),
@@ -87,7 +86,7 @@ module estimator_tb;
     .qrow_start (qrow_start), .qrow_by (qrow_by), .qrow_done (qrow_done[1]), .est_w64 (5'(W64)),
     .c_req (c_req[1]), .c_winner (c_winner[1]), .c_addr (c_addr[1]), .c_offset (c_offset[1]),
     .c_gnt (c_gnt[1]), .c_pix (c_pix[1]), .c_pix_valid (c_pix_valid[1]),
-    .r_req (r_req[1]), .r_winner (r_winner[1]), .r_addr (r_addr[1]), .r_offset (r_offset[1]),
+    .r_req (r_req[1]), .r_addr (r_addr[1]), .r_offset (r_offset[1]),
     .r_gnt (r_gnt[1]), .r_pix (r_pix[1]), .r_pix_valid (r_pix_valid[1]),
     .tp_req (tp_req[1]), .tp_bank (tp_bank[1]), .tp_addr (tp_addr[1]), .tp_gnt (tp_gnt[1]),
     .tp_rdata (tp_rdata[1]), .tp_rvalid (tp_rvalid[1]), .tp_w64 (field_w64), .tp_h8 (field_h8),
@@ -102,7 +101,7 @@ module estimator_tb;
     .clk (clk), .rst (rst), .steal_percent (steal_percent), .deny_winner (deny_winner),
     .c_req (c_req[1]), .c_winner (c_winner[1]), .c_addr (c_addr[1]), .c_offset (c_offset[1]),
     .c_gnt (c_gnt[1]), .c_pix (c_pix[1]), .c_pix_valid (c_pix_valid[1]),
-    .r_req (r_req[0]), .r_winner (r_winner[0]), .r_addr (r_addr[0]), .r_offset (r_offset[0]),
+    .r_req (r_req[0]), .r_addr (r_addr[0]), .r_offset (r_offset[0]),
     .r_gnt (r_gnt[0]), .r_pix (r_pix[0]), .r_pix_valid (r_pix_valid[0])
   );
 
@@ -111,7 +110,7 @@ module estimator_tb;
     .clk (clk), .rst (rst), .steal_percent (steal_percent), .deny_winner (deny_winner),
     .c_req (c_req[0]), .c_winner (c_winner[0]), .c_addr (c_addr[0]), .c_offset (c_offset[0]),
     .c_gnt (c_gnt[0]), .c_pix (c_pix[0]), .c_pix_valid (c_pix_valid[0]),
-    .r_req (r_req[1]), .r_winner (r_winner[1]), .r_addr (r_addr[1]), .r_offset (r_offset[1]),
+    .r_req (r_req[1]), .r_addr (r_addr[1]), .r_offset (r_offset[1]),
     .r_gnt (r_gnt[1]), .r_pix (r_pix[1]), .r_pix_valid (r_pix_valid[1])
   );
 

@@ -14,7 +14,6 @@ module quarter_banks_standin (
   output logic         c_pix_valid,
 
   input  logic         r_req,
-  input  logic         r_winner,
   input  logic [5:0]   r_addr,
   input  logic [4:0]   r_offset,
   output logic         r_gnt,
@@ -33,7 +32,7 @@ module quarter_banks_standin (
   end
 
   assign c_gnt = c_req & (c_winner ? !deny_winner : !steal);
-  assign r_gnt = r_req & !steal & !c_req & !r_winner;
+  assign r_gnt = r_req & !steal & !c_req;
 
   function automatic logic [127:0] window(input logic [5:0] addr, input logic [4:0] offset);
     logic [127:0] pix;
