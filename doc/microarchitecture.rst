@@ -83,23 +83,47 @@ reports timeout for one cycle.
 Pyramid to quarter banks (per view)
 -----------------------------------
 
-====================== ========= ============================================
+The builder takes its view's pixel stream (px_valid, px_ready, px_data,
+px_frame_first, px_row_last, px_row) and latches frame_h8 at the first beat of
+a frame. It holds one pending word at a time. That word is a quarter word,
+which goes to one bank or, on quarter row Hq - 1 of a frame with pad rows, to
+banks 1, 2 and 3 together, or it is a partial sum word going back to its bank.
+Address and data are therefore shared by the four banks. A quarter word fills
+once in 56 beats, so one buffer is enough, and it saves 768 flip-flops a view
+against a buffer per bank. Partial sum words are read through a port of their
+own.
+
+====================== ========= ================================================
 signal                 width     meaning
-====================== ========= ============================================
-qw_valid               [3:0]     a word waits for bank b
-qw_urgent              [3:0]     its buffer is full and a new word is waiting
-qw_addr                [3:0][5:0]
-qw_data                [3:0][255:0]
-qw_ready               [3:0]     from the banks: written at the end of this cycle
+====================== ========= ================================================
+qw_valid               [3:0]     the pending word waits for bank b
+qw_urgent              [3:0]     the builder is stalled behind that write
+qw_addr                6         address of the pending word
+qw_data                256       the pending word
+qw_ready               [3:0]     from the banks: bank b writes it at the end of this cycle
+ps_req                 1         read of a partial sum word
+ps_urgent              1         the builder is stalled behind that read
+ps_bank                2
+ps_addr                6         54..62
+ps_gnt                 1         from the banks: the bank samples ps_addr at the end of this cycle
+ps_rdata               231       the bank's output in the cycle after ps_gnt, not registered
+ps_rvalid              1         ps_rdata is valid, exactly one cycle after ps_gnt
 q_rows_written         9         quarter rows of this frame written, pads included
 q_row_limit            9         from the sequencer: no word of row >= limit may be written
-====================== ========= ============================================
+====================== ========= ================================================
+
+Every request output comes from a register and stays until granted. The
+builder captures ps_rdata in its partial sum register at the end of the
+ps_rvalid cycle. q_rows_written returns to zero at the first beat of a frame.
+The builder compares a registered copy of q_row_limit, which is safe because
+the limit only grows within a frame.
 
 Pyramid to the eighth word assembler in mvi_coarse (per view): ep_valid,
 ep_ready and ep_data[7:0], one eighth pixel at a time in raster order of the
-eighth rows 0..He-1 and pixels 0..We-1. The assembler writes the words and the
-pad rows, and counts e_rows_written. e_row_limit bounds the eighth rows that it
-may write.
+eighth rows 0..He-1 and pixels 0..We-1. ep_valid and ep_data are registered and
+ep_ready is decoded from registers of the assembler. The assembler writes the
+words and the pad rows, and counts e_rows_written. e_row_limit bounds the
+eighth rows that it may write.
 
 Quarter banks (mvi_quarter_banks, per view)
 -------------------------------------------
@@ -114,19 +138,52 @@ signal            width  meaning
 ================= ====== =====================================================
 c_req             1      candidate read request, registered by the estimator
 c_winner          1      the read uses the left winner (top priority)
-c_addr            6      slot * 18 + word
+c_addr            6      slot * 18 + word, slot = by mod 3
 c_offset          5      byte offset 0..27 of the window in the word
 c_gnt             1      combinational grant in the request cycle
 c_pix             128    window, row dy pixel dx at [8(4dy+dx)+7 : 8(4dy+dx)]
-c_pix_valid       1
-r_*               same   reference port
+c_pix_valid       1      c_pix holds the window of a C read, for one cycle
+r_req             1      reference read request, registered by the estimator
+r_addr            6      as c_addr
+r_offset          5      as c_offset
+r_gnt             1      combinational grant in the request cycle
+r_pix             128    as c_pix
+r_pix_valid       1      r_pix holds the window of an R read, for one cycle
 ================= ====== =====================================================
 
-Unlike the other bank ports, the window is registered one cycle after the
-grant cycle (plan table: t banks sample, t+1 window registered), so c_pix is
-valid during t+1... see the estimator loop table in the plan. Priority per bank:
-winner-based read, urgent pyramid write, other candidate read, reference read,
-pyramid write. A read needs all four banks.
+The macros sample their inputs at the end of the grant cycle through the grant
+multiplexer only, so every request input must come straight from a register.
+A request that is not granted is simply not performed. The requester may hold
+it or change it in the next cycle.
+
+A read granted in cycle t is timed as follows:
+
+======= ==============================================================
+cycle   event
+======= ==============================================================
+t       c_req (or r_req) high and c_gnt high; the four banks sample c_addr at the end of t
+t+1     bank outputs valid; the window at c_offset is extracted and registered at the end of t+1
+t+2     c_pix_valid (or r_pix_valid) high, c_pix holds the window
+======= ==============================================================
+
+This is the plan's estimator loop with edge t (banks sample) and edge t+1
+(window registered). Row dy of the window comes from bank dy and pixel dx from
+byte c_offset + dx of that bank's word. c_pix and r_pix are one register,
+because the two ports never read in the same cycle. It holds its value until
+the next window read, and only the valid bits tell the two ports apart.
+
+Each bank grants in this order: a C read with c_winner, an urgent pyramid
+access, a C read without c_winner, an R read, a pyramid access. A window read
+needs all four banks, so in effect:
+
+- c_gnt = c_req and (c_winner or no urgent pyramid request on any bank).
+- r_gnt = r_req and not c_req and no urgent pyramid request on any bank.
+- With no window read granted, every bank with a pyramid request serves one.
+  If the builder asks one bank for both a write and a partial sum read, the
+  urgent one goes first and the write otherwise.
+
+A read with c_winner is therefore never delayed, and an urgent pyramid access
+waits only for winner-based reads.
 
 Estimation row sequencer (in mvi_coarse)
 ----------------------------------------

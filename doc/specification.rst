@@ -103,6 +103,15 @@ Eighth banks (one a view, 64x256): eighth row r in ring slot ``r mod 8``, word w
 at address ``slot * 8 + w``, holding pixels 32w to 32w+31 the same way. Pixels
 at ``We`` and beyond are copies of pixel ``We - 1``.
 
+The builder keeps its running sums in the spare words 54 to 63 of the quarter
+banks of its view. Partial sum word p (0 <= p < 35) lies in bank ``p mod 4`` at
+address ``54 + p / 4`` and covers quarter columns 14p to 14p+13 and eighth
+columns 7p to 7p+6. Bits [12f+11:12f] hold the sum of the luma rows of the
+current quarter row received so far for column 14p+f (12 bits), and bits
+[168+9g+8:168+9g] hold ``q[2i][2j] + q[2i][2j+1]`` for eighth column j = 7p+g
+while eighth row i waits for quarter row 2i+1 (9 bits). Bits [255:231] are zero.
+Fields past the end of a row, and word 63 of every bank, carry no meaning.
+
 Coarse estimation
 -----------------
 

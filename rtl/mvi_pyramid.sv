@@ -117,22 +117,25 @@ module mvi_pyramid (
 
   logic [1:0] rp3;
   logic [1:0] rp4;
+  logic [8:0] q3;
   logic [8:0] q4;
   logic [8:0] hq_last;
+  logic       pads3;
   logic       pads4;
-  logic [8:0] q_top4;
+  logic       open4;                    // row of the R4 item is below q_row_limit
   logic       claim;
   logic       tail_op;
 
   assign rp3     = row3[1:0];
   assign rp4     = row4[1:0];
+  assign q3      = row3[10:2];
   assign q4      = row4[10:2];
   assign hq_last = {h8, 1'b0} - 9'd1;
+  assign pads3   = (q3 == hq_last) && h8[0];
   assign pads4   = (q4 == hq_last) && h8[0];
-  assign q_top4  = q4 + (pads4 ? 9'd2 : 9'd0);
 
   assign ok4 = (rp4 != 2'd3) ||
-               (pend == 4'd0 && !tail && q_top4 < q_row_limit && !(odd4 && q4[0] && ep_valid));
+               (pend == 4'd0 && !tail && open4 && !(odd4 && q4[0] && ep_valid));
 
   assign fireA  = v4 && ok4;
   assign ready4 = !v4 || fireA;
@@ -290,6 +293,18 @@ module mvi_pyramid (
     end
   end
 
+  // The limit compare is registered to keep it off the ready chain. The limit
+  // only grows within a frame, so a one-cycle-old value is safe.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      open4 <= 1'b0;
+    end else if (fireP) begin
+      open4 <= q3 + (pads3 ? 9'd2 : 9'd0) < q_row_limit;
+    end else begin
+      open4 <= q4 + (pads4 ? 9'd2 : 9'd0) < q_row_limit;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (fireP) begin
       qpix4  <= vsum[11:4];
@@ -441,6 +456,7 @@ module mvi_pyramid (
       assert (!ps_rvalid || pstate == P_LOAD);
       assert ((qw_ready & ~pend) == 4'd0);
       assert (!(fireA && wlast4) || pstate == P_DRAIN);
+      assert (!(fireA && rp4 == 2'd3 && emit) || q4 + (pads4 ? 9'd2 : 9'd0) < q_row_limit);
     end
   end
 
