@@ -53,8 +53,8 @@ First review
        old entry, so half of the 60 coarse winners kept the previous row.
      - serious
      - The open coarse word is held in a 64-bit register. Winners are merged
-       into it, the upper winner is read from it, and it is written whole
-       while the next word is read ahead.
+       into it and it is written whole. The coarse level later became a full
+       search of its range, so it no longer reads an upper winner at all.
      - Top testbench, field compared with the model on a frame whose coarse
        winners change from block to block.
    * - R4

@@ -95,9 +95,9 @@ The macros have no write mask, so partial words are written back whole:
   written with the current block, which is the read-modify-write at no extra
   cost.
 - One coarse cost word holds the winners of eight blocks. We keep the open
-  word in a 64-bit register, merge each winner into it, let the next block
-  read its upper winner from the register, and write the word whole while the
-  next one is read ahead.
+  word in a 64-bit register, merge each winner into it, and write the word
+  whole once its eighth winner is in, so no winner is lost to a stale
+  read-modify-write.
 
 Every macro is single-port, so each bank group has one fixed-priority arbiter:
 
@@ -203,8 +203,8 @@ frame time                              1 GHz / 60                             1
 input load a stream                     1920 x 1080 x 60 / 2 beats a second    6.2% of cycles
 quarter blocks a direction a frame      120 x 68                               8,160
 eighth blocks a direction a frame       60 x 34                                2,040
-estimation time a frame                 8,160 x 20 + 2,040 x 60                0.29 M cycles
-                                                                               (1.7%)
+estimation time a frame                 8,160 x 20 + 2,040 x 520               1.22 M cycles
+                                                                               (7.3%)
 panel demand                            3840 x 2160 x 3 x 60 / 1 GHz           1.49 a cycle
 subpixels a panel line                  3840 x 3                               11,520
 line time at the 1.6 target             11,520 / 1.6                           7,200 cycles
@@ -216,8 +216,11 @@ row bank writes a source row            2 views x 1920 / 4                     9
 render row delivery                     see Beavertail-MVI integration notes   9,120 cycles
 ======================================= ====================================== ==============
 
-- We budget 20 cycles a quarter block and 60 an eighth block. The loop alone
-  allows 10 and a reference read adds one. The estimators are idle most of
+- We budget 20 cycles a quarter block and 520 an eighth block. The quarter
+  loop alone allows 10 and a reference read adds one. The coarse level searches
+  all 32 disparities with 8 bank reads each, one direction after the other, so
+  that large disparities are found in fine texture, where a recursive search
+  from the neighbours cannot climb. The estimators are idle most of
   each frame and are clock gated.
 - A lane side misses about once in three of its subpixels. The 8 row banks
   offer 8 reads a cycle against 2.7 at peak.

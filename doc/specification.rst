@@ -116,20 +116,13 @@ pixels, 32x32 source pixels) at a time, in raster order.
   the left view at columns 4ex + d ..
 
 Disparities are whole eighth pixels. The allowed range of block ex is
-``0 .. min(31, 4 ex)`` for LR and ``0 .. min(31, We - 4 - 4 ex)`` for RL, and
-every candidate is clamped into it before use. The candidates, in order:
-
-===== =====================================================================
-index value
-===== =====================================================================
-0     0
-1     U, the winner of block (ex, ey - 1), or 0 in block row 0
-2     L, the winner of block (ex - 1, ey), or 0 at ex = 0
-3     L + 1
-4     L - 1
-5     L + 3
-6     L - 3
-===== =====================================================================
+``0 .. min(31, 4 ex)`` for LR and ``0 .. min(31, We - 4 - 4 ex)`` for RL. The
+coarse level searches the whole range, every disparity from 0 up to the top of
+the block's range in increasing order, because a recursive search from the
+neighbours' winners cannot climb to large disparities in fine texture. At 32
+candidates of eight bank reads each, a coarse row of both directions takes
+about 31,000 cycles at full width, against about 490,000 cycles of input for
+the 32 source rows that it covers at 1080p60.
 
 The cost is the sum of absolute differences (SAD) of the 16 pixels. A candidate
 replaces the winner only when its cost is strictly lower, so the earliest

@@ -75,7 +75,7 @@ def dump(args, out):
             print(f"{ex:02x} {ey:02x} winner {int(winners[ey, ex]):02x}", file=out)
             if args.block is not None:
                 for k, raw, d, cost in tried:
-                    print(f"  {k:x} {mm.COARSE_CANDIDATES[k]:<4} {signed_hex(raw)} "
+                    print(f"  {k:x} {'d=' + str(raw):<4} {signed_hex(raw)} "
                           f"{d:02x} {cost:03x}", file=out)
 
     elif args.what == "candidates":

@@ -12,7 +12,6 @@ EWORDS_STRIDE = 8
 WEIGHTS = (0, 37, 73, 110, 146, 183, 219, 256)
 
 QUARTER_CANDIDATES = ("U", "T", "C", "U+1", "U-1", "L", "L+1", "L-1", "L+2", "L-2")
-COARSE_CANDIDATES = ("0", "U", "L", "L+1", "L-1", "L+3", "L-3")
 
 
 # GEOMETRY
@@ -265,9 +264,7 @@ def coarse_search(e_left, e_right, direction, geometry):
     for ey in range(g.ney):
         for ex in range(g.nex):
             top = coarse_range(direction, ex, g)
-            upper = int(winners[ey - 1, ex]) if ey > 0 else 0
-            left = int(winners[ey, ex - 1]) if ex > 0 else 0
-            raw = (0, upper, left, left + 1, left - 1, left + 3, left - 3)
+            raw = tuple(range(top + 1))
             block = reference[4 * ey:4 * ey + 4, 4 * ex:4 * ex + 4]
             best = COST_START
             win = 0
