@@ -35,17 +35,13 @@ module mvi_coarse (
   output logic [6:0]   co_lr_addr,
   output logic [63:0]  co_lr_wdata,
   input  logic         co_lr_gnt,
-  input  logic [63:0]  co_lr_rdata,
-  input  logic         co_lr_rvalid,
 
   // COST BANK PORT, RIGHT TO LEFT
   output logic         co_rl_req,
   output logic         co_rl_we,
   output logic [6:0]   co_rl_addr,
   output logic [63:0]  co_rl_wdata,
-  input  logic         co_rl_gnt,
-  input  logic [63:0]  co_rl_rdata,
-  input  logic         co_rl_rvalid
+  input  logic         co_rl_gnt
 );
 
   localparam logic [6:0] COARSE_WORD = 7'd120;
@@ -58,13 +54,14 @@ module mvi_coarse (
     E_IDLE, E_PASS, E_REF, E_CAND, E_TAIL
   } eng_t;
 
-  typedef enum logic [2:0] {
-    W_IDLE, W_READ, W_WAIT, W_OPEN, W_WRITE
+  typedef enum logic [1:0] {
+    W_IDLE, W_OPEN, W_WRITE
   } word_t;
 
   typedef struct packed {
-    logic [2:0] k;
     logic [4:0] v;
+    logic       first;                  // first candidate of a pass
+    logic       last;                   // last candidate of a pass
     logic       dir;
     logic [2:0] ex3;
     logic       exend;                  // last block of a winner word
@@ -293,15 +290,11 @@ module mvi_coarse (
   eng_t       phase;
   logic [5:0] ex;
   logic       dir;
-  logic [2:0] k;
+  logic [4:0] k;                        // candidate disparity
   logic [1:0] dy;
   logic       half;
-  logic [4:0] pu;
-  logic [4:0] pl;
   logic [4:0] pmax;
-  logic [4:0] cv;
   logic [7:0] ccol;
-  logic [1:0][4:0]  lwin;
   logic [1:0][63:0] wword;
   logic [1:0]       wlast;
   word_t      wstate [2];
@@ -310,43 +303,13 @@ module mvi_coarse (
 
   logic [7:0] ex4;
   logic       pass_ok;
-  logic [4:0] up_now;
   logic [4:0] max_now;
   logic [7:0] room;
 
   assign ex4     = {ex, 2'b00};
   assign pass_ok = wstate[dir] == W_OPEN && !wpend[dir];
-  assign up_now  = ey == 6'd0 ? 5'd0 : wword[dir][8*ex[2:0] +: 5];
   assign room    = dir ? {nex - 6'd1 - ex, 2'b00} : ex4;
   assign max_now = room > 8'd31 ? 5'd31 : room[4:0];
-
-  // Next candidate, clamped into the block's range
-  logic [2:0] knext;
-  logic signed [6:0] raw;
-  logic [4:0] vnext;
-  logic [7:0] colnext;
-
-  assign knext = k + 3'd1;
-
-  always_comb begin
-    case (knext)
-      3'd1:    raw = {2'b00, pu};
-      3'd2:    raw = {2'b00, pl};
-      3'd3:    raw = {2'b00, pl} + 7'sd1;
-      3'd4:    raw = {2'b00, pl} - 7'sd1;
-      3'd5:    raw = {2'b00, pl} + 7'sd3;
-      3'd6:    raw = {2'b00, pl} - 7'sd3;
-      default: raw = 7'sd0;
-    endcase
-    if (raw < 7'sd0) begin
-      vnext = 5'd0;
-    end else if (raw > $signed({2'b00, pmax})) begin
-      vnext = pmax;
-    end else begin
-      vnext = raw[4:0];
-    end
-    colnext = dir ? ex4 + {3'd0, vnext} : ex4 - {3'd0, vnext};
-  end
 
   logic       strad;
   logic       rd_en;
@@ -370,8 +333,9 @@ module mvi_coarse (
     tag_now.r.strad        = phase == E_CAND && strad;
     tag_now.r.second       = half;
     tag_now.r.c.dy         = dy;
-    tag_now.r.c.res.k      = k;
-    tag_now.r.c.res.v      = cv;
+    tag_now.r.c.res.v      = k;
+    tag_now.r.c.res.first  = k == 5'd0;
+    tag_now.r.c.res.last   = k == pmax;
     tag_now.r.c.res.dir    = dir;
     tag_now.r.c.res.ex3    = ex[2:0];
     tag_now.r.c.res.exend  = ex[2:0] == 3'd7 || ex == nex - 6'd1;
@@ -391,7 +355,7 @@ module mvi_coarse (
       phase <= E_IDLE;
       ex    <= 6'd0;
       dir   <= 1'b0;
-      k     <= 3'd0;
+      k     <= 5'd0;
       dy    <= 2'd0;
       half  <= 1'b0;
       wpend <= 2'b00;
@@ -399,12 +363,9 @@ module mvi_coarse (
       case (phase)
         E_PASS: begin
           if (pass_ok) begin
-            pu    <= up_now;
-            pl    <= ex == 6'd0 ? 5'd0 : lwin[dir];
             pmax  <= max_now;
-            cv    <= 5'd0;
             ccol  <= ex4;
-            k     <= 3'd0;
+            k     <= 5'd0;
             dy    <= 2'd0;
             half  <= 1'b0;
             wpend[dir] <= 1'b1;
@@ -424,10 +385,9 @@ module mvi_coarse (
             half <= 1'b0;
             dy   <= dy + 2'd1;
             if (dy == 2'd3) begin
-              k    <= knext;
-              cv   <= vnext;
-              ccol <= colnext;
-              if (k == 3'd6) begin
+              k    <= k + 5'd1;
+              ccol <= dir ? ccol + 8'd1 : ccol - 8'd1;
+              if (k == pmax) begin
                 dir <= !dir;
                 if (dir) begin
                   ex <= ex + 6'd1;
@@ -540,7 +500,7 @@ module mvi_coarse (
   end
 
   assign acc_next = (t5.dy == 2'd0 ? 12'd0 : acc) + {2'd0, sum5};
-  assign better   = t6.k == 3'd0 || cost6 < best;
+  assign better   = t6.first || cost6 < best;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -600,70 +560,42 @@ module mvi_coarse (
     end
   end
 
-  assign final_win    = v6 && t6.k == 3'd6;
+  assign final_win    = v6 && t6.last;
   assign final_dir    = t6.dir;
   assign final_v      = better ? t6.v : bestv;
   assign final_ex3    = t6.ex3;
   assign final_exend  = t6.exend;
   assign final_exlast = t6.exlast;
 
-  always_ff @(posedge gclk) begin
-    if (final_win) begin
-      lwin[final_dir] <= final_v;
-    end
-  end
-
   // COARSE WINNER WORDS
-  logic [1:0]       co_req;
-  logic [1:0]       co_we;
-  logic [1:0]       co_gnt;
-  logic [1:0]       co_rvalid;
-  logic [1:0][63:0] co_rdata;
+  logic [1:0] co_gnt;
 
-  assign co_gnt    = {co_rl_gnt, co_lr_gnt};
-  assign co_rvalid = {co_rl_rvalid, co_lr_rvalid};
-  assign co_rdata  = {co_rl_rdata, co_lr_rdata};
+  assign co_gnt = {co_rl_gnt, co_lr_gnt};
 
+  // Every byte of a winner word is rewritten in each row, so the open word is
+  // written whole without reading it first. Bytes past the row's last block
+  // keep whatever the register held.
   for (genvar d = 0; d < 2; d++) begin : gen_dir
-    assign co_req[d] = wstate[d] == W_READ || wstate[d] == W_WRITE;
-    assign co_we[d]  = wstate[d] == W_WRITE;
-
-    // The open word takes each winner as it is found, and the next block of
-    // the same word takes its upper winner from the old byte still beside it.
     always_ff @(posedge gclk) begin
       if (rst) begin
         wstate[d] <= W_IDLE;
         windex[d] <= 3'd0;
         wlast[d]  <= 1'b0;
       end else if (eng_go) begin
-        wstate[d] <= W_READ;
+        wstate[d] <= W_OPEN;
         windex[d] <= 3'd0;
       end else begin
         case (wstate[d])
-          W_READ: begin
-            if (co_gnt[d]) begin
-              wstate[d] <= W_WAIT;
-            end
-          end
-          W_WAIT: begin
-            if (co_rvalid[d]) begin
-              wword[d]  <= co_rdata[d];
-              wstate[d] <= W_OPEN;
-            end
-          end
           W_OPEN: begin
-            if (final_win && final_dir == 1'(d)) begin
-              wword[d][8*final_ex3 +: 8] <= {3'd0, final_v};
-              if (final_exend) begin
-                wlast[d]  <= final_exlast;
-                wstate[d] <= W_WRITE;
-              end
+            if (final_win && final_dir == 1'(d) && final_exend) begin
+              wlast[d]  <= final_exlast;
+              wstate[d] <= W_WRITE;
             end
           end
           W_WRITE: begin
             if (co_gnt[d]) begin
               windex[d] <= windex[d] + 3'd1;
-              wstate[d] <= wlast[d] ? W_IDLE : W_READ;
+              wstate[d] <= wlast[d] ? W_IDLE : W_OPEN;
             end
           end
           default: begin
@@ -671,14 +603,20 @@ module mvi_coarse (
         endcase
       end
     end
+
+    always_ff @(posedge gclk) begin
+      if (final_win && final_dir == 1'(d)) begin
+        wword[d][8*final_ex3 +: 8] <= {3'd0, final_v};
+      end
+    end
   end
 
-  assign co_lr_req   = co_req[0];
-  assign co_lr_we    = co_we[0];
+  assign co_lr_req   = wstate[0] == W_WRITE;
+  assign co_lr_we    = 1'b1;
   assign co_lr_addr  = COARSE_WORD + {4'd0, windex[0]};
   assign co_lr_wdata = wword[0];
-  assign co_rl_req   = co_req[1];
-  assign co_rl_we    = co_we[1];
+  assign co_rl_req   = wstate[1] == W_WRITE;
+  assign co_rl_we    = 1'b1;
   assign co_rl_addr  = COARSE_WORD + {4'd0, windex[1]};
   assign co_rl_wdata = wword[1];
 
@@ -689,8 +627,6 @@ module mvi_coarse (
       assert (!(we_q[0] && trow[0] >= e_row_limit));
       assert (!(we_q[1] && trow[1] >= e_row_limit));
       assert (!(final_win && wstate[final_dir] != W_OPEN));
-      assert (!(co_lr_rvalid && wstate[0] != W_WAIT));
-      assert (!(co_rl_rvalid && wstate[1] != W_WAIT));
     end
   end
 

@@ -29,8 +29,6 @@ module coarse_tb;
   logic [1:0][6:0]  co_addr;
   logic [1:0][63:0] co_wdata;
   logic [1:0]   co_gnt;
-  logic [1:0][63:0] co_rdata;
-  logic [1:0]   co_rvalid;
 
   mvi_coarse u_dut (
     .clk (clk), .rst (rst), .scan_en (1'b0),
@@ -43,14 +41,12 @@ module coarse_tb;
     .qrow_done_lr (qrow_done_lr), .qrow_done_rl (qrow_done_rl),
     .cons_rows_done (cons_rows_done),
     .co_lr_req (co_req[0]), .co_lr_we (co_we[0]), .co_lr_addr (co_addr[0]),
-    .co_lr_wdata (co_wdata[0]), .co_lr_gnt (co_gnt[0]), .co_lr_rdata (co_rdata[0]),
-    .co_lr_rvalid (co_rvalid[0]),
+    .co_lr_wdata (co_wdata[0]), .co_lr_gnt (co_gnt[0]),
     .co_rl_req (co_req[1]), .co_rl_we (co_we[1]), .co_rl_addr (co_addr[1]),
-    .co_rl_wdata (co_wdata[1]), .co_rl_gnt (co_gnt[1]), .co_rl_rdata (co_rdata[1]),
-    .co_rl_rvalid (co_rvalid[1])
+    .co_rl_wdata (co_wdata[1]), .co_rl_gnt (co_gnt[1])
   );
 
-  // MODEL
+  // MODEL OF THE COARSE SEARCH
   int epix [2][MAXHE][MAXWE];
   int win [2][MAXHE/4][MAXWE/4];
   int We, He, NEx, NEy, NBy;
@@ -69,17 +65,19 @@ module coarse_tb;
     return s;
   endfunction
 
-  task automatic make_frame(int w64, int h8);
+  // A periodic picture makes candidates four apart tie, which checks that
+  // the earliest candidate wins.
+  task automatic make_frame(int w64, int h8, bit periodic);
     We = 8 * w64; He = h8; NEx = 2 * w64; NEy = (He + 3) / 4; NBy = (h8 + 1) / 2;
     for (int y = 0; y < He; y++)
       for (int x = 0; x < We; x++)
-        epix[0][y][x] = $urandom % 256;
+        epix[0][y][x] = periodic ? (x % 4) * 50 + (y % 4) * 7 : $urandom % 256;
     for (int y = 0; y < He; y++)
       for (int x = 0; x < We; x++) begin
         int d = (x / 4 + 2 * (y / 4)) % 40;
         int xs = x + d < We ? x + d : We - 1;
         epix[1][y][x] = epix[0][y][xs];
-        if (($urandom % 16) == 0) epix[1][y][x] = $urandom % 256;
+        if (!periodic && ($urandom % 16) == 0) epix[1][y][x] = $urandom % 256;
       end
     for (int v = 0; v < 2; v++)
       for (int y = He; y < 4 * NEy; y++)
@@ -88,14 +86,10 @@ module coarse_tb;
     for (int ey = 0; ey < NEy; ey++)
       for (int dir = 0; dir < 2; dir++)
         for (int ex = 0; ex < NEx; ex++) begin
-          int u = ey == 0 ? 0 : win[dir][ey-1][ex];
-          int l = ex == 0 ? 0 : win[dir][ey][ex-1];
           int mx = dir == 0 ? (4 * ex < 31 ? 4 * ex : 31) : (We - 4 - 4 * ex < 31 ? We - 4 - 4 * ex : 31);
-          int cands [7] = '{0, u, l, l + 1, l - 1, l + 3, l - 3};
           int best = 4095;
           int bv = 0;
-          for (int k = 0; k < 7; k++) begin
-            int v = cands[k] < 0 ? 0 : cands[k] > mx ? mx : cands[k];
+          for (int v = 0; v <= mx; v++) begin
             int c = sad(dir, ex, ey, v);
             if (c < best) begin
               best = c;
@@ -110,18 +104,12 @@ module coarse_tb;
   // Grants are random to stand in for the estimators' own accesses.
   logic [63:0] cost_mem [2][128];
   logic [1:0]  allow;
-  logic [1:0]  read1;
-  logic [1:0][63:0] data1;
 
   assign co_gnt = co_req & allow;
 
   always @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
       allow[d] <= ($urandom % 4) != 0;
-      read1[d] <= co_gnt[d] && !co_we[d];
-      data1[d] <= cost_mem[d][co_addr[d]];
-      co_rvalid[d] <= read1[d];
-      co_rdata[d] <= read1[d] ? data1[d] : {$urandom, $urandom};
       if (co_gnt[d] && co_we[d]) cost_mem[d][co_addr[d]] <= co_wdata[d];
       if (co_gnt[d] && (co_addr[d] < 7'd120)) begin
         errors++;
@@ -241,7 +229,7 @@ module coarse_tb;
     rst = 1'b0;
     repeat (10) @(negedge clk);
     for (int f = 0; f < 6; f++) begin
-      make_frame(sizes[f][0], sizes[f][1]);
+      make_frame(sizes[f][0], sizes[f][1], f == 4);
       valid_pct = 30 + 14 * f;
       @(negedge clk);
       expect_by = 0;
