@@ -230,8 +230,27 @@ module mvi_pyramid (
 
   // VERTICAL SUM IN THE PARTIAL SUM WORD
   logic [11:0] vsum;
+  logic [11:0] pq_field;
+  logic [8:0]  pe_pair;
 
-  assign vsum = (rp3 == 2'd0 ? 12'd0 : pq[field]) + {2'd0, hsum3};
+  // Field selects written as AND-OR, so that no index past the last field
+  // leaves the netlist free.
+  always_comb begin
+    pq_field = 12'd0;
+    for (int i = 0; i < FIELDS; i++) begin
+      if (field == 4'(i)) begin
+        pq_field = pq[i];
+      end
+    end
+    pe_pair = 9'd0;
+    for (int i = 0; i < FIELDS / 2; i++) begin
+      if (pair4 == 3'(i)) begin
+        pe_pair = pe[i];
+      end
+    end
+  end
+
+  assign vsum = (rp3 == 2'd0 ? 12'd0 : pq_field) + {2'd0, hsum3};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -446,7 +465,7 @@ module mvi_pyramid (
 
   always_ff @(posedge gclk) begin
     if (fireA && rp4 == 2'd3 && odd4 && q4[0]) begin
-      ep_data <= 8'(({1'b0, pe[pair4]} + {2'd0, qprev} + {2'd0, qpix4}) >> 2);
+      ep_data <= 8'(({1'b0, pe_pair} + {2'd0, qprev} + {2'd0, qpix4}) >> 2);
     end
   end
 
