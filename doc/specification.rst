@@ -103,6 +103,15 @@ Eighth banks (one a view, 64x256): eighth row r in ring slot ``r mod 8``, word w
 at address ``slot * 8 + w``, holding pixels 32w to 32w+31 the same way. Pixels
 at ``We`` and beyond are copies of pixel ``We - 1``.
 
+The builder keeps its running sums in the spare words 54 to 63 of the quarter
+banks of its view. Partial sum word p (0 <= p < 35) lies in bank ``p mod 4`` at
+address ``54 + p / 4`` and covers quarter columns 14p to 14p+13 and eighth
+columns 7p to 7p+6. Bits [12f+11:12f] hold the sum of the luma rows of the
+current quarter row received so far for column 14p+f (12 bits), and bits
+[168+9g+8:168+9g] hold ``q[2i][2j] + q[2i][2j+1]`` for eighth column j = 7p+g
+while eighth row i waits for quarter row 2i+1 (9 bits). Bits [255:231] are zero.
+Fields past the end of a row, and word 63 of every bank, carry no meaning.
+
 Coarse estimation
 -----------------
 
@@ -116,20 +125,13 @@ pixels, 32x32 source pixels) at a time, in raster order.
   the left view at columns 4ex + d ..
 
 Disparities are whole eighth pixels. The allowed range of block ex is
-``0 .. min(31, 4 ex)`` for LR and ``0 .. min(31, We - 4 - 4 ex)`` for RL, and
-every candidate is clamped into it before use. The candidates, in order:
-
-===== =====================================================================
-index value
-===== =====================================================================
-0     0
-1     U, the winner of block (ex, ey - 1), or 0 in block row 0
-2     L, the winner of block (ex - 1, ey), or 0 at ex = 0
-3     L + 1
-4     L - 1
-5     L + 3
-6     L - 3
-===== =====================================================================
+``0 .. min(31, 4 ex)`` for LR and ``0 .. min(31, We - 4 - 4 ex)`` for RL. The
+coarse level searches the whole range, every disparity from 0 up to the top of
+the block's range in increasing order, because a recursive search from the
+neighbours' winners cannot climb to large disparities in fine texture. At 32
+candidates of eight bank reads each, a coarse row of both directions takes
+about 31,000 cycles at full width, against about 490,000 cycles of input for
+the 32 source rows that it covers at 1080p60.
 
 The cost is the sum of absolute differences (SAD) of the 16 pixels. A candidate
 replaces the winner only when its cost is strictly lower, so the earliest
