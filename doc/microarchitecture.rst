@@ -205,6 +205,79 @@ The sequencer drives q_row_limit = 4 (by_est + 3) and e_row_limit =
 4 (ey_done + 2), where by_est counts quarter block rows finished by both
 directions and ey_done coarse rows finished.
 
+Quarter estimator (mvi_estimator, per direction)
+------------------------------------------------
+
+Parameter DIRECTION is 0 for left to right (u_estimator_lr) and 1 for right to
+left (u_estimator_rl). A row starts on qrow_start with qrow_by and ends with a
+one-cycle qrow_done after the last cost entry of the row has been granted to
+the cost bank. The estimator reads est_w64 from the field store, which is
+stable during a frame.
+
+=================== ===== ====== ==================================================
+signal              dir   width  meaning
+=================== ===== ====== ==================================================
+qrow_start          in    1      from the row sequencer, one cycle
+qrow_by             in    7      block row, valid with qrow_start
+qrow_done           out   1      one cycle, connects to qrow_done_lr or qrow_done_rl
+est_w64             in    5      from the field store
+c_*                 out   ...    port C of the other view's quarter banks
+r_*                 out   ...    port R of the own view's quarter banks, no r_winner
+tp_req              out   1      previous-frame read, held until tp_gnt
+tp_bank             out   1      by mod 2
+tp_addr             out   11     (by / 2) * 60 + bx / 2
+tp_gnt              in    1      combinational grant in the request cycle
+tp_rdata            in    16     {d of entry 1, d of entry 0}, dL for LR, dR for RL
+tp_rvalid           in    1      tp_rdata valid, three cycles after the grant
+tp_w64, tp_h8       in    5, 8   frame size of the latest pair, zero with no valid field
+co_*, cc_*          in    ...    cost bank ports, see below
+=================== ===== ====== ==================================================
+
+The candidates of a block are issued in this order of priority: the left
+winner L as soon as it is known, then its updates (L + 1, L - 1, L + 2, L - 2),
+then the candidates that do not depend on it (U, T, C, U + 1, U - 1). Every
+candidate carries its index, and a cost equal to the best replaces it only
+when its index is lower, so the result equals that of the in-order search of
+the specification also when a denied candidate is issued late. In the
+undisturbed case a block takes 11 cycles:
+
+======= =====================================================================
+cycle   request on port C (R is the last candidate of block b)
+======= =====================================================================
+R       last candidate of block b
+R+1     none (block b+1 becomes current)
+R+2..5  U, T, C, U + 1 of block b+1
+R+6     L, the first winner-based read, c_winner high
+R+7     U - 1
+R+8..11 L + 1, L - 1, L + 2, L - 2, the last one is the next R
+======= =====================================================================
+
+The loop from R to R+6 follows the plan: window registered at R+2, absolute
+differences at R+3, SAD at R+4, best, next and winner at R+5, address at R+6.
+The first winner-based address is a plain select at R+5, because each
+candidate carries, through the cost tree pipeline, the address at which the
+next block would read it as its left winner. Block 0 of a row takes L = 0 and
+issues those reads with c_winner low.
+
+The upper, coarse and temporal words and the reference window of block b+1 are
+fetched while block b runs: the cost word bx for U (a read ahead of the write
+of the same word), the coarse word at every 16th block, and the field word at
+every even block. The reference read of block b+1 is requested from R+1 of
+block b - 1 on, and its window goes into one of two buffers by bx mod 2. The
+last candidate of block b is not issued before all of this is in and the
+reference read has been granted, so the first winner-based read of block b+1
+is always granted 6 cycles after it. Assertion a_loop_bound checks the 7-cycle
+bound in every run, and a_winner_granted checks that no read with c_winner is
+denied. Each direction leaves port C free at R+1, which the other direction's
+reference read takes when both run in step.
+
+T is zero for a block outside the latest field's size (bx >= 4 tp_w64 or
+by >= ceil(tp_h8 / 2)), which includes the case of no valid field, and no
+field read is made for it.
+
+The clock gate is enabled by row activity, qrow_start, co_req, cc_req and
+reads in flight in the cost bank, or'ed with rst.
+
 Cost banks (inside mvi_estimator, per direction)
 ------------------------------------------------
 
@@ -215,23 +288,138 @@ winners, winner ex in byte ex mod 8 of word 120 + ex / 8.
 
 ========================= ====== ===========================================
 co_req, co_we, co_addr[6:0], co_wdata[63:0], co_gnt, co_rdata[63:0], co_rvalid
-                                 coarse port, latency two
+                                 coarse port, latency three
 cc_req, cc_addr[6:0], cc_gnt, cc_rdata[63:0], cc_rvalid
-                                 consistency port, read only, latency two
+                                 consistency port, read only, latency three
 ========================= ====== ===========================================
 
-Field store
------------
+The grant is combinational in the request cycle, and the request must be held
+until it is granted. The selected request is registered beside the macro, so a
+read granted in cycle t has its data registered after the macro and valid
+during t+3, with co_rvalid or cc_rvalid high for that one cycle. A write is
+performed at the end of t+1. Requests are served in grant order, so a read
+granted after a write sees the written word.
 
-================================ ============================================
-fw_req, fw_bank, fw_addr[10:0], fw_data[38:0], fw_gnt
-                                 consistency write into the estimation pair
-vf_req, vf_bank, vf_addr[10:0], vf_gnt, vf_rdata[38:0], vf_rvalid
-                                 vector fetch read from the render pair
-tp_lr_*, tp_rl_*                 estimator previous-frame reads, latest pair
-est_frame_done                   from the checker, last block row written
-ren_frame_done                   from the panel output, last beat sent
-================================ ============================================
+The estimator writes the entry of block (bx, by) into word bx before it
+signals qrow_done, and keeps the other entry of the word as it read it. The
+entries of row by therefore stay until row by + 2 is estimated.
+
+Consistency check (mvi_consistency)
+-----------------------------------
+
+The checker counts qrow_done_lr and qrow_done_rl from est_frame_go on, and
+checks block row cons_rows_done as soon as both directions have finished it.
+It reads cost word bx of each direction once, through cc_*, and passes the
+winners of the row through a window of 33 blocks, because the partner blocks
+bl and br lie at most 16 blocks from the checked block. A block takes 8 or 9
+cycles, so a row of 120 blocks takes about 1,100 cycles, against about 1,340
+for the estimators.
+
+=================== ===== ====== ==================================================
+signal              dir   width  meaning
+=================== ===== ====== ==================================================
+est_frame_go        in    1      from the field store, clears the row counts
+est_w64, est_h8     in    5, 8   frame size of the estimation frame
+est_cons_thr        in    6      CONS_THR of the frame
+est_amb_thr         in    12     AMB_THR of the frame
+qrow_done_lr/rl     in    1      from each estimator
+cc_lr_*, cc_rl_*    out   ...    consistency ports of the two cost banks
+fw_*                out   ...    field write, see Field store
+cons_rows_done      out   7      block rows written to the field in this frame
+est_frame_done      out   1      one cycle, the last block row is written
+=================== ===== ====== ==================================================
+
+One field word is written for every two blocks, with bit 38 zero.
+cons_rows_done counts a row when its last word is granted.
+
+Field store (mvi_field_store)
+-----------------------------
+
+The field store holds the four 2048x39 field banks, one arbiter per pair and
+the frame sequencer of the specification. Pair p consists of bank 2p (even
+block rows) and bank 2p+1 (odd block rows). A request selects the pair
+implicitly: the consistency write goes to the estimation pair, the vector
+fetch to the render pair, the previous-frame reads to the latest pair and the
+debug read to DEBUG_ADDR[16]. The priority in each pair is: consistency write,
+vector fetch, LR previous-frame read, RL previous-frame read, debug read.
+
+Every grant is combinational in the request cycle, and a request must be held
+until it is granted. As in the cost banks, the selected request is registered
+beside the macros and the data after them, so read data is valid three cycles
+after the grant cycle, for one cycle, and a write is performed at the end of
+the cycle after the grant. The estimation pair is never the render pair or
+the latest pair, so the consistency write is always granted at once.
+
+=================== ===== ====== ==================================================
+signal              dir   width  meaning
+=================== ===== ====== ==================================================
+cfg_valid           in    1      from mvi_config_sync
+cfg_run             in    1
+cfg_slant           in    3
+cfg_w64, cfg_h8     in    5, 8
+cfg_cons_thr        in    6
+cfg_amb_thr         in    12
+cfg_debug_addr      in    17     bits 7 and 15 are not used
+est_l_at_start      in    1      from u_est_l
+est_r_at_start      in    1      from u_est_r
+ren_l_at_start      in    1      from u_ren_l
+ren_r_at_start      in    1      from u_ren_r
+est_frame_go        out   1      one cycle, to u_est_l, u_est_r, mvi_coarse and the checker
+ren_frame_go        out   1      one cycle, to u_ren_l, u_ren_r and the render side
+est_w64, est_h8     out   5, 8   estimation frame size, new in the est_frame_go cycle
+est_cons_thr        out   6
+est_amb_thr         out   12
+est_frame_done      in    1      from the checker
+ren_w64, ren_h8     out   5, 8   render frame size, new in the ren_frame_go cycle
+ren_field_valid     out   1      the render pair holds a valid field
+ren_pair            out   1
+ren_slant           out   3
+ren_frame_done      in    1      from the panel output, one cycle after the last beat
+fw_req              in    1      consistency write
+fw_bank             in    1      by mod 2
+fw_addr             in    11     (by / 2) * 60 + bx / 2
+fw_data             in    39     {1'b0, entry of odd bx, entry of even bx}
+fw_gnt              out   1
+vf_req              in    1      vector fetch read of the render pair
+vf_bank             in    1
+vf_addr             in    11
+vf_gnt              out   1
+vf_rdata            out   39     zero when ren_field_valid is low
+vf_rvalid           out   1
+tp_lr_req           in    1      LR previous-frame read of the latest pair
+tp_lr_bank          in    1
+tp_lr_addr          in    11
+tp_lr_gnt           out   1
+tp_lr_rdata         out   16     {dL of entry 1, dL of entry 0}
+tp_lr_rvalid        out   1
+tp_rl_*             ...   ...    as tp_lr_*, with {dR of entry 1, dR of entry 0}
+tp_w64, tp_h8       out   5, 8   size of the latest pair, zero while it is invalid
+est_frame_count     out   16     FRAME_COUNT[15:0]
+ren_frame_count     out   16     FRAME_COUNT[31:16]
+field_valid         out   2      FIELD_STATE[1:0]
+latest_pair         out   1      FIELD_STATE[4]
+est_busy            out   1      FIELD_STATE[8]
+ren_busy            out   1      FIELD_STATE[9], ren_pair is FIELD_STATE[12]
+debug_entry         out   19     DEBUG_DATA[18:0]
+=================== ===== ====== ==================================================
+
+Frame sequencing follows the specification:
+
+- After a core reset both pairs are invalid and pair 1 is the latest, so the
+  first estimation frame writes pair 0.
+- est_frame_go is sent when est_l_at_start, est_r_at_start, cfg_run and
+  cfg_valid are high, no estimation frame is busy, and the target pair (the
+  one that is not the latest) is not held by a busy render frame. At that
+  edge the target's valid bit is cleared and the configuration and the
+  pair's size are latched.
+- est_frame_done sets the pair's valid bit, makes it the latest pair, copies
+  its size to tp_w64 and tp_h8, and counts the frame.
+- ren_frame_go is sent when ren_l_at_start, ren_r_at_start, cfg_run and
+  cfg_valid are high and no render frame is busy. The render frame takes the
+  latest pair with its size and validity, or the current configuration when
+  that pair is invalid, and cfg_slant. ren_frame_done ends it and counts it.
+- The debug window reads the entry at cfg_debug_addr every 64 cycles at the
+  lowest priority. debug_entry is therefore at most about 70 cycles old.
 
 Render side
 -----------

@@ -318,6 +318,7 @@ module mvi_estimator
 
   // PREFETCH OF THE NEXT BLOCK
   logic handoff;
+  logic prefetched;
   logic block_end;
   logic [6:0] next_bx;
 
@@ -336,7 +337,7 @@ module mvi_estimator
           pf_state <= PF_FETCH;
         PF_FETCH:
           if (!upper_todo && !upper_wait && !coarse_todo && !coarse_wait &&
-              !field_todo && !field_wait && !ref_todo)
+              !field_todo && !field_wait)
             pf_state <= PF_CLAMP;
         PF_CLAMP:
           pf_state <= PF_ADDR;
@@ -378,13 +379,11 @@ module mvi_estimator
       coarse_wait <= 1'b0;
       field_todo <= 1'b0;
       field_wait <= 1'b0;
-      ref_todo <= 1'b0;
     end else begin
       if (pf_state == PF_WINDOW) begin
         upper_todo <= 1'b1;
         coarse_todo <= (pf_bx[3:0] == 4'd0);
         field_todo <= ~pf_bx[0] & in_field;
-        ref_todo <= 1'b1;
       end else begin
         if (own_upper)
           upper_todo <= 1'b0;
@@ -392,8 +391,6 @@ module mvi_estimator
           coarse_todo <= 1'b0;
         if (tp_req && tp_gnt)
           field_todo <= 1'b0;
-        if (r_req && r_gnt)
-          ref_todo <= 1'b0;
       end
 
       if (own_upper)
@@ -423,6 +420,18 @@ module mvi_estimator
   end
 
   // Field and reference requests
+  // The reference read of the next block goes out at the handoff, from the
+  // window computed one block earlier. Its request is then pending in the
+  // cycle after the other direction's last candidate, when port R is free.
+  always_ff @(posedge gclk) begin
+    if (rst)
+      ref_todo <= 1'b0;
+    else if (qrow_start || (handoff && next_bx != nbx))
+      ref_todo <= 1'b1;
+    else if (r_req && r_gnt)
+      ref_todo <= 1'b0;
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       tp_req <= 1'b0;
@@ -444,6 +453,9 @@ module mvi_estimator
       if (r_req && r_gnt) begin
         r_req <= 1'b0;
         ref_target <= pf_bx[0];
+      end else if (handoff && next_bx != nbx) begin
+        r_req <= 1'b1;
+        {r_addr, r_offset} <= read_of(6'd0, pf_next.key, pf_next.base);
       end else if (pf_state == PF_FETCH && ref_todo && !r_req) begin
         r_req <= 1'b1;
         {r_addr, r_offset} <= read_of(6'd0, pf_window.key, pf_window.base);
@@ -508,7 +520,8 @@ module mvi_estimator
 
   assign granted = c_req & c_gnt;
   assign block_end = granted & req_last;
-  assign handoff = (pf_state == PF_READY) && row_active &&
+  assign prefetched = (pf_state == PF_READY) && !ref_todo;
+  assign handoff = prefetched && row_active &&
                    ((!cur_valid && !issue_end) || (block_end && !cur_last));
 
   always_comb begin
@@ -516,7 +529,7 @@ module mvi_estimator
     left_post = left_issued | (granted && req_class == CLASS_LEFT);
     update_post = update_count + 3'((granted && req_class == CLASS_UPDATE) ? 1 : 0);
     total_post = 4'(other_post) + 4'(left_post) + 4'(update_post);
-    may_finish = (total_post != 4'd9) || cur_last || (pf_state == PF_READY);
+    may_finish = (total_post != 4'd9) || cur_last || prefetched;
 
     issue = 1'b0;
     issue_class = CLASS_OTHER;
@@ -920,6 +933,6 @@ module mvi_estimator
     qrow_start |-> !row_active);
 
   a_prefetch_ready: assert property (@(posedge clk) disable iff (rst)
-    block_end && !cur_last |-> pf_state == PF_READY);
+    block_end && !cur_last |-> prefetched);
 
 endmodule
