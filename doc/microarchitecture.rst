@@ -384,7 +384,7 @@ vf_req              in    1      vector fetch read of the render pair
 vf_bank             in    1
 vf_addr             in    11
 vf_gnt              out   1
-vf_rdata            out   39     zero when ren_field_valid is low
+vf_rdata            out   39     zero for a read granted while ren_field_valid is low
 vf_rvalid           out   1
 tp_lr_req           in    1      LR previous-frame read of the latest pair
 tp_lr_bank          in    1

@@ -247,6 +247,9 @@ module mvi_field_store (
   logic [38:0] pair_wdata [2];
   logic [2:0]  pair_tag [2];
   logic [1:0]  pair_bank;
+  logic [1:0]  pair_empty;
+  logic [1:0]  read_empty;
+  logic [1:0]  out_empty;
   logic [2:0]  read_tag [2];
   logic [1:0]  read_bank;
   logic [38:0] bank_rdata [4];
@@ -294,7 +297,9 @@ module mvi_field_store (
         pair_tag[p] <= TAG_NONE;
         pair_bank[p] <= 1'b0;
         pair_addr[p] <= '0;
+        pair_empty[p] <= 1'b0;
       end else begin
+        pair_empty[p] <= vf_hit[p] && !ren_field_valid;
         bank_ce[2 * p] <= sel_any[p] && !sel_bank[p];
         bank_ce[2 * p + 1] <= sel_any[p] && sel_bank[p];
         pair_we[p] <= fw_hit[p];
@@ -322,11 +327,15 @@ module mvi_field_store (
       if (rst) begin
         read_tag[p] <= TAG_NONE;
         read_bank[p] <= 1'b0;
+        read_empty[p] <= 1'b0;
         out_tag[p] <= TAG_NONE;
+        out_empty[p] <= 1'b0;
       end else begin
         read_tag[p] <= pair_tag[p];
         read_bank[p] <= pair_bank[p];
+        read_empty[p] <= pair_empty[p];
         out_tag[p] <= read_tag[p];
+        out_empty[p] <= read_empty[p];
       end
       if (read_tag[p] != TAG_NONE)
         out_data[p] <= read_bank[p] ? bank_rdata[2 * p + 1] : bank_rdata[2 * p];
@@ -334,7 +343,7 @@ module mvi_field_store (
   end
 
   // READ RETURNS
-  // A render frame without a valid field sees zero entries.
+  // A vector fetch read granted while the render pair is invalid returns zero entries.
   logic [38:0] vf_word;
   logic [15:0] lr_word;
   logic [15:0] rl_word;
@@ -350,7 +359,7 @@ module mvi_field_store (
   end
 
   assign vf_rvalid = (out_tag[0] == TAG_VF) || (out_tag[1] == TAG_VF);
-  assign vf_rdata = ren_field_valid ? vf_word : '0;
+  assign vf_rdata = (out_empty[0] || out_empty[1]) ? '0 : vf_word;
   assign tp_lr_rvalid = (out_tag[0] == TAG_LR) || (out_tag[1] == TAG_LR);
   assign tp_lr_rdata = lr_word;                                     // dL of both entries
   assign tp_rl_rvalid = (out_tag[0] == TAG_RL) || (out_tag[1] == TAG_RL);

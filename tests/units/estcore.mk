@@ -30,3 +30,15 @@ unit-estcore:
 	  $(UNIT_BUILD)/estcore/estcore_tb +vectors=$(UNIT_BUILD)/estcore/vectors/$$c | tee $(UNIT_BUILD)/estcore/$$c.log; \
 	  grep -q "^1 passed, 0 failed" $(UNIT_BUILD)/estcore/$$c.log || exit 1; \
 	done
+
+FIELD_STORE_RTL = rtl/mvi_sram_2048x39.sv rtl/mvi_field_store.sv
+
+.PHONY: unit-field-store
+
+units-estcore: unit-field-store
+
+unit-field-store:
+	$(ESTCORE_VERILATOR) --top-module field_store_tb --Mdir $(UNIT_BUILD)/field_store -o field_store_tb \
+	  tb/models/fakeram7_2048x39.v $(FIELD_STORE_RTL) tests/units/field_store_tb.sv
+	$(UNIT_BUILD)/field_store/field_store_tb | tee $(UNIT_BUILD)/field_store/run.log
+	grep -q "^1 passed, 0 failed" $(UNIT_BUILD)/field_store/run.log
