@@ -10,8 +10,8 @@ port on its own configuration clock.
 
 This document is the reference for the RTL, the Python reference model
 (``model/``) and the testbenches. Every rule that a test needs is given once.
-The register map and port protocols are in the interface document. Floorplan,
-clocking and budgets are in the implementation plan.
+The register map and the port protocols are given in Beavertail-MVI interface,
+and the floorplan, clocking and budgets in Beavertail-MVI implementation plan.
 
 Frame geometry
 --------------
@@ -20,22 +20,22 @@ The frame size is programmed in FRAME_SIZE. The width ``W`` is a multiple of 64
 from 64 to 1920 and the height ``H`` a multiple of 8 from 16 to 1080. Sizes
 derived from them:
 
-=========================== ================================ ===============
-quantity                    formula                           at 1920x1080
-=========================== ================================ ===============
-quarter width ``Wq``        W / 4                             480
-quarter rows ``Hq``         H / 4                             270
-quarter blocks a row ``NBx`` W / 16                           120
-quarter block rows ``NBy``  ceil(Hq / 4)                      68
-eighth width ``We``         W / 8                             240
-eighth rows ``He``          H / 8                             135
-eighth blocks a row ``NEx`` W / 32                            60
-eighth block rows ``NEy``   ceil(He / 4)                      34
-quarter words a row ``NWq`` floor((Wq - 4) / 28) + 1          18
-eighth words a row ``NWe``  ceil(We / 32)                     8
-panel width ``Wp``          2 W                               3840
-panel lines                 2 H                               2160
-=========================== ================================ ===============
+============================= ========================= =============
+quantity                      formula                   at 1920x1080
+============================= ========================= =============
+quarter width ``Wq``          W / 4                     480
+quarter rows ``Hq``           H / 4                     270
+quarter blocks a row ``NBx``  W / 16                    120
+quarter block rows ``NBy``    ceil(Hq / 4)              68
+eighth width ``We``           W / 8                     240
+eighth rows ``He``            H / 8                     135
+eighth blocks a row ``NEx``   W / 32                    60
+eighth block rows ``NEy``     ceil(He / 4)              34
+quarter words a row ``NWq``   floor((Wq - 4) / 28) + 1  18
+eighth words a row ``NWe``    ceil(We / 32)             8
+panel width ``Wp``            2 W                       3840
+panel lines                   2 H                       2160
+============================= ========================= =============
 
 Pixels
 ------
@@ -116,20 +116,13 @@ pixels, 32x32 source pixels) at a time, in raster order.
   the left view at columns 4ex + d ..
 
 Disparities are whole eighth pixels. The allowed range of block ex is
-``0 .. min(31, 4 ex)`` for LR and ``0 .. min(31, We - 4 - 4 ex)`` for RL, and
-every candidate is clamped into it before use. The candidates, in order:
-
-===== =====================================================================
-index value
-===== =====================================================================
-0     0
-1     U, the winner of block (ex, ey - 1), or 0 in block row 0
-2     L, the winner of block (ex - 1, ey), or 0 at ex = 0
-3     L + 1
-4     L - 1
-5     L + 3
-6     L - 3
-===== =====================================================================
+``0 .. min(31, 4 ex)`` for LR and ``0 .. min(31, We - 4 - 4 ex)`` for RL. The
+coarse level searches the whole range, every disparity from 0 up to the top of
+the block's range in increasing order, because a recursive search from the
+neighbours' winners cannot climb to large disparities in fine texture. At 32
+candidates of eight bank reads each, a coarse row of both directions takes
+about 31,000 cycles at full width, against about 490,000 cycles of input for
+the 32 source rows that it covers at 1080p60.
 
 The cost is the sum of absolute differences (SAD) of the 16 pixels. A candidate
 replaces the winner only when its cost is strictly lower, so the earliest
