@@ -685,24 +685,28 @@ module mvi_tb;
 
     // REGISTER PORT
 
+    // The master drives and samples at the falling edge of cfg_clk, where
+    // every input and registered output is stable. It keeps reg_req up to the
+    // rising edge after the one that raised reg_ack, as a master on the
+    // rising edge would.
     task register_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data);
       int waited;
       while (register_lock)
-        @(posedge cfg_clk);
+        @(negedge cfg_clk);
       register_lock = 1;
-      @(posedge cfg_clk);
-      reg_req <= 1'b1;
-      reg_write <= write;
-      reg_addr <= address;
-      reg_wdata <= data;
+      @(negedge cfg_clk);
+      reg_req = 1'b1;
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = data;
       waited = 0;
       do begin
-        @(posedge cfg_clk);
+        @(negedge cfg_clk);
         waited++;
       end while (reg_ack !== 1'b1 && waited < 2000 && cfg_rst_n);
       if (!cfg_rst_n) begin
         // the master is reset with the configuration side and gives up
-        reg_req <= 1'b0;
+        reg_req = 1'b0;
         register_abandoned = 1;
         read_data = 32'h0;
         register_lock = 0;
@@ -711,7 +715,8 @@ module mvi_tb;
       if (reg_ack !== 1'b1)
         fail($sformatf("register access to %h got no reg_ack", address));
       read_data = reg_rdata;
-      reg_req <= 1'b0;
+      @(negedge cfg_clk);
+      reg_req = 1'b0;
       if (write)
         register_writes++;
       register_lock = 0;
