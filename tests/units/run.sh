@@ -1,0 +1,57 @@
+#!/bin/sh
+# Builds and runs the unit benches; exits 1 on any miss, a failed build or a bench that does not finish.
+# Usage: tests/units/run.sh [bench [plusargs...]]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${UNIT_BUILD:-$root/build/units}
+cd "$root" || exit 1
+
+# Clock gate cell model, wherever the macro models keep it
+icg=$(ls tb/models/ICGx1_ASAP7_75t_R.v tests/units/models/ICGx1_ASAP7_75t_R.v 2>/dev/null | head -n 1)
+
+files_access_bound="rtl/mvi_pkg.sv rtl/mvi_sram_256x128.sv rtl/mvi_row_crossbar.sv
+  tb/models/fakeram_256x128.v tests/units/access_bound_tb.sv"
+files_estimator_loop="rtl/mvi_pkg.sv rtl/mvi_clock_gate.sv rtl/mvi_sram_64x256.sv rtl/mvi_sram_128x64.sv
+  rtl/mvi_cost_tree.sv rtl/mvi_estimator.sv rtl/mvi_quarter_banks.sv
+  tb/models/fakeram7_64x256.v tb/models/fakeram7_128x64.v $icg tests/units/estimator_loop_tb.sv"
+
+run_bench() {
+  name=$1
+  shift
+  eval files=\$files_$name
+  for file in $files; do
+    if [ ! -f "$file" ]; then
+      echo "$name: FAIL, missing $file"
+      return 1
+    fi
+  done
+  mkdir -p "$build/$name"
+  if ! verilator --binary --timing --assert -j 4 -Wno-fatal --top-module "${name}_tb" \
+      -Mdir "$build/$name" -o "${name}_tb" $files > "$build/$name/build.log" 2>&1; then
+    tail -n 20 "$build/$name/build.log"
+    echo "$name: FAIL, build"
+    return 1
+  fi
+  "$build/$name/${name}_tb" "$@" > "$build/$name/run.log" 2>&1
+  status=$?
+  grep -v '^- ' "$build/$name/run.log" | grep -v ': ok' | tail -n 12
+  last=$(grep -v '^- ' "$build/$name/run.log" | tail -n 1)
+  if [ $status -ne 0 ] || [ "$last" != "UNIT PASS" ] || grep -q 'FAIL\|%Error' "$build/$name/run.log"; then
+    echo "$name: FAIL"
+    return 1
+  fi
+  echo "$name: pass"
+  return 0
+}
+
+if [ $# -gt 0 ]; then
+  run_bench "$@"
+  exit $?
+fi
+
+failed=0
+for name in access_bound estimator_loop; do
+  run_bench "$name" || failed=1
+done
+exit $failed
