@@ -34,7 +34,6 @@ module estimator_loop_tb;
   logic [127:0] c_pix;
   logic         c_pix_valid;
   logic         r_req;
-  logic         r_winner;
   logic [5:0]   r_addr;
   logic [4:0]   r_offset;
   logic         r_gnt;
@@ -67,7 +66,6 @@ module estimator_loop_tb;
     .c_pix       (c_pix),
     .c_pix_valid (c_pix_valid),
     .r_req       (r_req),
-    .r_winner    (r_winner),
     .r_addr      (r_addr),
     .r_offset    (r_offset),
     .r_gnt       (r_gnt),
