@@ -36,9 +36,13 @@ module mvi_config_sync (
 
   // STATUS FROM THE CORE
   input  logic [17:0] error_event,
-  input  logic        est_frame_done,
-  input  logic        ren_frame_done,
-  input  logic [5:0]  field_state,       // {render pair, render busy, est busy, latest, valid[1:0]}
+  input  logic [15:0] est_frame_count,
+  input  logic [15:0] ren_frame_count,
+  input  logic [1:0]  field_valid,
+  input  logic        latest_pair,
+  input  logic        est_busy,
+  input  logic        ren_busy,
+  input  logic        ren_pair,
   input  logic [18:0] debug_entry
 );
 
@@ -154,8 +158,6 @@ module mvi_config_sync (
   logic                status_ack_sync;
   logic                status_start;
   logic [17:0]         collected_errors;
-  logic [15:0]         est_frames;
-  logic [15:0]         ren_frames;
   logic [STATUS_W-1:0] status_held;
 
   assign status_start = core_ready & ~status_req & ~status_ack_sync;
@@ -184,17 +186,8 @@ module mvi_config_sync (
 
   always_ff @(posedge core_clk) begin
     if (status_start) begin
-      status_held <= {collected_errors | error_event, ren_frames, est_frames, field_state, debug_entry};
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      est_frames <= '0;
-      ren_frames <= '0;
-    end else begin
-      est_frames <= est_frames + {15'd0, est_frame_done};
-      ren_frames <= ren_frames + {15'd0, ren_frame_done};
+      status_held <= {collected_errors | error_event, ren_frame_count, est_frame_count,
+                      ren_pair, ren_busy, est_busy, latest_pair, field_valid, debug_entry};
     end
   end
 

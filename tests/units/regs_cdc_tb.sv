@@ -58,7 +58,20 @@ module regs_cdc_tb;
   logic [17:0] error_event = '0;
   logic        est_frame_done = 1'b0;
   logic        ren_frame_done = 1'b0;
+  logic [15:0] est_frame_count = '0;
+  logic [15:0] ren_frame_count = '0;
   logic [5:0]  field_state = 6'b000100;
+
+  // frame counters as the frame sequencer keeps them
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      est_frame_count <= '0;
+      ren_frame_count <= '0;
+    end else begin
+      est_frame_count <= est_frame_count + 16'(est_frame_done);
+      ren_frame_count <= ren_frame_count + 16'(ren_frame_done);
+    end
+  end
   logic [18:0] debug_entry = '0;
 
   mvi_regs u_regs (
@@ -115,9 +128,13 @@ module regs_cdc_tb;
     .cfg_pair_wait    (cfg_pair_wait),
     .cfg_debug_addr   (cfg_debug_addr),
     .error_event      (error_event),
-    .est_frame_done   (est_frame_done),
-    .ren_frame_done   (ren_frame_done),
-    .field_state      (field_state),
+    .est_frame_count  (est_frame_count),
+    .ren_frame_count  (ren_frame_count),
+    .field_valid      (field_state[1:0]),
+    .latest_pair      (field_state[2]),
+    .est_busy         (field_state[3]),
+    .ren_busy         (field_state[4]),
+    .ren_pair         (field_state[5]),
     .debug_entry      (debug_entry)
   );
 
