@@ -58,6 +58,47 @@ est_cons_thr and est_amb_thr, and the render frame's size as ren_w64 and
 ren_h8, with ren_field_valid and ren_pair. cfg_slant is latched as ren_slant at
 a render frame start.
 
+Both crossings use a four-phase request and acknowledge, with each level
+passed through mvi_sync and the data held on a bus while its request is up.
+The configuration bus (68 bits) is a copy of the registers that mvi_regs loads
+when a handshake starts. A handshake starts when the registers differ from that
+copy, or after a reset of either domain. The core captures the bus into the
+cfg_* registers, and cfg_valid rises with the first capture after a core reset.
+A configuration reset alone leaves cfg_valid and the captured values in place
+until the defaults arrive.
+
+The core sends a status snapshot (75 bits) whenever its previous one has been
+acknowledged. The snapshot takes these signals in one cycle:
+
+================= ====== =====================================================
+signal            width  source and meaning
+================= ====== =====================================================
+error_event       18     stream inputs, one-cycle events in STATUS bit order
+est_frame_count   16     frame sequencer
+ren_frame_count   16     frame sequencer
+field_valid       2      frame sequencer
+latest_pair       1      frame sequencer
+est_busy          1      frame sequencer
+ren_busy          1      frame sequencer
+ren_pair          1      frame sequencer
+debug_entry       19     field store, entry at cfg_debug_addr
+================= ====== =====================================================
+
+Error events collect in the core until a snapshot takes them. If a
+configuration reset cuts a handshake, the errors of that snapshot go back into
+the collection, so an event is never lost, although one that the register file
+had already taken can be reported twice. Each domain's reset also resets its
+side of both crossings through the other domain's synchronizer
+(u_reset_cfg_in_core, u_reset_core_in_cfg). After either reset, both sides stay
+idle for 16 core_clk and 4 cfg_clk cycles, so that no synchronizer still shows
+a level from before the reset when the handshakes restart. This relies on each
+reset being held for at least two cfg_clk cycles.
+
+The register port samples reg_req into a register and performs the access in
+the next cycle, so reg_ack and reg_rdata are registered and reg_ack rises two
+cycles after reg_req. A request that is up during a configuration reset is
+answered after it.
+
 Pixel stream (mvi_stream_in to its consumer)
 --------------------------------------------
 
@@ -79,6 +120,21 @@ Frame start handshake of a stream pair: each mvi_stream_in drives at_start
 frame size frame_w64 and frame_h8 valid in that cycle. The stream input
 discards the frame on a partner timeout, as the specification states, and then
 reports timeout for one cycle.
+
+Each stream input has a two-beat skid buffer, so tready, px_valid and the other
+px_* outputs come from registers. at_start is decoded from the state register.
+A stream leaves the wait at tuser only on frame_go, or on a timeout while its
+partner is not at tuser, so once both streams are at tuser they stay there
+until frame_go, and a registered frame_go is safe. An assertion checks that
+frame_go comes only while at_start is high. The partner wait counts the cycles
+in which the stream is at tuser and its partner is not, and restarts when the
+partner arrives.
+
+The stream input also drives error_event[3:0], one-cycle events in the STATUS
+order short row, long row, short frame, long frame. A long row event comes for
+every dropped beat and a long frame event for every beat dropped after the
+last row. The top level packs the four streams and the two pair timeouts into
+the 18 bits of STATUS.
 
 Pyramid to quarter banks (per view)
 -----------------------------------
