@@ -15,6 +15,9 @@ files_access_bound="rtl/mvi_pkg.sv rtl/mvi_sram_256x128.sv rtl/mvi_row_crossbar.
 files_estimator_loop="rtl/mvi_pkg.sv rtl/mvi_clock_gate.sv rtl/mvi_sram_64x256.sv rtl/mvi_sram_128x64.sv
   rtl/mvi_cost_tree.sv rtl/mvi_estimator.sv rtl/mvi_quarter_banks.sv
   tb/models/fakeram7_64x256.v tb/models/fakeram7_128x64.v $icg tests/units/estimator_loop_tb.sv"
+files_stream_in="rtl/mvi_stream_in.sv tests/units/stream_in_tb.sv"
+files_regs_cdc="rtl/mvi_sync.sv rtl/mvi_reset_sync.sv rtl/mvi_regs.sv rtl/mvi_config_sync.sv
+  tests/units/regs_cdc_tb.sv"
 
 run_bench() {
   name=$1
@@ -37,7 +40,8 @@ run_bench() {
   status=$?
   grep -v '^- ' "$build/$name/run.log" | grep -v ': ok' | tail -n 12
   last=$(grep -v '^- ' "$build/$name/run.log" | tail -n 1)
-  if [ $status -ne 0 ] || [ "$last" != "UNIT PASS" ] || grep -q 'FAIL\|%Error' "$build/$name/run.log"; then
+  if [ $status -ne 0 ] || { [ "$last" != "UNIT PASS" ] && [ "$last" != "PASS ${name}_tb" ]; } \
+      || grep -q 'FAIL\|%Error' "$build/$name/run.log"; then
     echo "$name: FAIL"
     return 1
   fi
@@ -51,7 +55,7 @@ if [ $# -gt 0 ]; then
 fi
 
 failed=0
-for name in access_bound estimator_loop; do
+for name in access_bound estimator_loop stream_in regs_cdc; do
   run_bench "$name" || failed=1
 done
 exit $failed
