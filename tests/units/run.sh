@@ -40,8 +40,11 @@ run_bench() {
   status=$?
   grep -v '^- ' "$build/$name/run.log" | grep -v ': ok' | tail -n 12
   last=$(grep -v '^- ' "$build/$name/run.log" | tail -n 1)
-  if [ $status -ne 0 ] || { [ "$last" != "UNIT PASS" ] && [ "$last" != "PASS ${name}_tb" ]; } \
-      || grep -q 'FAIL\|%Error' "$build/$name/run.log"; then
+  case $last in
+    "UNIT PASS" | "PASS ${name}_tb" | "PASS ${name}_tb,"*) passed=1 ;;
+    *) passed=0 ;;
+  esac
+  if [ $status -ne 0 ] || [ $passed -ne 1 ] || grep -q 'FAIL\|%Error' "$build/$name/run.log"; then
     echo "$name: FAIL"
     return 1
   fi
