@@ -10,6 +10,7 @@
     "rtl/mvi_sync.sv",
     "rtl/mvi_reset_sync.sv",
     "rtl/mvi_stream_in.sv",
+    "rtl/mvi_stream_relay.sv",
     "rtl/mvi_regs.sv",
     "rtl/mvi_config_sync.sv",
     "rtl/mvi_pyramid.sv",
@@ -28,16 +29,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mvi_tb",
-    "files": ["tb/mvi_tb_pkg.sv", "tb/mvi_tb.sv"],
+    "files": [
+      "tb/mvi_tb_pkg.sv",
+      "tb/mvi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -56,9 +80,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mvi_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_2048x39", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_2048x39",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_line_subpixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_subpixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -225,6 +225,11 @@ module mvi (
   logic [1:0][59:0]  ren_px_data;
   logic [1:0]        ren_px_row_last;
   logic [1:0][10:0]  ren_px_row;
+  logic [1:0]        ren_near_valid;      // stream inputs to the relays
+  logic [1:0]        ren_near_ready;
+  logic [1:0][59:0]  ren_near_data;
+  logic [1:0]        ren_near_row_last;
+  logic [1:0][10:0]  ren_near_row;
 
   assign error_event = {ren_l_timeout | ren_r_timeout, est_l_timeout | est_r_timeout,
                         ren_r_error, ren_l_error, est_r_error, est_l_error};
@@ -297,13 +302,13 @@ module mvi (
     .frame_w64        (ren_w64),
     .frame_h8         (ren_h8),
     .timeout          (ren_l_timeout),
-    .px_valid         (ren_px_valid[0]),
-    .px_ready         (ren_px_ready[0]),
-    .px_data          (ren_px_data[0]),
+    .px_valid         (ren_near_valid[0]),
+    .px_ready         (ren_near_ready[0]),
+    .px_data          (ren_near_data[0]),
     .px_frame_first   (),
-    .px_row_last      (ren_px_row_last[0]),
+    .px_row_last      (ren_near_row_last[0]),
     .px_frame_last    (),
-    .px_row           (ren_px_row[0]),
+    .px_row           (ren_near_row[0]),
     .error_event      (ren_l_error)
   );
 
@@ -323,13 +328,13 @@ module mvi (
     .frame_w64        (ren_w64),
     .frame_h8         (ren_h8),
     .timeout          (ren_r_timeout),
-    .px_valid         (ren_px_valid[1]),
-    .px_ready         (ren_px_ready[1]),
-    .px_data          (ren_px_data[1]),
+    .px_valid         (ren_near_valid[1]),
+    .px_ready         (ren_near_ready[1]),
+    .px_data          (ren_near_data[1]),
     .px_frame_first   (),
-    .px_row_last      (ren_px_row_last[1]),
+    .px_row_last      (ren_near_row_last[1]),
     .px_frame_last    (),
-    .px_row           (ren_px_row[1]),
+    .px_row           (ren_near_row[1]),
     .error_event      (ren_r_error)
   );
 
@@ -814,6 +819,26 @@ module mvi (
   logic [1:0][3:0][7:0]     wr_addr;
   logic [1:0][3:0][119:0]   wr_data;
   logic [1:0][3:0]          wr_gnt;
+
+  // RENDER STREAM RELAYS
+  // The render streams enter at the west edge and the row writer sits in the
+  // lane channel, about 360 um east, too far for a ready that turns around in
+  // one cycle.
+  for (genvar side = 0; side < 2; side++) begin : g_ren_relay
+    mvi_stream_relay #(
+      .WIDTH (72),
+      .DEPTH (4)
+    ) u_relay (
+      .clk       (core_clk),
+      .rst       (rst_core),
+      .in_valid  (ren_near_valid[side]),
+      .in_ready  (ren_near_ready[side]),
+      .in_data   ({ren_near_row[side], ren_near_row_last[side], ren_near_data[side]}),
+      .out_valid (ren_px_valid[side]),
+      .out_ready (ren_px_ready[side]),
+      .out_data  ({ren_px_row[side], ren_px_row_last[side], ren_px_data[side]})
+    );
+  end
 
   mvi_row_writer u_row_writer (
     .clk             (core_clk),
