@@ -1,9 +1,11 @@
 UNIT_BUILD ?= build/units
 ESTCORE_VERILATOR ?= verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style
 
-ESTCORE_MODELS = tb/models/fakeram7_128x64.v tb/models/fakeram7_2048x39.v tb/models/ICGx1_ASAP7_75t_R.v
+ESTCORE_MODELS = tb/models/fakeram7_128x64.v tb/models/fakeram7_2048x39.v tb/models/fakeram7_64x256.v \
+  tb/models/ICGx1_ASAP7_75t_R.v
 ESTIMATOR_RTL = rtl/mvi_pkg.sv rtl/mvi_clock_gate.sv rtl/mvi_sram_128x64.sv rtl/mvi_cost_tree.sv rtl/mvi_estimator.sv
-ESTCORE_RTL = $(ESTIMATOR_RTL) rtl/mvi_sram_2048x39.sv rtl/mvi_consistency.sv rtl/mvi_field_store.sv
+ESTCORE_RTL = $(ESTIMATOR_RTL) rtl/mvi_sram_2048x39.sv rtl/mvi_sram_64x256.sv rtl/mvi_quarter_banks.sv \
+  rtl/mvi_consistency.sv rtl/mvi_field_store.sv
 ESTCORE_CASES = step resize ramp_edges pad_rows coarse_rows
 
 .PHONY: units-estcore unit-estimator unit-estcore unit-estimator-deny
@@ -24,7 +26,7 @@ unit-estimator-deny: unit-estimator
 
 unit-estcore:
 	$(ESTCORE_VERILATOR) --top-module estcore_tb --Mdir $(UNIT_BUILD)/estcore -o estcore_tb \
-	  $(ESTCORE_MODELS) $(ESTCORE_RTL) tests/units/quarter_banks_standin.sv tests/units/estcore_tb.sv
+	  $(ESTCORE_MODELS) $(ESTCORE_RTL) tests/units/estcore_tb.sv
 	for c in $(ESTCORE_CASES); do \
 	  python3 -m tests.units.estcore_vectors $$c $(UNIT_BUILD)/estcore/vectors/$$c || exit 1; \
 	  $(UNIT_BUILD)/estcore/estcore_tb +vectors=$(UNIT_BUILD)/estcore/vectors/$$c | tee $(UNIT_BUILD)/estcore/$$c.log; \

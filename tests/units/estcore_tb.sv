@@ -173,21 +173,59 @@ module estcore_tb;
     .cc_rvalid (cc_rvalid[1])
   );
 
-  quarter_banks_standin u_view_l (
-    .clk (clk), .rst (rst), .steal_percent (10), .deny_winner (1'b0),
+  // QUARTER BANKS
+  // Random urgent pyramid writes into an unused word steal bank cycles.
+  logic         steal;
+  logic         loading = 1'b0;
+  logic [3:0]   load_mask;
+  logic [5:0]   load_addr;
+  logic [255:0] load_data [2];
+  logic [3:0]   qw_ready [2];
+
+  always_ff @(posedge clk) begin
+    steal <= ($urandom_range(99) < 10);
+  end
+
+  mvi_quarter_banks u_view_l (
+    .clk (clk), .rst (rst),
     .c_req (c_req[1]), .c_winner (c_winner[1]), .c_addr (c_addr[1]), .c_offset (c_offset[1]),
     .c_gnt (c_gnt[1]), .c_pix (c_pix[1]), .c_pix_valid (c_pix_valid[1]),
     .r_req (r_req[0]), .r_addr (r_addr[0]), .r_offset (r_offset[0]),
-    .r_gnt (r_gnt[0]), .r_pix (r_pix[0]), .r_pix_valid (r_pix_valid[0])
+    .r_gnt (r_gnt[0]), .r_pix (r_pix[0]), .r_pix_valid (r_pix_valid[0]),
+    .qw_valid (loading ? load_mask : {4{steal}}), .qw_urgent (loading ? 4'h0 : 4'hF),
+    .qw_addr (loading ? load_addr : 6'd63), .qw_data (loading ? load_data[0] : '0), .qw_ready (qw_ready[0]),
+    .ps_req (1'b0), .ps_urgent (1'b0), .ps_bank (2'd0), .ps_addr (6'd0), .ps_gnt (), .ps_rdata (),
+    .ps_rvalid ()
   );
 
-  quarter_banks_standin u_view_r (
-    .clk (clk), .rst (rst), .steal_percent (10), .deny_winner (1'b0),
+  mvi_quarter_banks u_view_r (
+    .clk (clk), .rst (rst),
     .c_req (c_req[0]), .c_winner (c_winner[0]), .c_addr (c_addr[0]), .c_offset (c_offset[0]),
     .c_gnt (c_gnt[0]), .c_pix (c_pix[0]), .c_pix_valid (c_pix_valid[0]),
     .r_req (r_req[1]), .r_addr (r_addr[1]), .r_offset (r_offset[1]),
-    .r_gnt (r_gnt[1]), .r_pix (r_pix[1]), .r_pix_valid (r_pix_valid[1])
+    .r_gnt (r_gnt[1]), .r_pix (r_pix[1]), .r_pix_valid (r_pix_valid[1]),
+    .qw_valid (loading ? load_mask : {4{steal}}), .qw_urgent (loading ? 4'h0 : 4'hF),
+    .qw_addr (loading ? load_addr : 6'd63), .qw_data (loading ? load_data[1] : '0), .qw_ready (qw_ready[1]),
+    .ps_req (1'b0), .ps_urgent (1'b0), .ps_bank (2'd0), .ps_addr (6'd0), .ps_gnt (), .ps_rdata (),
+    .ps_rvalid ()
   );
+
+  // Words are written through the pyramid port while the estimators are idle.
+  task automatic load_word(input int dy, input int addr, input logic [255:0] left, input logic [255:0] right);
+    @(negedge clk);
+    loading = 1'b1;
+    load_mask = 4'(1 << dy);
+    load_addr = 6'(addr);
+    load_data[0] = left;
+    load_data[1] = right;
+    #0.5;
+    if (qw_ready[0] != load_mask || qw_ready[1] != load_mask) begin
+      errors++;
+      $display("MISMATCH quarter bank load not accepted at once");
+    end
+    @(negedge clk);
+    loading = 1'b0;
+  endtask
 
   // BENCH DRIVERS
   // Inputs change at the falling edge and grants are sampled a quarter cycle later.
@@ -307,8 +345,7 @@ module estcore_tb;
           word_l[8 * k +: 8] = quarter_l[(4 * by + dy) * wq + x];
           word_r[8 * k +: 8] = quarter_r[(4 * by + dy) * wq + x];
         end
-        u_view_l.mem[dy][slot * 18 + w] = word_l;
-        u_view_r.mem[dy][slot * 18 + w] = word_r;
+        load_word(dy, slot * 18 + w, word_l, word_r);
       end
     end
   endtask
