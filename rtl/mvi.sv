@@ -573,15 +573,11 @@ module mvi (
     .co_lr_addr       (co_lr_addr),
     .co_lr_wdata      (co_lr_wdata),
     .co_lr_gnt        (co_lr_gnt),
-    .co_lr_rdata      (co_lr_rdata),
-    .co_lr_rvalid     (co_lr_rvalid),
     .co_rl_req        (co_rl_req),
     .co_rl_we         (co_rl_we),
     .co_rl_addr       (co_rl_addr),
     .co_rl_wdata      (co_rl_wdata),
-    .co_rl_gnt        (co_rl_gnt),
-    .co_rl_rdata      (co_rl_rdata),
-    .co_rl_rvalid     (co_rl_rvalid)
+    .co_rl_gnt        (co_rl_gnt)
   );
 
   // QUARTER ESTIMATORS
@@ -629,7 +625,6 @@ module mvi (
     .c_pix       (c_lr_pix),
     .c_pix_valid (c_lr_pix_valid),
     .r_req       (r_lr_req),
-    .r_winner    (),
     .r_addr      (r_lr_addr),
     .r_offset    (r_lr_offset),
     .r_gnt       (r_lr_gnt),
@@ -675,7 +670,6 @@ module mvi (
     .c_pix       (c_rl_pix),
     .c_pix_valid (c_rl_pix_valid),
     .r_req       (r_rl_req),
-    .r_winner    (),
     .r_addr      (r_rl_addr),
     .r_offset    (r_rl_offset),
     .r_gnt       (r_rl_gnt),
@@ -843,7 +837,7 @@ module mvi (
   mvi_row_writer u_row_writer (
     .clk             (core_clk),
     .rst             (rst_core),
-    .ren_frame_start (ren_frame_go),
+    .ren_frame_go    (ren_frame_go),
     .ren_w64         (ren_w64),
     .lines_done      (lines_done),
     .px_valid        (ren_px_valid),
@@ -895,7 +889,7 @@ module mvi (
   mvi_vector_fetch u_vector_fetch (
     .clk             (core_clk),
     .rst             (rst_core),
-    .ren_frame_start (ren_frame_go),
+    .ren_frame_go    (ren_frame_go),
     .ren_w64         (ren_w64),
     .ren_h8          (ren_h8),
     .ren_field_valid (ren_field_valid),
@@ -942,7 +936,7 @@ module mvi (
       .clk             (core_clk),
       .rst             (rst_core),
       .scan_en         (scan_en),
-      .ren_frame_start (ren_frame_go),
+      .ren_frame_go    (ren_frame_go),
       .ren_w64         (ren_w64),
       .ren_h8          (ren_h8),
       .ren_slant       (ren_slant),
@@ -970,7 +964,7 @@ module mvi (
   mvi_panel_out u_panel_out (
     .clk             (core_clk),
     .rst             (rst_core),
-    .ren_frame_start (ren_frame_go),
+    .ren_frame_go    (ren_frame_go),
     .ren_w64         (ren_w64),
     .ren_h8          (ren_h8),
     .sub_valid       (sub_valid),
