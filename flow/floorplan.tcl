@@ -5,8 +5,7 @@
 set utilization 0.52
 set core_height 200.0
 set core_margin 2.16
-set tap_distance 25.0
-set macro_columns 9
+set macro_groups 8
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,19 +28,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 set rows [expr {round($core_height / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 
-# Each row gets a tap every tap distance and an end cap at each end of each
-# piece between macro columns.
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set taps_per_row [expr {$core_width / $tap_distance + 2 * ($macro_columns + 1)}]
-  set taps_area [expr {$rows * $taps_per_row * $tap_area}]
-  set core_width [expr {($cell_area + $macro_area + $taps_area) / $utilization / $core_height}]
-}
+# The macro columns stand in eight groups of back-to-back columns, which cut
+# each row into nine pieces, each with an end cap at either end.
+set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+set taps_area [expr {$rows * 2 * ($macro_groups + 1) * $tap_area}]
+set core_width [expr {($cell_area + $macro_area + $taps_area) / $utilization / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 
 set core_x0 $core_margin

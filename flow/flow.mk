@@ -31,7 +31,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan place check-place
+.PHONY: synth floorplan place check-place check-floorplan check-equivalence check-early test-checks
 
 # SYNTHESIS
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(DONT_USE)))
@@ -65,4 +65,36 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sha
 	LAYOUT_DB=$@ LAYOUT_DEF=$(BUILD)/placed.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
 	LAYOUT_DB=$@ LAYOUT_NETLIST=$(BUILD)/placed.v $(PNR_EXE) -exit -no_init flow/write_netlist.tcl
 
-place: $(BUILD)/placed.odb
+# The placed design must be fully constrained in both modes, with legal
+# macros and connected supplies.
+$(BUILD)/placed.checked: $(BUILD)/placed.odb flow/check_flow.tcl $(SDC_FILES)
+	LAYOUT_DB=$< CHECK_SDC=constraints/func.sdc CHECK_LAYOUT=1 $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
+	  > $(BUILD)/check_func.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_func.log; exit 1)
+	LAYOUT_DB=$< CHECK_SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
+	  > $(BUILD)/check_shift.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_shift.log; exit 1)
+	grep -h "^Checks passed" $(BUILD)/check_func.log $(BUILD)/check_shift.log
+	touch $@
+
+place: $(BUILD)/placed.checked
+
+# CHECKS AFTER PLACEMENT
+check-floorplan: $(BUILD)/placed.checked
+	LAYOUT_DB=$(BUILD)/placed.odb SYNTH_NETLIST=$(BUILD)/synth.v FLOW_CONFIG=flow/config.mk \
+	  $(PNR_EXE) -exit -no_init flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
+	  || (grep -v "^read \|ORD-2011" $(BUILD)/check_floorplan.log; exit 1)
+	grep -v "^read \|ORD-2011\|generated-by" $(BUILD)/check_floorplan.log
+
+check-place: check-floorplan check-equivalence check-early
+
+# Both checks must fail on damaged inputs from tests/cases.
+test-checks: $(BUILD)/placed.checked
+	LAYOUT_DB=$(BUILD)/placed.odb FAULTY_DB=$(BUILD)/faulty.odb $(PNR_EXE) -exit -no_init tests/cases/faulty_layout.tcl
+	! LAYOUT_DB=$(BUILD)/faulty.odb CHECK_SDC=tests/cases/faulty_constraints.sdc CHECK_LAYOUT=1 \
+	  $(PNR_EXE) -exit -no_init flow/check_flow.tcl > $(BUILD)/test_check_flow.log 2>&1
+	! LAYOUT_DB=$(BUILD)/faulty.odb SYNTH_NETLIST=$(BUILD)/synth.v FLOW_CONFIG=flow/config.mk \
+	  $(PNR_EXE) -exit -no_init flow/check_floorplan.tcl > $(BUILD)/test_check_floorplan.log 2>&1
+	for fault in "matches nothing" "unconstrained endpoint" "overlap" "is not on a POWER net"; do \
+	  grep -q "$$fault" $(BUILD)/test_check_flow.log || { echo "check_flow missed: $$fault"; exit 1; }; done
+	for fault in "not MY" "not on the east edge" "does not reach scan_out" "in no chain"; do \
+	  grep -q "$$fault" $(BUILD)/test_check_floorplan.log || { echo "check_floorplan missed: $$fault"; exit 1; }; done
+	grep -h "FAIL\|MISS" $(BUILD)/test_check_flow.log $(BUILD)/test_check_floorplan.log | cut -c1-120 | sort | uniq | head -20

@@ -1,0 +1,33 @@
+# Damages a copy of the placed database for the flow's own checks: a macro
+# turned and moved onto another, a panel pin on the west edge, a supply pin
+# left open and a scan chain cut.
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set first [lindex $macros 0]
+$first setPlacementStatus PLACED
+$first setOrient R180
+$first setLocation {*}[[lindex $macros 1] getOrigin]
+$first setPlacementStatus FIRM
+
+set pin [lindex [[$block findBTerm pnl_tvalid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 0 100000 84 100024
+
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
+
+write_db $::env(FAULTY_DB)
