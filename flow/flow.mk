@@ -63,7 +63,7 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sha
 	LAYOUT_DB=$(BUILD)/global_placed.odb LAYOUT_DEF=$(BUILD)/global_placed.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
 	cp $(RESULTS)/3_place.odb $@
 	LAYOUT_DB=$@ LAYOUT_DEF=$(BUILD)/placed.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
-	LAYOUT_DB=$@ LAYOUT_NETLIST=$(BUILD)/placed.v $(PNR_EXE) -exit -no_init flow/write_netlist.tcl
+	LAYOUT_DB=$@ LAYOUT_NETLIST=$(BUILD)/placed.v TAP_CELL=TAPCELL_ASAP7_75t_R $(PNR_EXE) -exit -no_init flow/write_netlist.tcl
 
 # The placed design must be fully constrained in both modes, with legal
 # macros and connected supplies.
