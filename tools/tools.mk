@@ -7,3 +7,26 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sha
 	  > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(BUILD)/synth.log
 	python3 flow/count_cells.py $@ --out $(BUILD)/synth_counts.txt
+
+# EQUIVALENCE
+# The placed netlist against the RTL, in functional mode: scan_en held at 0 and
+# the scan outputs, which the RTL leaves unused, taken off both designs.
+EQUIV = $(realpath $(BUILD))/equiv
+comma := ,
+empty :=
+space := $(empty) $(empty)
+SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+check-equivalence: $(BUILD)/placed.checked
+	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	gatesyn ref --top mvi $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV)/in/findings.txt -o $(EQUIV)/in/ref.v $(RTL_FILES) > $(EQUIV)/ref.log 2>&1
+	python3 tools/strip_scan_outputs.py $(BUILD)/placed.v $(EQUIV)/in/placed.v
+	cp -r $(BUILD)/stages $(EQUIV)/in/stages
+	cp tools/equiv_job.yaml $(EQUIV)/job.yaml
+	echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))]" >> $(EQUIV)/job.yaml
+	echo "threads: $(THREADS)" >> $(EQUIV)/job.yaml
+	cd $(EQUIV) && eqcheck --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
+	tail -5 $(EQUIV)/run.log
