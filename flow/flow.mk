@@ -98,3 +98,9 @@ test-checks: $(BUILD)/placed.checked
 	for fault in "not MY" "not on the east edge" "does not reach scan_out" "in no chain"; do \
 	  grep -q "$$fault" $(BUILD)/test_check_floorplan.log || { echo "check_floorplan missed: $$fault"; exit 1; }; done
 	grep -h "FAIL\|MISS" $(BUILD)/test_check_flow.log $(BUILD)/test_check_floorplan.log | cut -c1-120 | sort | uniq | head -20
+
+# Sign-off's early checks on the placed DEF: constraints against the locked
+# limits, exceptions and taps.
+SIGNOFF_CONFIG ?= signoff/mvi.toml
+check-early: $(BUILD)/placed.checked
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
