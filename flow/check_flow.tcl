@@ -96,6 +96,14 @@ if {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT)} {
   }
 }
 
+# TIMING
+# Slack at the slow corner on placement wires, for the record; it is no check.
+if {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT)} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  puts [format "Setup at SS: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+}
+
 if {$faults} {
   puts "$faults faults in $::env(LAYOUT_DB) under $::env(CHECK_SDC)"
   exit 1

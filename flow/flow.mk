@@ -67,12 +67,14 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sha
 
 # The placed design must be fully constrained in both modes, with legal
 # macros and connected supplies.
-$(BUILD)/placed.checked: $(BUILD)/placed.odb flow/check_flow.tcl $(SDC_FILES)
-	LAYOUT_DB=$< CHECK_SDC=constraints/func.sdc CHECK_LAYOUT=1 $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
+$(eval $(call stamp,checks,$(BUILD)/placed.odb flow/check_flow.tcl $(SDC_FILES)))
+
+$(BUILD)/placed.checked: $(STAMPS)/checks.sha
+	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=constraints/func.sdc CHECK_LAYOUT=1 $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
 	  > $(BUILD)/check_func.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_func.log; exit 1)
-	LAYOUT_DB=$< CHECK_SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
+	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
 	  > $(BUILD)/check_shift.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_shift.log; exit 1)
-	grep -h "^Checks passed" $(BUILD)/check_func.log $(BUILD)/check_shift.log
+	grep -h "^Setup at SS\|^Checks passed" $(BUILD)/check_func.log $(BUILD)/check_shift.log
 	touch $@
 
 place: $(BUILD)/placed.checked

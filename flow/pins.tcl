@@ -8,7 +8,25 @@ set die_width [expr {double([$die dx]) / $dbu}]
 
 set_io_pin_constraint -region left:* -pin_names [get_ports {est_* ren_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports pnl_*]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {reg_* *_clk *_rst_n scan_*}]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports {core_rst_n scan_*}]
+
+# The register port and its clock and reset come in under the control channel,
+# between the eighth and cost banks and the field banks, where the register
+# file sits at the south end.
+set channel_start 0
+set channel_end $die_width
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[string match u_coarse.* $name] || [string match u_estimator_*.* $name]} {
+    if {[[$inst getMaster] isBlock]} {
+      set channel_start [expr {max($channel_start, double([$box xMax]) / $dbu)}]
+    }
+  } elseif {[string match u_field_store.* $name] && [[$inst getMaster] isBlock]} {
+    set channel_end [expr {min($channel_end, double([$box xMin]) / $dbu)}]
+  }
+}
+set_io_pin_constraint -region bottom:$channel_start-$channel_end -pin_names [get_ports {reg_* cfg_clk cfg_rst_n}]
 
 # The core clock enters at the middle of the south edge, under the field
 # group, where its trunk starts.
