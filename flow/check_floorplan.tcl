@@ -1,6 +1,3 @@
-# Holds a placed database and the flow's settings to the floorplan and scan
-# targets, and exits with 1 on any miss. LAYOUT_DB names the database,
-# SYNTH_NETLIST the synthesized netlist.
 set utilization 0.52
 set utilization_tolerance 0.005
 set macro_halo 2.0

@@ -1,7 +1,3 @@
-# Checks a placed database in one mode, and exits with 1 on any fault:
-# constraints that match nothing or leave endpoints untimed, illegal macros and
-# unconnected supplies. LAYOUT_DB names the database, CHECK_SDC the mode's
-# constraints; CHECK_LAYOUT=1 adds the physical checks.
 set faults 0
 proc fault {text} {
   global faults

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the cells of a flat ASAP7 netlist by threshold and kind, and holds it to the Vt mix."""
 import argparse
 import collections
 import re

@@ -1,9 +1,7 @@
-# Damages a copy of the placed database for the flow's own checks: a macro
-# turned and moved onto another, a panel pin on the west edge, a supply pin
-# left open and a scan chain cut.
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 
+# MACRO TURNED ONTO ANOTHER
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -16,12 +14,14 @@ $first setOrient R180
 $first setLocation {*}[[lindex $macros 1] getOrigin]
 $first setPlacementStatus FIRM
 
+# PANEL PIN ON THE WEST EDGE
 set pin [lindex [[$block findBTerm pnl_tvalid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 0 100000 84 100024
 
+# SCAN CHAIN CUT AND SUPPLY OPEN
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
