@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copies a flat netlist with the scan outputs made inner wires, for the equivalence check."""
 import re
 import sys
 

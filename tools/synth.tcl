@@ -1,4 +1,3 @@
-# Usage: gatesyn tools/synth.tcl OUT_DIR THREADS SDC RTL_FILES..
 lassign $argv out_dir threads sdc
 set rtl_files [lrange $argv 3 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
