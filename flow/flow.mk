@@ -31,7 +31,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan place check-place check-floorplan check-equivalence check-early test-checks
+.PHONY: synth floorplan place check-place check-floorplan check-equivalence check-early test-checks power-sources
 
 # SYNTHESIS
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(DONT_USE)))
@@ -106,3 +106,8 @@ test-checks: $(BUILD)/placed.checked
 SIGNOFF_CONFIG ?= signoff/mvi.toml
 check-early: $(BUILD)/placed.checked
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+
+# Supply feed points for sign-off's drop analysis, from the placed grid.
+power-sources: $(BUILD)/placed.checked
+	LAYOUT_DB=$(BUILD)/placed.odb SOURCES_TOML=$(BUILD)/power_sources.toml \
+	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
