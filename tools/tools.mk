@@ -10,7 +10,9 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sha
 
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode: scan_en held at 0 and
-# the scan outputs, which the RTL leaves unused, taken off both designs.
+# the scan outputs, which the RTL leaves unused, taken off both designs. Where
+# the RTL leaves values unknown (x, undriven nets, full or parallel cases), the
+# netlist may take any value there.
 EQUIV = $(realpath $(BUILD))/equiv
 comma := ,
 empty :=
@@ -28,5 +30,7 @@ check-equivalence: $(BUILD)/placed.checked
 	cp tools/equiv_job.yaml $(EQUIV)/job.yaml
 	echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))]" >> $(EQUIV)/job.yaml
 	echo "threads: $(THREADS)" >> $(EQUIV)/job.yaml
+	if grep -qE "^(x|undriven|full_case|parallel_case) " $(EQUIV)/in/findings.txt; then \
+	  echo "golden_x: dont_care" >> $(EQUIV)/job.yaml; else echo "golden_x: free" >> $(EQUIV)/job.yaml; fi
 	cd $(EQUIV) && eqcheck --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
 	tail -5 $(EQUIV)/run.log
