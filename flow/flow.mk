@@ -66,8 +66,8 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sha
 	LAYOUT_DB=$@ LAYOUT_NETLIST=$(BUILD)/placed.v TAP_CELL=TAPCELL_ASAP7_75t_R $(PNR_EXE) -exit -no_init flow/write_netlist.tcl
 
 # The placed design must be fully constrained in both modes, with legal
-# macros and connected supplies.
-$(eval $(call stamp,checks,$(BUILD)/placed.odb flow/check_flow.tcl $(SDC_FILES)))
+# macros, connected supplies and the Vt mix kept.
+$(eval $(call stamp,checks,$(BUILD)/placed.odb flow/check_flow.tcl flow/count_cells.py $(SDC_FILES)))
 
 $(BUILD)/placed.checked: $(STAMPS)/checks.sha
 	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=constraints/func.sdc CHECK_LAYOUT=1 $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
@@ -75,6 +75,7 @@ $(BUILD)/placed.checked: $(STAMPS)/checks.sha
 	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
 	  > $(BUILD)/check_shift.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_shift.log; exit 1)
 	grep -h "^Setup at SS\|^Checks passed" $(BUILD)/check_func.log $(BUILD)/check_shift.log
+	python3 flow/count_cells.py $(BUILD)/placed.v --out $(BUILD)/placed_counts.txt
 	touch $@
 
 place: $(BUILD)/placed.checked
