@@ -1,6 +1,6 @@
 BUILD ?= build/mvi
 THREADS ?= 8
-RTL_FILES ?= rtl/mvi_pkg.sv $(filter-out rtl/mvi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/mvi.sdc
 MACROS = fakeram7_64x256 fakeram7_128x64 fakeram7_2048x39 fakeram_256x128
 
