@@ -133,6 +133,9 @@ foreach row [$block getRows] {
 proc blocked {x0 y0 x1 y1} {
   upvar block block
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
       return 1

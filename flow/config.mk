@@ -21,6 +21,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_FLOORPLAN_TCL = $(MVI_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(MVI_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MVI_ROOT)/flow/macro_place.tcl
+# Rows stop 2 um from each macro. The 10 um halos become soft blockages that
+# steer global placement only, so legalization may still fill the channels;
+# without them the placed setup slack was several times worse.
+export MACRO_PLACE_HALO = 10 10
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_TAPCELL_TCL = $(MVI_ROOT)/flow/tap_keepouts.tcl

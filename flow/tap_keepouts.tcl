@@ -4,6 +4,9 @@
 set block [ord::get_db_block]
 set removed 0
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set area [$blockage getBBox]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
