@@ -1,0 +1,802 @@
+// Renderer lane: every fourth subpixel of a panel line, sampled from both views and blended.
+module mvi_lane #(
+  parameter int LANE = 0
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  // RENDER FRAME
+  input  logic                       ren_frame_start,
+  input  logic [4:0]                 ren_w64,
+  input  logic [7:0]                 ren_h8,
+  input  logic [2:0]                 ren_slant,
+  input  logic [10:0]                rows_complete,
+
+  // BLOCK VECTORS
+  input  logic                       vec_valid,
+  input  logic [7:0]                 vec_dl,
+  input  logic                       vec_occ_l,
+  input  logic                       vec_occ_r,
+  output logic                       vec_take,
+
+  // WORD REQUESTS, SIDE 0 LEFT VIEW, SIDE 1 RIGHT VIEW
+  output logic [1:0]                 rd_req,
+  output logic [1:0][1:0]            rd_bank,
+  output logic [1:0][7:0]            rd_addr,
+  output logic [1:0][1:0]            rd_tag,
+  input  logic [1:0]                 rd_gnt,
+
+  // WORD RETURNS, ONE A BANK
+  input  logic [1:0][3:0]            ret_valid,
+  input  logic [1:0][3:0][1:0]       ret_tag,
+  input  logic [1:0][3:0][119:0]     ret_data,
+
+  // SUBPIXELS
+  output logic                       sub_valid,
+  output logic [9:0]                 sub_data,
+  input  logic                       sub_credit       // three entries freed in the output buffer
+);
+
+  localparam int QUEUE = 8;             // subpixels between address and blend stage
+  localparam int OUT_BUFFER = 8;        // output buffer entries of this lane
+
+  // CLOCK GATE
+  logic busy;
+  logic lane_clk;
+
+  mvi_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // VIEW WEIGHT
+  function automatic logic [8:0] weight(input logic [2:0] view);
+    case (view)
+      3'd0:    weight = 9'd0;
+      3'd1:    weight = 9'd37;
+      3'd2:    weight = 9'd73;
+      3'd3:    weight = 9'd110;
+      3'd4:    weight = 9'd146;
+      3'd5:    weight = 9'd183;
+      3'd6:    weight = 9'd219;
+      default: weight = 9'd256;
+    endcase
+  endfunction
+
+  // Subpixel colour c of pixel k of a row word.
+  function automatic logic [9:0] component(input logic [119:0] word, input logic [1:0] k, input logic [1:0] c);
+    logic [29:0] pixel;
+    pixel = word[30 * k +: 30];
+    case (c)
+      2'd0:    component = pixel[29:20];
+      2'd1:    component = pixel[19:10];
+      default: component = pixel[9:0];
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // SUBPIXEL GENERATOR
+  // ==========================================================================
+  logic        advance;                 // address pipeline moves
+  logic        frame_run;
+  logic        active;
+  logic [11:0] line;
+  logic [11:0] x;
+  logic [1:0]  c;
+  logic [2:0]  v;
+  logic [6:0]  bx;
+  logic [4:0]  nsub;
+  logic [7:0]  cur_dl;
+  logic        cur_occ_l;
+  logic        cur_occ_r;
+  logic        row_ready;
+  logic        line_start;
+  logic        emit;
+  logic        last_in_block;
+  logic        last_in_line;
+  logic [2:0]  start_view;
+
+  assign row_ready     = rows_complete > line[11:1];
+  assign line_start    = frame_run && !active && row_ready;
+  assign emit          = active && advance && (nsub != 5'd0 || vec_valid);
+  assign vec_take      = emit && nsub == 5'd0;
+  assign last_in_block = nsub == 5'd23;
+  assign last_in_line  = last_in_block && bx == {ren_w64, 2'b00} - 7'd1;
+  assign start_view    = 3'(LANE) + 3'(ren_slant * line[2:0]);
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      frame_run <= 1'b0;
+      active    <= 1'b0;
+      line      <= '0;
+    end else if (ren_frame_start) begin
+      frame_run <= 1'b1;
+      active    <= 1'b0;
+      line      <= '0;
+    end else if (line_start) begin
+      active <= 1'b1;
+    end else if (emit && last_in_line) begin
+      active <= 1'b0;
+      line   <= line + 1'b1;
+      if (line == {ren_h8, 4'b0000} - 12'd1) begin
+        frame_run <= 1'b0;
+      end
+    end
+  end
+
+  // Lane k starts the line at subpixel s = k and steps s by 4.
+  always_ff @(posedge lane_clk) begin
+    if (line_start) begin
+      x    <= LANE == 3 ? 12'd1 : 12'd0;
+      c    <= LANE == 3 ? 2'd0 : 2'(LANE);
+      v    <= start_view;
+      bx   <= '0;
+      nsub <= '0;
+    end else if (emit) begin
+      x    <= x + (c == 2'd2 ? 12'd2 : 12'd1);
+      c    <= c == 2'd0 ? 2'd1 : (c == 2'd1 ? 2'd2 : 2'd0);
+      v    <= {~v[2], v[1:0]};
+      nsub <= last_in_block ? 5'd0 : nsub + 1'b1;
+      bx   <= bx + 7'(last_in_block);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (vec_take) begin
+      cur_dl    <= vec_dl;
+      cur_occ_l <= vec_occ_l;
+      cur_occ_r <= vec_occ_r;
+    end
+  end
+
+  // ==========================================================================
+  // POSITIONS
+  // ==========================================================================
+  // Stage 1: subpixel and its block vector.
+  logic        s1_valid;
+  logic [11:0] s1_x;
+  logic [1:0]  s1_c;
+  logic [2:0]  s1_v;
+  logic [7:0]  s1_dl;
+  logic        s1_occ_l;
+  logic        s1_occ_r;
+  logic        s1_first;
+  logic        s1_half;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (advance) begin
+      s1_x     <= x;
+      s1_c     <= c;
+      s1_v     <= v;
+      s1_dl    <= nsub == 5'd0 ? vec_dl : cur_dl;
+      s1_occ_l <= nsub == 5'd0 ? vec_occ_l : cur_occ_l;
+      s1_occ_r <= nsub == 5'd0 ? vec_occ_r : cur_occ_r;
+      s1_first <= nsub == 5'd0 && bx == 7'd0;
+      s1_half  <= line[1];
+    end
+  end
+
+  // Stage 2: partial products of A dL and (256 - A) dL.
+  logic        s2_valid;
+  logic [11:0] s2_x;
+  logic [1:0]  s2_c;
+  logic [2:0]  s2_v;
+  logic        s2_occ_l;
+  logic        s2_occ_r;
+  logic        s2_first;
+  logic        s2_half;
+  logic [12:0] s2_left_low;
+  logic [12:0] s2_left_high;
+  logic [12:0] s2_right_low;
+  logic [12:0] s2_right_high;
+  logic [8:0]  s1_weight;
+  logic [8:0]  s1_weight_right;
+
+  assign s1_weight       = weight(s1_v);
+  assign s1_weight_right = weight(~s1_v);       // 256 - A
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else if (advance) begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (advance) begin
+      s2_x          <= s1_x;
+      s2_c          <= s1_c;
+      s2_v          <= s1_v;
+      s2_occ_l      <= s1_occ_l;
+      s2_occ_r      <= s1_occ_r;
+      s2_first      <= s1_first;
+      s2_half       <= s1_half;
+      s2_left_low   <= s1_weight * s1_dl[3:0];
+      s2_left_high  <= s1_weight * s1_dl[7:4];
+      s2_right_low  <= s1_weight_right * s1_dl[3:0];
+      s2_right_high <= s1_weight_right * s1_dl[7:4];
+    end
+  end
+
+  // Stage 3: shifts in sixteenths, (A d) >> 4 = (A dL) >> 2 with d = 4 dL.
+  logic        s3_valid;
+  logic [11:0] s3_x;
+  logic [1:0]  s3_c;
+  logic [2:0]  s3_v;
+  logic        s3_occ_l;
+  logic        s3_occ_r;
+  logic        s3_first;
+  logic        s3_half;
+  logic [14:0] s3_left_shift;
+  logic [14:0] s3_right_shift;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else if (advance) begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (advance) begin
+      s3_x             <= s2_x;
+      s3_c             <= s2_c;
+      s3_v             <= s2_v;
+      s3_occ_l         <= s2_occ_l;
+      s3_occ_r         <= s2_occ_r;
+      s3_first         <= s2_first;
+      s3_half          <= s2_half;
+      s3_left_shift    <= 15'((17'(s2_left_low) + {s2_left_high, 4'b0000}) >> 2);
+      s3_right_shift   <= 15'((17'(s2_right_low) + {s2_right_high, 4'b0000}) >> 2);
+    end
+  end
+
+  // Stage 4: unclamped positions.
+  logic               s4_valid;
+  logic [1:0]         s4_c;
+  logic [2:0]         s4_v;
+  logic               s4_occ_l;
+  logic               s4_occ_r;
+  logic               s4_first;
+  logic               s4_half;
+  logic signed [17:0] s4_left_raw;
+  logic signed [17:0] s4_right_raw;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+    end else if (advance) begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (advance) begin
+      s4_c         <= s3_c;
+      s4_v         <= s3_v;
+      s4_occ_l     <= s3_occ_l;
+      s4_occ_r     <= s3_occ_r;
+      s4_first     <= s3_first;
+      s4_half      <= s3_half;
+      s4_left_raw  <= signed'({3'b000, s3_x, 3'b000}) + signed'({3'b000, s3_left_shift});
+      s4_right_raw <= signed'({3'b000, s3_x, 3'b000}) - signed'({3'b000, s3_right_shift});
+    end
+  end
+
+  // Stage 5: positions clamped into the row, held while words are allocated.
+  logic               al_valid;
+  logic [1:0]         al_c;
+  logic [2:0]         al_v;
+  logic               al_occ_l;
+  logic               al_occ_r;
+  logic               al_first;
+  logic               al_half;
+  logic [1:0][14:0]   al_pos;
+  logic signed [17:0] row_end;
+
+  assign row_end = signed'({3'b000, ren_w64, 10'd0}) - 18'sd16;
+
+  function automatic logic [14:0] clamp(input logic signed [17:0] raw, input logic signed [17:0] limit);
+    if (raw < 0) begin
+      clamp = '0;
+    end else if (raw > limit) begin
+      clamp = limit[14:0];
+    end else begin
+      clamp = raw[14:0];
+    end
+  endfunction
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      al_valid <= 1'b0;
+    end else if (advance) begin
+      al_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (advance) begin
+      al_c      <= s4_c;
+      al_v      <= s4_v;
+      al_occ_l  <= s4_occ_l;
+      al_occ_r  <= s4_occ_r;
+      al_first  <= s4_first;
+      al_half   <= s4_half;
+      al_pos[0] <= clamp(s4_left_raw, row_end);
+      al_pos[1] <= clamp(s4_right_raw, row_end);
+    end
+  end
+
+  // ==========================================================================
+  // WORD SLOTS
+  // ==========================================================================
+  // Slot g = {side, view bit, j}: two words a view and side.
+  logic [7:0]        slot_ok;           // tag is a word of the current line
+  logic [7:0][8:0]   slot_word;
+  logic [7:0]        slot_pending;      // request on its way
+  logic [7:0]        slot_filled;
+  logic [7:0][3:0]   slot_refs;         // queued subpixels that use the slot
+  logic [7:0][119:0] slot_data;
+
+  // ADDRESS STAGE
+  logic              flushed;
+  logic              flush;
+  logic              push;
+  logic              queue_full;
+  logic [1:0]        skid_valid;
+  logic [1:0][8:0]   need_word;
+  logic [1:0][8:0]   next_word;
+  logic [1:0][1:0]   need_pixel;
+  logic [1:0][3:0]   need_frac;
+  logic [1:0]        straddle;
+  logic [1:0]        alloc;
+  logic [1:0]        alloc_slot;
+  logic [1:0][8:0]   alloc_word;
+  logic [1:0]        side_ready;
+  logic [1:0]        slot_a;
+  logic [1:0]        slot_b;
+  logic [7:0]        alloc_onehot;
+  logic              view_bit;
+
+  assign view_bit = al_v[2];
+  assign flush    = al_valid && al_first && !flushed;
+
+  always_comb begin
+    alloc_onehot = '0;
+    for (int s = 0; s < 2; s++) begin
+      logic [1:0] has_first;
+      logic [1:0] has_second;
+      logic [1:0] free;
+      logic       miss_first;
+      logic       miss_second;
+
+      need_word[s]  = al_pos[s][14:6];
+      need_pixel[s] = al_pos[s][5:4];
+      need_frac[s]  = al_pos[s][3:0];
+      straddle[s]   = need_frac[s] != 4'd0 && need_pixel[s] == 2'd3;
+      next_word[s]  = need_word[s] + 9'd1;
+
+      for (int j = 0; j < 2; j++) begin
+        int g;
+        g = s * 4 + int'(view_bit) * 2 + j;
+        has_first[j]  = slot_ok[g] && slot_word[g] == need_word[s];
+        has_second[j] = slot_ok[g] && slot_word[g] == next_word[s];
+        free[j]       = slot_refs[g] == 4'd0 && !slot_pending[g] && !has_first[j] && !(straddle[s] && has_second[j]);
+      end
+
+      miss_first  = has_first == 2'b00;
+      miss_second = straddle[s] && has_second == 2'b00;
+
+      alloc_slot[s] = !free[0];
+      alloc_word[s] = miss_first ? need_word[s] : next_word[s];
+      alloc[s]      = al_valid && !flush && (miss_first || miss_second) && free != 2'b00 && !skid_valid[s];
+      side_ready[s] = (!miss_first && !miss_second) || (alloc[s] && !(miss_first && miss_second));
+
+      slot_a[s] = miss_first ? alloc_slot[s] : has_first[1];
+      if (!straddle[s]) begin
+        slot_b[s] = slot_a[s];
+      end else begin
+        slot_b[s] = miss_second ? alloc_slot[s] : has_second[1];
+      end
+
+      if (alloc[s]) begin
+        alloc_onehot[s * 4 + int'(view_bit) * 2 + int'(alloc_slot[s])] = 1'b1;
+      end
+    end
+  end
+
+  assign push    = al_valid && !flush && side_ready == 2'b11 && !queue_full;
+  assign advance = !al_valid || push;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      flushed <= 1'b0;
+    end else if (push) begin
+      flushed <= 1'b0;
+    end else if (flush) begin
+      flushed <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // REQUEST PORTS
+  // ==========================================================================
+  logic [1:0]      request_first;       // request is in its first cycle
+  logic [1:0][1:0] skid_bank;
+  logic [1:0][7:0] skid_addr;
+  logic [1:0][1:0] skid_tag;
+
+  for (genvar s = 0; s < 2; s++) begin : g_port
+    logic [1:0] new_bank;
+    logic [7:0] new_addr;
+    logic [1:0] new_tag;
+    logic       head_free;
+
+    assign new_bank  = alloc_word[s][1:0];
+    assign new_addr  = (al_half ? 8'd120 : 8'd0) + {1'b0, alloc_word[s][8:2]};
+    assign new_tag   = {view_bit, alloc_slot[s]};
+    assign head_free = !rd_req[s] || rd_gnt[s];
+
+    always_ff @(posedge lane_clk) begin
+      if (rst) begin
+        rd_req[s]        <= 1'b0;
+        skid_valid[s]    <= 1'b0;
+        request_first[s] <= 1'b0;
+      end else if (head_free) begin
+        rd_req[s]        <= skid_valid[s] || alloc[s];
+        skid_valid[s]    <= skid_valid[s] && alloc[s];
+        request_first[s] <= skid_valid[s] || alloc[s];
+      end else begin
+        skid_valid[s]    <= skid_valid[s] || alloc[s];
+        request_first[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge lane_clk) begin
+      if (head_free) begin
+        if (skid_valid[s]) begin
+          rd_bank[s] <= skid_bank[s];
+          rd_addr[s] <= skid_addr[s];
+          rd_tag[s]  <= skid_tag[s];
+        end else if (alloc[s]) begin
+          rd_bank[s] <= new_bank;
+          rd_addr[s] <= new_addr;
+          rd_tag[s]  <= new_tag;
+        end
+      end
+    end
+
+    always_ff @(posedge lane_clk) begin
+      if (alloc[s] && (!head_free || skid_valid[s])) begin
+        skid_bank[s] <= new_bank;
+        skid_addr[s] <= new_addr;
+        skid_tag[s]  <= new_tag;
+      end
+    end
+  end : g_port
+
+  // ==========================================================================
+  // WORD RETURNS
+  // ==========================================================================
+  // Each slot selects among the four banks of its side by the returning tag,
+  // because two banks can return to one lane in the same cycle.
+  logic [7:0]        fill;
+  logic [7:0][119:0] fill_data;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      fill[g]      = 1'b0;
+      fill_data[g] = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (ret_valid[g / 4][b] && ret_tag[g / 4][b] == 2'(g % 4)) begin
+          fill[g]      = 1'b1;
+          fill_data[g] = fill_data[g] | ret_data[g / 4][b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int g = 0; g < 8; g++) begin
+      if (fill[g]) begin
+        slot_data[g] <= fill_data[g];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // QUEUE TO THE BLEND STAGE
+  // ==========================================================================
+  typedef struct packed {
+    logic [1:0]      c;
+    logic [2:0]      v;
+    logic            occ_l;
+    logic            occ_r;
+    logic [1:0]      slot_a;
+    logic [1:0]      slot_b;
+    logic [1:0][1:0] pixel;
+    logic [1:0][3:0] frac;
+  } queue_entry_t;
+
+  queue_entry_t [QUEUE-1:0] queue;
+  logic [3:0]               queue_write;
+  logic [3:0]               queue_read;
+  logic                     queue_empty;
+  queue_entry_t             head;
+  logic [1:0][2:0]          head_slot_a;
+  logic [1:0][2:0]          head_slot_b;
+  logic                     head_ready;
+  logic                     retire;
+  logic [3:0]               credit;
+
+  assign queue_empty = queue_write == queue_read;
+  assign queue_full  = queue_write == {~queue_read[3], queue_read[2:0]};
+  assign head        = queue[queue_read[2:0]];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      head_slot_a[s] = {1'(s), head.v[2], head.slot_a[s]};
+      head_slot_b[s] = {1'(s), head.v[2], head.slot_b[s]};
+    end
+  end
+
+  assign head_ready = slot_filled[head_slot_a[0]] && slot_filled[head_slot_b[0]]
+                   && slot_filled[head_slot_a[1]] && slot_filled[head_slot_b[1]];
+  assign retire     = !queue_empty && head_ready && credit != 4'd0;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      queue_write <= queue_write + 4'(push);
+      queue_read  <= queue_read + 4'(retire);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (push) begin
+      queue[queue_write[2:0]].c      <= al_c;
+      queue[queue_write[2:0]].v      <= al_v;
+      queue[queue_write[2:0]].occ_l  <= al_occ_l;
+      queue[queue_write[2:0]].occ_r  <= al_occ_r;
+      queue[queue_write[2:0]].slot_a <= slot_a;
+      queue[queue_write[2:0]].slot_b <= slot_b;
+      queue[queue_write[2:0]].pixel  <= need_pixel;
+      queue[queue_write[2:0]].frac   <= need_frac;
+    end
+  end
+
+  // SLOT STATE
+  logic [7:0] use_push;
+  logic [7:0] use_retire;
+
+  always_comb begin
+    use_push   = '0;
+    use_retire = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (push) begin
+        use_push[s * 4 + int'(view_bit) * 2 + int'(slot_a[s])] = 1'b1;
+        use_push[s * 4 + int'(view_bit) * 2 + int'(slot_b[s])] = 1'b1;
+      end
+      if (retire) begin
+        use_retire[head_slot_a[s]] = 1'b1;
+        use_retire[head_slot_b[s]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      slot_ok      <= '0;
+      slot_pending <= '0;
+      slot_filled  <= '0;
+      slot_refs    <= '0;
+    end else begin
+      for (int g = 0; g < 8; g++) begin
+        slot_refs[g] <= slot_refs[g] + 4'(use_push[g]) - 4'(use_retire[g]);
+        if (alloc_onehot[g]) begin
+          slot_ok[g]      <= 1'b1;
+          slot_pending[g] <= 1'b1;
+          slot_filled[g]  <= 1'b0;
+        end else begin
+          if (flush) begin
+            slot_ok[g] <= 1'b0;
+          end
+          if (fill[g]) begin
+            slot_pending[g] <= 1'b0;
+            slot_filled[g]  <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (alloc[s]) begin
+        slot_word[s * 4 + int'(view_bit) * 2 + int'(alloc_slot[s])] <= alloc_word[s];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // BLEND
+  // ==========================================================================
+  // Stage B1: the four source components.
+  logic            b1_valid;
+  logic [1:0][9:0] b1_first_px;
+  logic [1:0][9:0] b1_second_px;
+  logic [1:0][3:0] b1_frac;
+  logic [2:0]      b1_v;
+  logic            b1_occ_l;
+  logic            b1_occ_r;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      b1_valid <= 1'b0;
+    end else begin
+      b1_valid <= retire;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (retire) begin
+      for (int s = 0; s < 2; s++) begin
+        b1_first_px[s]  <= component(slot_data[head_slot_a[s]], head.pixel[s], head.c);
+        b1_second_px[s] <= component(slot_data[head_slot_b[s]], head.pixel[s] + 2'd1, head.c);
+      end
+      b1_frac  <= head.frac;
+      b1_v     <= head.v;
+      b1_occ_l <= head.occ_l;
+      b1_occ_r <= head.occ_r;
+    end
+  end
+
+  // Stage B2: interpolated samples SL and SR.
+  logic            b2_valid;
+  logic [1:0][9:0] b2_sample;
+  logic [2:0]      b2_v;
+  logic            b2_occ_l;
+  logic            b2_occ_r;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      b2_valid <= 1'b0;
+    end else begin
+      b2_valid <= b1_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (b1_valid) begin
+      for (int s = 0; s < 2; s++) begin
+        b2_sample[s] <= 10'((15'(b1_first_px[s]) * 15'(5'd16 - 5'(b1_frac[s])) + 15'(b1_second_px[s]) * 15'(b1_frac[s])) >> 4);
+      end
+      b2_v     <= b1_v;
+      b2_occ_l <= b1_occ_l;
+      b2_occ_r <= b1_occ_r;
+    end
+  end
+
+  // Stage B3: weighted samples.
+  logic            b3_valid;
+  logic [17:0]     b3_left;
+  logic [17:0]     b3_right;
+  logic [1:0][9:0] b3_sample;
+  logic            b3_occ_l;
+  logic            b3_occ_r;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      b3_valid <= 1'b0;
+    end else begin
+      b3_valid <= b2_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (b2_valid) begin
+      b3_left   <= b2_sample[0] * weight(~b2_v);
+      b3_right  <= b2_sample[1] * weight(b2_v);
+      b3_sample <= b2_sample;
+      b3_occ_l  <= b2_occ_l;
+      b3_occ_r  <= b2_occ_r;
+    end
+  end
+
+  // Stage B4: visibility select.
+  logic [9:0] blend;
+
+  assign blend = 10'((b3_left + b3_right) >> 8);
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      sub_valid <= 1'b0;
+    end else begin
+      sub_valid <= b3_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (b3_valid) begin
+      if (b3_occ_r && !b3_occ_l) begin
+        sub_data <= b3_sample[0];
+      end else if (b3_occ_l && !b3_occ_r) begin
+        sub_data <= b3_sample[1];
+      end else begin
+        sub_data <= blend;
+      end
+    end
+  end
+
+  // OUTPUT CREDITS
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      credit <= 4'(OUT_BUFFER);
+    end else begin
+      credit <= credit - 4'(retire) + (sub_credit ? 4'd3 : 4'd0);
+    end
+  end
+
+  // ==========================================================================
+  // ACTIVITY
+  // ==========================================================================
+  assign busy = active || line_start || ren_frame_start || sub_credit
+             || s1_valid || s2_valid || s3_valid || s4_valid || al_valid
+             || !queue_empty || b1_valid || b2_valid || b3_valid || sub_valid
+             || rd_req != 2'b00 || skid_valid != 2'b00 || slot_pending != 8'd0;
+
+  // ==========================================================================
+  // ASSERTIONS
+  // ==========================================================================
+  function automatic logic queued_use(input logic [2:0] g);
+    queued_use = 1'b0;
+    for (int i = 0; i < QUEUE; i++) begin
+      logic [3:0] position;
+      position = queue_read + 4'(i);
+      if (position != queue_write && 4'(i) < queue_write - queue_read) begin
+        for (int s = 0; s < 2; s++) begin
+          if ({1'(s), queue[position[2:0]].v[2], queue[position[2:0]].slot_a[s]} == g
+           || {1'(s), queue[position[2:0]].v[2], queue[position[2:0]].slot_b[s]} == g) begin
+            queued_use = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  for (genvar g = 0; g < 8; g++) begin : g_slot_check
+    // No slot is refilled while a queued subpixel still uses its word.
+    as_refill_unused : assert property (@(posedge clk) disable iff (rst) alloc_onehot[g] |-> !queued_use(3'(g)));
+    as_fill_pending  : assert property (@(posedge clk) disable iff (rst) fill[g] |-> slot_pending[g]);
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_bound_check
+    for (genvar t = 0; t < 4; t++) begin : g_tag
+      // Access bound: a request granted in its first cycle is in its slot five cycles later.
+      logic granted_at_once;
+
+      assign granted_at_once = rd_req[s] && request_first[s] && rd_gnt[s] && rd_tag[s] == 2'(t);
+
+      as_access_bound : assert property (@(posedge clk) disable iff (rst)
+        $past(granted_at_once, 5) |-> slot_filled[s * 4 + t]);
+    end
+  end
+
+  as_credit : assert property (@(posedge clk) disable iff (rst) credit <= 4'(OUT_BUFFER));
+
+endmodule

@@ -1,0 +1,143 @@
+// Merges the lane subpixels in panel order into 128-bit beats of the panel stream.
+module mvi_panel_out
+  import mvi_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // RENDER FRAME
+  input  logic                   ren_frame_start,
+  input  logic [4:0]             ren_w64,
+  input  logic [7:0]             ren_h8,
+
+  // LANES
+  input  logic [LANES-1:0]       sub_valid,
+  input  logic [LANES-1:0][9:0]  sub_data,
+  output logic                   sub_credit,
+
+  // PANEL STREAM
+  output logic                   pnl_tvalid,
+  input  logic                   pnl_tready,
+  output logic [127:0]           pnl_tdata,
+  output logic                   pnl_tlast,
+  output logic                   pnl_tuser,
+
+  output logic [11:0]            lines_done,
+  output logic                   ren_frame_done
+);
+
+  localparam int DEPTH = 8;
+
+  // LANE BUFFERS
+  logic [LANES-1:0][DEPTH-1:0][9:0] buffer;
+  logic [LANES-1:0][3:0]            write_ptr;
+  logic [LANES-1:0][3:0]            read_ptr;
+  logic                             form;
+
+  always_comb begin
+    form = !pnl_tvalid;
+    for (int l = 0; l < LANES; l++) begin
+      if (write_ptr[l] - read_ptr[l] < 4'd3) begin
+        form = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        write_ptr[l] <= write_ptr[l] + 4'(sub_valid[l]);
+        read_ptr[l]  <= read_ptr[l] + (form ? 4'd3 : 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (sub_valid[l]) begin
+        buffer[l][write_ptr[l][2:0]] <= sub_data[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sub_credit <= 1'b0;
+    end else begin
+      sub_credit <= form;
+    end
+  end
+
+  // BEAT ASSEMBLY
+  // Subpixel 3q + c of the beat, pixel q and colour c, is entry (3q + c) / 4
+  // of lane (3q + c) mod 4.
+  logic [127:0] beat;
+
+  always_comb begin
+    beat = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [2:0] entry;
+        entry = 3'(read_ptr[(3 * q + c) % 4]) + 3'((3 * q + c) / 4);
+        beat[32 * q + 10 * (2 - c) +: 10] = buffer[(3 * q + c) % 4][entry];
+      end
+    end
+  end
+
+  // LINE AND FRAME POSITION
+  logic [9:0]  beat_index;
+  logic [11:0] line;
+  logic        line_end;
+  logic        frame_end;
+
+  assign line_end  = beat_index == {ren_w64, 5'd0} - 10'd1;
+  assign frame_end = line == {ren_h8, 4'd0} - 12'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst || ren_frame_start) begin
+      beat_index <= '0;
+      line       <= '0;
+      lines_done <= '0;
+    end else if (form) begin
+      if (line_end) begin
+        beat_index <= '0;
+        line       <= line + 1'b1;
+        lines_done <= lines_done + 1'b1;
+      end else begin
+        beat_index <= beat_index + 1'b1;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  // A beat is loaded only into an empty register, so pnl_tready drives just
+  // the valid flop. One beat in two cycles is more than four lanes produce.
+  logic last_of_frame;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pnl_tvalid     <= 1'b0;
+      ren_frame_done <= 1'b0;
+    end else begin
+      pnl_tvalid     <= form || (pnl_tvalid && !pnl_tready);
+      ren_frame_done <= pnl_tvalid && pnl_tready && pnl_tlast && last_of_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (form) begin
+      pnl_tdata     <= beat;
+      pnl_tlast     <= line_end;
+      pnl_tuser     <= line == 12'd0 && beat_index == 10'd0;
+      last_of_frame <= frame_end;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_check
+    as_no_overflow : assert property (@(posedge clk) disable iff (rst) sub_valid[l] |-> write_ptr[l] - read_ptr[l] < 4'(DEPTH));
+  end
+
+endmodule

@@ -1,0 +1,178 @@
+// Writes the rows of both render streams into the row banks, two rows ahead of the panel at most.
+module mvi_row_writer (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // RENDER FRAME
+  input  logic                  ren_frame_start,
+  input  logic [4:0]            ren_w64,
+  input  logic [11:0]           lines_done,       // panel lines of this frame formed into beats
+
+  // PIXEL STREAMS, SIDE 0 LEFT VIEW, SIDE 1 RIGHT VIEW
+  input  logic [1:0]            px_valid,
+  output logic [1:0]            px_ready,
+  input  logic [1:0][59:0]      px_data,
+  input  logic [1:0]            px_row_last,
+  input  logic [1:0][10:0]      px_row,
+
+  // BANK WRITES
+  output logic [1:0][3:0]       wr_req,
+  output logic [1:0][3:0][7:0]  wr_addr,
+  output logic [1:0][3:0][119:0] wr_data,
+  input  logic [1:0][3:0]       wr_gnt,
+
+  output logic [10:0]           rows_complete
+);
+
+  // ROW GUARD
+  // Row y + 2 shares its half with row y, so it waits until panel line 2y + 1
+  // is formed and no lane reads row y any more: row r is taken while
+  // 2r < lines_done + 3.
+  logic [12:0] row_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_limit <= 13'd3;
+    end else begin
+      row_limit <= {1'b0, lines_done} + 13'd3;
+    end
+  end
+
+  logic [6:0] bank_words_last;
+
+  assign bank_words_last = {ren_w64, 2'b00} - 7'd1;
+
+  logic [1:0][3:0] row_end_written;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+
+    // WORD ASSEMBLY
+    logic [9:0]  beat;
+    logic [59:0] low_half;
+    logic [8:0]  word;
+    logic [1:0]  bank;
+    logic [7:0]  word_addr;
+    logic        word_end;
+    logic [3:0]  buffer_full;
+    logic        take;
+    logic        push;
+
+    assign word = beat[9:1];
+    assign bank = word[1:0];
+
+    assign word_addr = (px_row[side][0] ? 8'd120 : 8'd0) + {1'b0, word[8:2]};
+    assign word_end  = word[8:2] == bank_words_last;
+
+    always_comb begin
+      px_ready[side] = {1'b0, px_row[side], 1'b0} < row_limit;
+      if (beat[0] && buffer_full[bank]) begin
+        px_ready[side] = 1'b0;
+      end
+    end
+
+    assign take = px_valid[side] && px_ready[side];
+    assign push = take && beat[0];
+
+    always_ff @(posedge clk) begin
+      if (rst || ren_frame_start) begin
+        beat <= '0;
+      end else if (take) begin
+        if (px_row_last[side]) begin
+          beat <= '0;
+        end else begin
+          beat <= beat + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take && !beat[0]) begin
+        low_half <= px_data[side];
+      end
+    end
+
+    // BANK BUFFERS, TWO WORDS EACH
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic [1:0]       count;
+      logic [1:0][7:0]  entry_addr;
+      logic [1:0][119:0] entry_data;
+      logic [1:0]       entry_end;
+      logic             bank_push;
+      logic             bank_pop;
+      logic             to_head;
+
+      assign bank_push      = push && bank == 2'(b);
+      assign bank_pop       = wr_gnt[side][b];
+      assign buffer_full[b] = count[1];
+      assign to_head        = count == 2'd0 || (count == 2'd1 && bank_pop);
+
+      always_ff @(posedge clk) begin
+        if (rst || ren_frame_start) begin
+          count <= '0;
+        end else begin
+          count <= count + 2'(bank_push) - 2'(bank_pop);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (bank_push && to_head) begin
+          entry_addr[0] <= word_addr;
+          entry_data[0] <= {px_data[side], low_half};
+          entry_end[0]  <= word_end;
+        end else if (bank_pop) begin
+          entry_addr[0] <= entry_addr[1];
+          entry_data[0] <= entry_data[1];
+          entry_end[0]  <= entry_end[1];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (bank_push && !to_head) begin
+          entry_addr[1] <= word_addr;
+          entry_data[1] <= {px_data[side], low_half};
+          entry_end[1]  <= word_end;
+        end
+      end
+
+      assign wr_req[side][b]          = count != 2'd0;
+      assign wr_addr[side][b]         = entry_addr[0];
+      assign wr_data[side][b]         = entry_data[0];
+      assign row_end_written[side][b] = bank_pop && entry_end[0];
+
+      as_no_overflow : assert property (@(posedge clk) disable iff (rst) bank_push |-> !count[1] || bank_pop);
+    end : g_bank
+
+  end : g_side
+
+  // COMPLETE ROWS
+  // A row is complete once the last word of the row has been written in each
+  // of the eight banks. The guard keeps every bank within two rows of it.
+  logic [1:0][3:0][1:0] ends_pending;
+  logic                 row_done;
+
+  always_comb begin
+    row_done = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (ends_pending[s][b] == 2'd0) begin
+          row_done = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ren_frame_start) begin
+      ends_pending  <= '0;
+      rows_complete <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          ends_pending[s][b] <= ends_pending[s][b] + 2'(row_end_written[s][b]) - 2'(row_done);
+        end
+      end
+      rows_complete <= rows_complete + 11'(row_done);
+    end
+  end
+
+endmodule
