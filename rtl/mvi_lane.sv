@@ -781,22 +781,25 @@ module mvi_lane #(
 
   for (genvar g = 0; g < 8; g++) begin : g_slot_check
     // No slot is refilled while a queued subpixel still uses its word.
-    as_refill_unused : assert property (@(posedge clk) disable iff (rst) alloc_onehot[g] |-> !queued_use(3'(g)));
-    as_fill_pending  : assert property (@(posedge clk) disable iff (rst) fill[g] |-> slot_pending[g]);
+    as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst) alloc_onehot[g] |-> !queued_use(3'(g)));
+    as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst) fill[g] |-> slot_pending[g]);
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_bound_check
-    for (genvar t = 0; t < 4; t++) begin : g_tag
-      // Access bound: a request granted in its first cycle is in its slot five cycles later.
-      logic granted_at_once;
-
-      assign granted_at_once = rd_req[s] && request_first[s] && rd_gnt[s] && rd_tag[s] == 2'(t);
-
-      as_access_bound : assert property (@(posedge clk) disable iff (rst)
-        $past(granted_at_once, 5) |-> slot_filled[s * 4 + t]);
+  // Slots whose request is granted in its first cycle at the port.
+  function automatic logic [7:0] granted_at_once();
+    granted_at_once = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (rd_req[s] && request_first[s] && rd_gnt[s]) begin
+        granted_at_once[s * 4 + int'(rd_tag[s])] = 1'b1;
+      end
     end
-  end
+  endfunction
 
-  as_credit : assert property (@(posedge clk) disable iff (rst) credit <= 4'(OUT_BUFFER));
+  // Access bound: a request granted without contention has its word in the
+  // slot five cycles after the request register was loaded.
+  as_access_bound : assert property (@(posedge lane_clk) disable iff (rst)
+    ($past(granted_at_once(), 5) & ~slot_filled) == 8'd0);
+
+  as_credit : assert property (@(posedge lane_clk) disable iff (rst) credit <= 4'(OUT_BUFFER));
 
 endmodule

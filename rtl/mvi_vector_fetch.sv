@@ -83,7 +83,7 @@ module mvi_vector_fetch
   logic [7:0]  words_last;
   logic [11:0] lines_last;
 
-  assign words_last = {ren_w64, 3'b000} - 8'd1;
+  assign words_last = {2'b00, ren_w64, 1'b0} - 8'd1;
   assign lines_last = {ren_h8, 4'b0000} - 12'd1;
   assign last_word  = word == words_last;
   assign last_line  = line == lines_last;
