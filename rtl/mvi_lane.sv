@@ -763,27 +763,24 @@ module mvi_lane #(
   // ==========================================================================
   // ASSERTIONS
   // ==========================================================================
-  function automatic logic queued_use(input logic [2:0] g);
-    queued_use = 1'b0;
+  // Slots used by subpixels in the queue.
+  function automatic logic [7:0] queued_slots();
+    queued_slots = '0;
     for (int i = 0; i < QUEUE; i++) begin
-      logic [3:0] position;
-      position = queue_read + 4'(i);
-      if (position != queue_write && 4'(i) < queue_write - queue_read) begin
+      logic [2:0] position;
+      position = queue_read[2:0] + 3'(i);
+      if (4'(i) < queue_write - queue_read) begin
         for (int s = 0; s < 2; s++) begin
-          if ({1'(s), queue[position[2:0]].v[2], queue[position[2:0]].slot_a[s]} == g
-           || {1'(s), queue[position[2:0]].v[2], queue[position[2:0]].slot_b[s]} == g) begin
-            queued_use = 1'b1;
-          end
+          queued_slots[s * 4 + int'(queue[position].v[2]) * 2 + int'(queue[position].slot_a[s])] = 1'b1;
+          queued_slots[s * 4 + int'(queue[position].v[2]) * 2 + int'(queue[position].slot_b[s])] = 1'b1;
         end
       end
     end
   endfunction
 
-  for (genvar g = 0; g < 8; g++) begin : g_slot_check
-    // No slot is refilled while a queued subpixel still uses its word.
-    as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst) alloc_onehot[g] |-> !queued_use(3'(g)));
-    as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst) fill[g] |-> slot_pending[g]);
-  end
+  // No slot is refilled while a queued subpixel still uses its word.
+  as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst) (alloc_onehot & queued_slots()) == 8'd0);
+  as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst) (fill & ~slot_pending) == 8'd0);
 
   // Slots whose request is granted in its first cycle at the port.
   function automatic logic [7:0] granted_at_once();

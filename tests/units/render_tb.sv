@@ -6,7 +6,7 @@ module render_tb;
   int w64;
   int h8;
   int slant;
-  int profile;          // 0 zero, 1 uniform 112, 2 random field, 3 random field with occlusions
+  int profile;          // 0 zero, 1 uniform 112, 2 random field, 3 random field with occlusions, 4 random 8-bit dL
   int field_valid;
   int frames;
   int stall_panel;      // percent of cycles with pnl_tready low
@@ -368,6 +368,36 @@ module render_tb;
     end
   end
 
+  // EVENTS OF INTEREST
+  int combined_reads;       // one bank read served two or more lanes
+  int double_returns;       // two banks returned to one lane side in one cycle
+  int prompt_grants;        // requests granted in their first cycle
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          int count;
+          count = 0;
+          for (int k = 0; k < LANES; k++) begin
+            if (rd_gnt[s][k] && rd_bank[s][k] == 2'(b)) count++;
+          end
+          if (count >= 2) combined_reads++;
+        end
+        for (int k = 0; k < LANES; k++) begin
+          int count;
+          count = 0;
+          for (int b = 0; b < 4; b++) begin
+            if (ret_valid[s][b][k]) count++;
+          end
+          if (count >= 2) double_returns++;
+        end
+      end
+      prompt_grants += $countones(g_lane[0].u_lane.granted_at_once()) + $countones(g_lane[1].u_lane.granted_at_once())
+                     + $countones(g_lane[2].u_lane.granted_at_once()) + $countones(g_lane[3].u_lane.granted_at_once());
+    end
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     pnl_tready <= $urandom_range(99) >= stall_panel;
@@ -446,13 +476,21 @@ module render_tb;
       for (int bx = 0; bx < MAX_NBX; bx++) begin
         logic [7:0] dl;
         logic [1:0] occ;
-        dl  = profile == 1 ? 8'd28 : (profile >= 2 ? 8'($urandom_range(63)) : 8'd0);
+        case (profile)
+          1:       dl = 8'd28;
+          2, 3:    dl = 8'($urandom_range(63));
+          4:       dl = 8'($urandom_range(255));
+          default: dl = 8'd0;
+        endcase
         occ = profile == 3 ? 2'($urandom_range(3)) : 2'b00;
         entry[by][bx] = {occ, 1'b0, dl, 8'($urandom_range(63))};
       end
     end
 
     errors = 0;
+    combined_reads = 0;
+    double_returns = 0;
+    prompt_grants = 0;
     cycle = 0;
     min_rate = 1.0e9;
     min_rate_first = 1.0e9;
@@ -509,6 +547,7 @@ module render_tb;
     $display("FIGURE line_subpixels_per_cycle %0.3f (lines after the first, width %0d, profile %0d, slant %0d)",
              min_rate, width, profile, slant);
     $display("mean %0.3f over %0d lines, first line %0.3f", sum_rate / real'(rate_lines), rate_lines, min_rate_first);
+    $display("events: %0d combined reads, %0d double returns, %0d requests granted at once", combined_reads, double_returns, prompt_grants);
     if (errors == 0) begin
       $display("PASS render_tb");
     end else begin
