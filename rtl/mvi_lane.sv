@@ -793,9 +793,11 @@ module mvi_lane #(
   endfunction
 
   // Access bound: a request granted without contention has its word in the
-  // slot five cycles after the request register was loaded.
+  // slot five cycles after the request register was loaded. Grants from
+  // before a reset are not followed.
   as_access_bound : assert property (@(posedge lane_clk) disable iff (rst)
-    ($past(granted_at_once(), 5) & ~slot_filled) == 8'd0);
+    ($past(granted_at_once(), 5) & ~slot_filled) == 8'd0
+    || $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4));
 
   as_credit : assert property (@(posedge lane_clk) disable iff (rst) credit <= 4'(OUT_BUFFER));
 

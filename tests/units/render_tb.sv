@@ -6,7 +6,13 @@ module render_tb;
   int w64;
   int h8;
   int slant;
-  int profile;          // 0 zero, 1 uniform 112, 2 random field, 3 random field with occlusions, 4 random 8-bit dL
+  int profile;          // field: 0 zero, 1 uniform dL 28, 2 random, 3 random with occlusions, 4 random 8-bit dL
+  int picture;          // disparity profile of the pictures as in the case files, 0 zero to 4 ramp_edges
+  int texture_frame;
+  string case_dir;      // expected field and line CRCs of a model case
+  int use_case;
+  int formula;          // compare every subpixel with the formulas below
+  int reset_at;         // core reset this many cycles into the first frame, then start again
   int field_valid;
   int frames;
   int stall_panel;      // percent of cycles with pnl_tready low
@@ -35,10 +41,18 @@ module render_tb;
     return h[29:0];
   endfunction
 
-  int disparity;
+  function automatic int disparity(input int x, input int y);
+    case (picture)
+      1:       return 112;
+      2:       return y < 16 ? 0 : 112;
+      3:       return (x / 256) * 16;
+      4:       return (x < 128 || x >= width - 128) ? 240 : (x / 256) * 16;
+      default: return 0;
+    endcase
+  endfunction
 
   function automatic logic [29:0] source(input int side, input int x, input int y);
-    return side == 0 ? tex(x, y, 0) : tex(x + disparity, y, 0);
+    return side == 0 ? tex(x, y, texture_frame) : tex(x + disparity(x, y), y, texture_frame);
   endfunction
 
   logic [18:0] entry [MAX_NBY][MAX_NBX];
@@ -304,7 +318,7 @@ module render_tb;
 
   always @(posedge clk) begin
     field_accept <= $urandom_range(99) >= stall_field;
-    read_1       <= vf_gnt;
+    read_1       <= vf_gnt && !rst;
     bank_1       <= vf_bank;
     addr_1       <= vf_addr;
     vf_rvalid    <= read_1;
@@ -403,9 +417,32 @@ module render_tb;
     pnl_tready <= $urandom_range(99) >= stall_panel;
   end
 
+  logic [31:0] case_header [64];
+  logic [31:0] case_field [MAX_NBX * MAX_NBY];
+  logic [31:0] case_crc [2 * 8 * MAX_H8];
+  logic [31:0] crc;
+  int crc_checked;
+
+  function automatic logic [31:0] crc_beat(input logic [31:0] value, input logic [127:0] data);
+    for (int i = 0; i < 128; i++) begin
+      value = (value >> 1) ^ ((value[0] ^ data[i]) ? 32'hEDB88320 : 32'd0);
+    end
+    return value;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst && pnl_tvalid && pnl_tready) begin
-      for (int q = 0; q < 4; q++) begin
+      crc = crc_beat(beat_in_line == 0 ? 32'hFFFFFFFF : crc, pnl_tdata);
+      if (pnl_tlast && use_case != 0) begin
+        if (~crc != case_crc[line_out]) begin
+          if (errors < 20) begin
+            $display("CRC MISMATCH frame %0d line %0d: got %08x expected %08x", frames_done, line_out, ~crc, case_crc[line_out]);
+          end
+          errors++;
+        end
+        crc_checked++;
+      end
+      for (int q = 0; q < 4 && formula != 0; q++) begin
         for (int c = 0; c < 3; c++) begin
           int want;
           int got;
@@ -453,11 +490,70 @@ module render_tb;
   // ==========================================================================
   // SEQUENCE
   // ==========================================================================
+  task automatic load_case_frame(input int k);
+    string name;
+    w64 = int'(case_header[9 + 3 * k]);
+    h8 = int'(case_header[10 + 3 * k]);
+    texture_frame = int'(case_header[11 + 3 * k]);
+    width = 64 * w64;
+    lines = 16 * h8;
+    name = $sformatf("%s/field_%0d.hex", case_dir, k);
+    $readmemh(name, case_field);
+    for (int by = 0; by < (lines / 2 + 15) / 16; by++) begin
+      for (int bx = 0; bx < width / 16; bx++) begin
+        entry[by][bx] = case_field[by * (width / 16) + bx][18:0];
+      end
+    end
+    name = $sformatf("%s/crc_%0d.hex", case_dir, k);
+    $readmemh(name, case_crc);
+  endtask
+
+  task automatic run_frame(input int f, input int stop_after);
+    stream_row[0] = 0;
+    stream_row[1] = 0;
+    stream_beat[0] = 0;
+    stream_beat[1] = 0;
+    beat_in_line = 0;
+    line_out = 0;
+    ren_w64 = 5'(w64);
+    ren_h8 = 8'(h8);
+    ren_slant = 3'(slant);
+    ren_field_valid = field_valid != 0;
+    ren_frame_start = 1'b1;
+    streams_on = 1'b1;
+    line_start_cycle = cycle;
+    @(negedge clk);
+    ren_frame_start = 1'b0;
+    fork
+      begin
+        while (!ren_frame_done) @(posedge clk);
+      end
+      begin
+        repeat (stop_after > 0 ? stop_after : lines * 6 * width + 100000) @(posedge clk);
+        if (stop_after == 0) begin
+          $display("TIMEOUT in frame %0d at line %0d beat %0d", f, line_out, beat_in_line);
+          errors++;
+        end
+      end
+    join_any
+    disable fork;
+    @(negedge clk);
+    streams_on = 1'b0;
+    if (stop_after == 0) begin
+      if (line_out != lines) begin
+        $display("FRAME %0d ended after %0d of %0d lines", f, line_out, lines);
+        errors++;
+      end
+      frames_done++;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("w64=%d", w64)) w64 = 30;
     if (!$value$plusargs("h8=%d", h8)) h8 = 2;
     if (!$value$plusargs("slant=%d", slant)) slant = 1;
     if (!$value$plusargs("profile=%d", profile)) profile = 0;
+    if (!$value$plusargs("picture=%d", picture)) picture = profile == 1 ? 1 : 0;
     if (!$value$plusargs("field_valid=%d", field_valid)) field_valid = 1;
     if (!$value$plusargs("frames=%d", frames)) frames = 1;
     if (!$value$plusargs("stall_panel=%d", stall_panel)) stall_panel = 0;
@@ -466,11 +562,14 @@ module render_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("debug=%d", debug)) debug = 0;
     if (!$value$plusargs("gates_open=%d", gates_open)) gates_open = 0;
+    if (!$value$plusargs("formula=%d", formula)) formula = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    use_case = $value$plusargs("case=%s", case_dir);
     scan_en = gates_open != 0;
     void'($urandom(seed));
+    texture_frame = 0;
     width = 64 * w64;
     lines = 16 * h8;
-    disparity = profile == 1 ? 112 : 0;
 
     for (int by = 0; by < MAX_NBY; by++) begin
       for (int bx = 0; bx < MAX_NBX; bx++) begin
@@ -487,7 +586,20 @@ module render_tb;
       end
     end
 
+    if (use_case != 0) begin
+      $readmemh({case_dir, "/header.hex"}, case_header);
+      if (case_header[0] != 32'd1 || case_header[7] != 32'd0) begin
+        $display("FAIL render_tb: case %s has format %0d and %0d malformations", case_dir, case_header[0], case_header[7]);
+        $finish;
+      end
+      picture = int'(case_header[1]);
+      frames = int'(case_header[3]);
+      slant = int'(case_header[4]);
+      field_valid = 1;
+    end
+
     errors = 0;
+    crc_checked = 0;
     combined_reads = 0;
     double_returns = 0;
     prompt_grants = 0;
@@ -499,10 +611,6 @@ module render_tb;
     frames_done = 0;
     streams_on = 1'b0;
     ren_frame_start = 1'b0;
-    ren_w64 = 5'(w64);
-    ren_h8 = 8'(h8);
-    ren_slant = 3'(slant);
-    ren_field_valid = field_valid != 0;
 
     // Stimulus from this block changes at the falling edge, away from the
     // gated lane clocks.
@@ -510,44 +618,33 @@ module render_tb;
     rst = 1'b0;
     repeat (4) @(negedge clk);
 
+    // Core reset in mid-frame, and a frame start in the first cycle after it.
+    if (reset_at > 0) begin
+      if (use_case != 0) load_case_frame(0);
+      run_frame(0, reset_at);
+      rst = 1'b1;
+      repeat (3) @(negedge clk);
+      rst = 1'b0;
+      $display("reset after %0d cycles of frame 0, at line %0d", reset_at, line_out);
+    end
+
     for (int f = 0; f < frames; f++) begin
-      stream_row[0] = 0;
-      stream_row[1] = 0;
-      stream_beat[0] = 0;
-      stream_beat[1] = 0;
-      beat_in_line = 0;
-      line_out = 0;
-      @(negedge clk);
-      ren_frame_start = 1'b1;
-      streams_on = 1'b1;
-      line_start_cycle = cycle;
-      @(negedge clk);
-      ren_frame_start = 1'b0;
-      fork
-        begin
-          while (!ren_frame_done) @(posedge clk);
-        end
-        begin
-          repeat (lines * 6 * width + 100000) @(posedge clk);
-          $display("TIMEOUT in frame %0d at line %0d beat %0d", f, line_out, beat_in_line);
-          errors++;
-        end
-      join_any
-      disable fork;
-      @(negedge clk);
-      streams_on = 1'b0;
-      if (line_out != lines) begin
-        $display("FRAME %0d ended after %0d of %0d lines", f, line_out, lines);
-        errors++;
-      end
-      frames_done++;
+      if (use_case != 0) load_case_frame(f);
+      run_frame(f, 0);
       repeat (20) @(negedge clk);
     end
 
-    $display("FIGURE line_subpixels_per_cycle %0.3f (lines after the first, width %0d, profile %0d, slant %0d)",
-             min_rate, width, profile, slant);
+    if (use_case != 0) begin
+      $display("FIGURE line_subpixels_per_cycle %0.3f (lines after the first, width %0d, case %s)", min_rate, width, case_dir);
+    end else begin
+      $display("FIGURE line_subpixels_per_cycle %0.3f (lines after the first, width %0d, field %0d, picture %0d, slant %0d)",
+               min_rate, width, profile, picture, slant);
+    end
     $display("mean %0.3f over %0d lines, first line %0.3f", sum_rate / real'(rate_lines), rate_lines, min_rate_first);
     $display("events: %0d combined reads, %0d double returns, %0d requests granted at once", combined_reads, double_returns, prompt_grants);
+    if (use_case != 0) begin
+      $display("%0d line CRCs compared with %s", crc_checked, case_dir);
+    end
     if (errors == 0) begin
       $display("PASS render_tb");
     end else begin
