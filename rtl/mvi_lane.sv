@@ -7,7 +7,7 @@ module mvi_lane #(
   input  logic                       scan_en,
 
   // RENDER FRAME
-  input  logic                       ren_frame_start,
+  input  logic                       ren_frame_go,
   input  logic [4:0]                 ren_w64,
   input  logic [7:0]                 ren_h8,
   input  logic [2:0]                 ren_slant,
@@ -112,7 +112,7 @@ module mvi_lane #(
       frame_run <= 1'b0;
       active    <= 1'b0;
       line      <= '0;
-    end else if (ren_frame_start) begin
+    end else if (ren_frame_go) begin
       frame_run <= 1'b1;
       active    <= 1'b0;
       line      <= '0;
@@ -755,7 +755,7 @@ module mvi_lane #(
   // ==========================================================================
   // ACTIVITY
   // ==========================================================================
-  assign busy = active || line_start || ren_frame_start || sub_credit
+  assign busy = active || line_start || ren_frame_go || sub_credit
              || s1_valid || s2_valid || s3_valid || s4_valid || al_valid
              || !queue_empty || b1_valid || b2_valid || b3_valid || sub_valid
              || rd_req != 2'b00 || skid_valid != 2'b00 || slot_pending != 8'd0;

@@ -6,7 +6,7 @@ module mvi_panel_out
   input  logic                   rst,
 
   // RENDER FRAME
-  input  logic                   ren_frame_start,
+  input  logic                   ren_frame_go,
   input  logic [4:0]             ren_w64,
   input  logic [7:0]             ren_h8,
 
@@ -97,7 +97,7 @@ module mvi_panel_out
   assign frame_end = line == {ren_h8, 4'd0} - 12'd1;
 
   always_ff @(posedge clk) begin
-    if (rst || ren_frame_start) begin
+    if (rst || ren_frame_go) begin
       beat_index <= '0;
       line       <= '0;
       lines_done <= '0;

@@ -4,7 +4,7 @@ module mvi_row_writer (
   input  logic                  rst,
 
   // RENDER FRAME
-  input  logic                  ren_frame_start,
+  input  logic                  ren_frame_go,
   input  logic [4:0]            ren_w64,
   input  logic [11:0]           lines_done,       // panel lines of this frame formed into beats
 
@@ -74,7 +74,7 @@ module mvi_row_writer (
     assign push = take && beat[0];
 
     always_ff @(posedge clk) begin
-      if (rst || ren_frame_start) begin
+      if (rst || ren_frame_go) begin
         beat <= '0;
       end else if (take) begin
         if (px_row_last[side]) begin
@@ -91,55 +91,39 @@ module mvi_row_writer (
       end
     end
 
-    // BANK BUFFERS, TWO WORDS EACH
+    // ONE WORD A BANK
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      logic [1:0]       count;
-      logic [1:0][7:0]  entry_addr;
-      logic [1:0][119:0] entry_data;
-      logic [1:0]       entry_end;
-      logic             bank_push;
-      logic             bank_pop;
-      logic             to_head;
+      logic         held;
+      logic [7:0]   held_addr;
+      logic [119:0] held_data;
+      logic         held_end;
+      logic         bank_push;
 
       assign bank_push      = push && bank == 2'(b);
-      assign bank_pop       = wr_gnt[side][b];
-      assign buffer_full[b] = count[1];
-      assign to_head        = count == 2'd0 || (count == 2'd1 && bank_pop);
+      assign buffer_full[b] = held;
 
       always_ff @(posedge clk) begin
-        if (rst || ren_frame_start) begin
-          count <= '0;
-        end else begin
-          count <= count + 2'(bank_push) - 2'(bank_pop);
+        if (rst || ren_frame_go) begin
+          held <= 1'b0;
+        end else if (bank_push) begin
+          held <= 1'b1;
+        end else if (wr_gnt[side][b]) begin
+          held <= 1'b0;
         end
       end
 
       always_ff @(posedge clk) begin
-        if (bank_push && to_head) begin
-          entry_addr[0] <= word_addr;
-          entry_data[0] <= {px_data[side], low_half};
-          entry_end[0]  <= word_end;
-        end else if (bank_pop) begin
-          entry_addr[0] <= entry_addr[1];
-          entry_data[0] <= entry_data[1];
-          entry_end[0]  <= entry_end[1];
+        if (bank_push) begin
+          held_addr <= word_addr;
+          held_data <= {px_data[side], low_half};
+          held_end  <= word_end;
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (bank_push && !to_head) begin
-          entry_addr[1] <= word_addr;
-          entry_data[1] <= {px_data[side], low_half};
-          entry_end[1]  <= word_end;
-        end
-      end
-
-      assign wr_req[side][b]          = count != 2'd0;
-      assign wr_addr[side][b]         = entry_addr[0];
-      assign wr_data[side][b]         = entry_data[0];
-      assign row_end_written[side][b] = bank_pop && entry_end[0];
-
-      as_no_overflow : assert property (@(posedge clk) disable iff (rst) bank_push |-> !count[1] || bank_pop);
+      assign wr_req[side][b]          = held;
+      assign wr_addr[side][b]         = held_addr;
+      assign wr_data[side][b]         = held_data;
+      assign row_end_written[side][b] = wr_gnt[side][b] && held_end;
     end : g_bank
 
   end : g_side
@@ -162,7 +146,7 @@ module mvi_row_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || ren_frame_start) begin
+    if (rst || ren_frame_go) begin
       ends_pending  <= '0;
       rows_complete <= '0;
     end else begin

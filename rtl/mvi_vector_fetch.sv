@@ -6,7 +6,7 @@ module mvi_vector_fetch
   input  logic                        rst,
 
   // RENDER FRAME
-  input  logic                        ren_frame_start,
+  input  logic                        ren_frame_go,
   input  logic [4:0]                  ren_w64,
   input  logic [7:0]                  ren_h8,
   input  logic                        ren_field_valid,
@@ -16,7 +16,9 @@ module mvi_vector_fetch
   output logic                        vf_bank,
   output logic [10:0]                 vf_addr,
   input  logic                        vf_gnt,
-  input  logic [38:0]                 vf_rdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [38:0]                 vf_rdata,        // amb and dR are not rendered
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        vf_rvalid,
 
   // LANES
@@ -58,7 +60,7 @@ module mvi_vector_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (rst || ren_frame_start) begin
+    if (rst || ren_frame_go) begin
       tail_ptr <= '0;
       lane_ptr <= '0;
     end else begin
@@ -69,14 +71,35 @@ module mvi_vector_fetch
     end
   end
 
+  // READ DATA REGISTER
+  // The field banks sit a macro column away, so the returned word is taken
+  // into a register before it moves the window.
+  logic       read_valid;
+  logic [1:0][9:0] read_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst || ren_frame_go) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= vf_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vf_rvalid) begin
+      for (int e = 0; e < 2; e++) begin
+        read_entry[e] <= {vf_rdata[ENTRY_W * e + E_OCC_L], vf_rdata[ENTRY_W * e + E_OCC_R], vf_rdata[ENTRY_W * e + 8 +: 8]};
+      end
+    end
+  end
+
   // SEQUENCE OF FIELD WORDS
   // Every panel line reads the words of its block row, two blocks a word.
   logic        running;
-  logic        field_valid;
   logic [11:0] line;
   logic [7:0]  word;
   logic [10:0] row_base;
-  logic        waiting;          // granted read on its way back
+  logic        waiting;          // granted read not yet in the window
   logic        next_word;
   logic        last_word;
   logic        last_line;
@@ -96,8 +119,8 @@ module mvi_vector_fetch
   always_comb begin
     next_word = 1'b0;
     if (running) begin
-      if (field_valid) begin
-        next_word = vf_rvalid;
+      if (ren_field_valid) begin
+        next_word = read_valid;
       end else begin
         next_word = used <= 3'd2;
       end
@@ -107,13 +130,11 @@ module mvi_vector_fetch
   always_ff @(posedge clk) begin
     if (rst) begin
       running     <= 1'b0;
-      field_valid <= 1'b0;
       line        <= '0;
       word        <= '0;
       row_base    <= '0;
-    end else if (ren_frame_start) begin
+    end else if (ren_frame_go) begin
       running     <= 1'b1;
-      field_valid <= ren_field_valid;
       line        <= '0;
       word        <= '0;
       row_base    <= '0;
@@ -135,18 +156,18 @@ module mvi_vector_fetch
 
   // FIELD READS
   always_ff @(posedge clk) begin
-    if (rst || ren_frame_start) begin
+    if (rst || ren_frame_go) begin
       vf_req  <= 1'b0;
       waiting <= 1'b0;
     end else begin
       if (vf_req && vf_gnt) begin
         vf_req <= 1'b0;
-      end else if (running && field_valid && room) begin
+      end else if (running && ren_field_valid && room) begin
         vf_req <= 1'b1;
       end
       if (vf_req && vf_gnt) begin
         waiting <= 1'b1;
-      end else if (vf_rvalid) begin
+      end else if (read_valid) begin
         waiting <= 1'b0;
       end
     end
@@ -161,7 +182,7 @@ module mvi_vector_fetch
 
   // WINDOW WRITES
   always_ff @(posedge clk) begin
-    if (rst || ren_frame_start) begin
+    if (rst || ren_frame_go) begin
       write_ptr <= '0;
     end else if (next_word) begin
       write_ptr <= write_ptr + 3'd2;
@@ -170,9 +191,9 @@ module mvi_vector_fetch
 
   always_ff @(posedge clk) begin
     if (next_word) begin
-      if (field_valid) begin
-        window[write_ptr[1:0]]        <= {vf_rdata[E_OCC_L], vf_rdata[E_OCC_R], vf_rdata[15:8]};
-        window[write_ptr[1:0] + 2'd1] <= {vf_rdata[ENTRY_W + E_OCC_L], vf_rdata[ENTRY_W + E_OCC_R], vf_rdata[ENTRY_W + 15:ENTRY_W + 8]};
+      if (ren_field_valid) begin
+        window[write_ptr[1:0]]        <= read_entry[0];
+        window[write_ptr[1:0] + 2'd1] <= read_entry[1];
       end else begin
         window[write_ptr[1:0]]        <= '0;
         window[write_ptr[1:0] + 2'd1] <= '0;

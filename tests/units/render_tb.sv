@@ -133,7 +133,7 @@ module render_tb;
   // ==========================================================================
   // DEVICE
   // ==========================================================================
-  logic                          ren_frame_start;
+  logic                          ren_frame_go;
   logic [4:0]                    ren_w64;
   logic [7:0]                    ren_h8;
   logic [2:0]                    ren_slant;
@@ -187,7 +187,7 @@ module render_tb;
   mvi_row_writer u_row_writer (
     .clk             (clk),
     .rst             (rst),
-    .ren_frame_start (ren_frame_start),
+    .ren_frame_go (ren_frame_go),
     .ren_w64         (ren_w64),
     .lines_done      (lines_done),
     .px_valid        (px_valid),
@@ -222,7 +222,7 @@ module render_tb;
   mvi_vector_fetch u_vector_fetch (
     .clk             (clk),
     .rst             (rst),
-    .ren_frame_start (ren_frame_start),
+    .ren_frame_go (ren_frame_go),
     .ren_w64         (ren_w64),
     .ren_h8          (ren_h8),
     .ren_field_valid (ren_field_valid),
@@ -264,7 +264,7 @@ module render_tb;
       .clk             (clk),
       .rst             (rst),
       .scan_en         (scan_en),
-      .ren_frame_start (ren_frame_start),
+      .ren_frame_go (ren_frame_go),
       .ren_w64         (ren_w64),
       .ren_h8          (ren_h8),
       .ren_slant       (ren_slant),
@@ -291,7 +291,7 @@ module render_tb;
   mvi_panel_out u_panel_out (
     .clk             (clk),
     .rst             (rst),
-    .ren_frame_start (ren_frame_start),
+    .ren_frame_go (ren_frame_go),
     .ren_w64         (ren_w64),
     .ren_h8          (ren_h8),
     .sub_valid       (sub_valid),
@@ -519,11 +519,11 @@ module render_tb;
     ren_h8 = 8'(h8);
     ren_slant = 3'(slant);
     ren_field_valid = field_valid != 0;
-    ren_frame_start = 1'b1;
+    ren_frame_go = 1'b1;
     streams_on = 1'b1;
     line_start_cycle = cycle;
     @(negedge clk);
-    ren_frame_start = 1'b0;
+    ren_frame_go = 1'b0;
     fork
       begin
         while (!ren_frame_done) @(posedge clk);
@@ -610,7 +610,7 @@ module render_tb;
     rate_lines = 0;
     frames_done = 0;
     streams_on = 1'b0;
-    ren_frame_start = 1'b0;
+    ren_frame_go = 1'b0;
 
     // Stimulus from this block changes at the falling edge, away from the
     // gated lane clocks.
