@@ -180,7 +180,200 @@ Render side
 -----------
 
 mvi_row_writer takes the two render pixel streams and writes rows through
-mvi_row_crossbar. mvi_vector_fetch reads the field entries of the current block
-row ahead of the lanes. Each lane sends word requests for its left and right
-samples to the crossbar, which returns words tagged with lane and slot.
-mvi_panel_out collects three subpixels from each lane into a beat.
+mvi_row_crossbar into the eight row banks. mvi_vector_fetch reads the field
+entries of each panel line ahead of the lanes. Each lane sends word requests
+for its left and right samples to the crossbar, which returns the words with
+the slot tag of the request. mvi_panel_out collects three subpixels from each
+lane into a beat. Side 0 is the left view and side 1 the right view in every
+port below, and lane k is u_lane[k].
+
+The frame sequencer starts a render frame with ren_frame_go (one cycle).
+ren_w64, ren_h8, ren_slant and ren_field_valid must be valid from the cycle
+after ren_frame_go until the next one. ren_frame_go clears the row writer,
+the vector fetch, the lanes' line counters and the panel output's line count.
+
+Row writer
+~~~~~~~~~~
+
+Two beats make a row word, which waits in a one-word buffer of its bank until
+the bank is free of lane reads. A beat of source row r is accepted only while
+2r < lines_done + 3, so row y + 2 waits until panel line 2y + 1 has been formed
+and no lane reads row y any more. A row is complete when its last word has been
+written in all eight banks.
+
+=================== ====== ====== ============================================
+signal              width  dir    meaning
+=================== ====== ====== ============================================
+ren_frame_go        1      in     render frame start
+ren_w64             5      in
+lines_done          12     in     from mvi_panel_out
+px_valid            [1:0]  in     from u_ren_l (side 0) and u_ren_r (side 1)
+px_ready            [1:0]  out
+px_data             [1:0]  in     60 bits a side
+                    [59:0]
+px_row_last         [1:0]  in
+px_row              [1:0]  in     11 bits a side
+                    [10:0]
+wr_req              [1:0]  out    a word waits for bank b
+                    [3:0]
+wr_addr             8      out    per side and bank, half * 120 + w / 4
+wr_data             120    out    per side and bank, pixel 4w + k in
+                                  [30k+29:30k]
+wr_gnt              [1:0]  in     combinational, written at the end of the
+                    [3:0]         cycle
+rows_complete       11     out    source rows of this frame in all 8 banks
+=================== ====== ====== ============================================
+
+px_frame_first and px_frame_last of the stream inputs are not used.
+
+Row crossbar
+~~~~~~~~~~~~
+
+Each bank has its own arbiter. Lane reads come first, in round robin from the
+lane after the last winner, and every lane that wants the same word of the
+bank in that cycle is served with the winner. The row writer gets the bank in
+cycles without a lane read. The row writer is the only writer of a bank, so
+its full and partial buffers never compete and share the lowest priority.
+
+The arbiter runs in the cycle in which the lane's request register holds the
+request, and its result is the request register at the bank, which drives the
+macro inputs directly. A read granted in cycle t is sampled by the macro at
+the end of t + 1, registered beside the bank at the end of t + 2 and in the
+return register of its bank beside the lanes at the end of t + 3. The lane
+writes the word into the slot named by the tag at the end of t + 4, five
+cycles after its request register was loaded.
+
+=================== ================ ====== ==================================
+signal              width            dir    meaning
+=================== ================ ====== ==================================
+rd_req              [1:0][3:0]       in     side, lane
+rd_bank             [1:0][3:0][1:0]  in     w mod 4
+rd_addr             [1:0][3:0][7:0]  in     half * 120 + w / 4
+rd_tag              [1:0][3:0][1:0]  in     {view bit, slot}
+rd_gnt              [1:0][3:0]       out    combinational in the request cycle
+ret_valid           [1:0][3:0][3:0]  out    side, bank, lane; registered
+ret_tag             [1:0][3:0][3:0]  out    tag of each lane served, registered
+                    [1:0]
+ret_data            [1:0][3:0]       out    word of the bank, registered
+                    [119:0]
+wr_req, wr_addr,    as the row       in,
+wr_data, wr_gnt     writer           out
+=================== ================ ====== ==================================
+
+A lane keeps a request in its register until it is granted, and issues at
+most one request a cycle a side, so its reads of one side are granted in
+order. Each slot still selects among the four return registers of its side by
+the tag, so a word that comes back in the same cycle as another one from a
+different bank is never lost.
+
+Lanes
+~~~~~
+
+Lane k (parameter LANE) steps through the subpixels s = k, k + 4, ... of each
+panel line once the line's source row is complete (rows_complete > yp / 2).
+Its view alternates between v and v + 4, and the view bit is bit 2 of v. An
+address pipeline of five stages computes the clamped positions pL and pR. The
+last stage looks up the words of P[i] and, where f is not zero and i mod 4 is
+3, of P[i + 1] in the two slots of the view and side. A missing word gets a
+slot that no queued subpixel uses and that has no read on its way, and the
+request goes into the port register, with a one-entry skid behind it. The
+subpixel enters an 8-entry queue once all its words have slots. The blend
+stage takes the head of the queue when its slots are filled and the output
+buffer has room, and needs four more stages for the selection, the
+interpolation, the weights and the occlusion choice. A slot is free again
+when no queued subpixel refers to it. The first subpixel of a line forgets
+the words of the previous line.
+
+=================== ============= ====== =====================================
+signal              width         dir    meaning
+=================== ============= ====== =====================================
+scan_en             1             in     clock gate test enable
+ren_frame_go        1             in
+ren_w64, ren_h8,    5, 8, 3       in
+ren_slant
+rows_complete       11            in     from mvi_row_writer
+vec_valid           1             in     block vector of the next block
+vec_dl              8             in
+vec_occ_l           1             in
+vec_occ_r           1             in
+vec_take            1             out    vector taken, first subpixel of a
+                                         block
+rd_req, rd_bank,    [1:0] a side  out    this lane's row of the crossbar
+rd_addr, rd_tag                          request ports, registered
+rd_gnt              [1:0]         in
+ret_valid           [1:0][3:0]    in     this lane's bit of each bank
+ret_tag             [1:0][3:0]    in
+                    [1:0]
+ret_data            [1:0][3:0]    in     all return registers
+                    [119:0]
+sub_valid           1             out    one subpixel, registered
+sub_data            10            out
+sub_credit          1             in     three output buffer entries freed
+=================== ============= ====== =====================================
+
+The lane's clock gate is enabled by ``busy | rst``. busy covers a running line,
+a line that may start, ren_frame_go, sub_credit, any valid pipeline stage,
+a queued subpixel, a request in a port and a read on its way, so a lane that
+waits for its row has its clock stopped.
+
+The lane asserts the access bound (a request granted in the first cycle in its
+register has its slot filled five cycles after the register was loaded), that
+no slot is allocated while a queued subpixel refers to it, and that a word is
+only written into a slot that waits for it.
+
+Vector fetch
+~~~~~~~~~~~~
+
+For every panel line yp, the vector fetch reads the words of block row yp / 32
+through the field store's read port, in order, one read at a time, and puts
+the two entries of each word into a 4-entry window. Each lane has its own
+read pointer and takes the entries in order, one a block. An entry is released
+when every lane has taken it. The read data is registered on arrival. With
+ren_field_valid low the window is filled with zeros and nothing is read.
+
+=================== ================ ====== ==================================
+signal              width            dir    meaning
+=================== ================ ====== ==================================
+ren_frame_go        1                in
+ren_w64, ren_h8     5, 8             in
+ren_field_valid     1                in
+vf_req, vf_bank,    1, 1, 11         out    registered, held until vf_gnt
+vf_addr
+vf_gnt              1                in     combinational
+vf_rdata            39               in     with vf_rvalid, two cycles after
+                                            the grant
+vf_rvalid           1                in
+vec_valid           [3:0]            out    per lane
+vec_dl              [3:0][7:0]       out
+vec_occ_l           [3:0]            out
+vec_occ_r           [3:0]            out
+vec_take            [3:0]            in
+=================== ================ ====== ==================================
+
+Panel output
+~~~~~~~~~~~~
+
+Each lane has an 8-entry buffer. A beat is formed when every buffer holds
+three subpixels and the output register is empty. Subpixel 3q + c of the beat
+(pixel q, colour c) is entry (3q + c) / 4 of lane (3q + c) mod 4. The output
+register is loaded only when empty, so pnl_tready drives only the valid flop,
+and one beat in two cycles is more than the lanes produce.
+
+=================== ============= ====== =====================================
+signal              width         dir    meaning
+=================== ============= ====== =====================================
+ren_frame_go        1             in
+ren_w64, ren_h8     5, 8          in
+sub_valid           [3:0]         in     from the lanes
+sub_data            [3:0][9:0]    in
+sub_credit          1             out    a beat was formed, to every lane
+pnl_tvalid          1             out    registered
+pnl_tready          1             in
+pnl_tdata           128           out    registered
+pnl_tlast           1             out    last beat of a line
+pnl_tuser           1             out    first beat of a render frame
+lines_done          12            out    lines of this frame formed into
+                                         beats, to mvi_row_writer
+ren_frame_done      1             out    one cycle after the last beat of the
+                                         frame is sent
+=================== ============= ====== =====================================

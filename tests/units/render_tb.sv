@@ -13,6 +13,8 @@ module render_tb;
   int use_case;
   int formula;          // compare every subpixel with the formulas below
   int reset_at;         // core reset this many cycles into the first frame, then start again
+  int row_period;       // source row y is sent from cycle y * row_period of the frame on
+  longint frame_start_cycle;
   int field_valid;
   int frames;
   int stall_panel;      // percent of cycles with pnl_tready low
@@ -345,7 +347,8 @@ module render_tb;
             stream_beat[s] = stream_beat[s] + 1;
           end
         end
-        if (stream_row[s] < lines / 2 && $urandom_range(99) >= stall_stream) begin
+        if (stream_row[s] < lines / 2 && $urandom_range(99) >= stall_stream
+            && cycle - frame_start_cycle >= longint'(stream_row[s]) * longint'(row_period)) begin
           px_valid[s]    <= 1'b1;
           px_data[s]     <= {source(s, 2 * stream_beat[s] + 1, stream_row[s]), source(s, 2 * stream_beat[s], stream_row[s])};
           px_row_last[s] <= stream_beat[s] == width / 2 - 1;
@@ -522,6 +525,7 @@ module render_tb;
     ren_frame_go = 1'b1;
     streams_on = 1'b1;
     line_start_cycle = cycle;
+    frame_start_cycle = cycle;
     @(negedge clk);
     ren_frame_go = 1'b0;
     fork
@@ -564,6 +568,7 @@ module render_tb;
     if (!$value$plusargs("gates_open=%d", gates_open)) gates_open = 0;
     if (!$value$plusargs("formula=%d", formula)) formula = 1;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("row_period=%d", row_period)) row_period = 0;
     use_case = $value$plusargs("case=%s", case_dir);
     scan_en = gates_open != 0;
     void'($urandom(seed));
@@ -604,6 +609,7 @@ module render_tb;
     double_returns = 0;
     prompt_grants = 0;
     cycle = 0;
+    frame_start_cycle = 0;
     min_rate = 1.0e9;
     min_rate_first = 1.0e9;
     sum_rate = 0.0;

@@ -47,4 +47,7 @@ for case in workload_zero workload_uniform112 step ramp_edges pad_rows coarse_ro
   run "case_$case" +case="$root/tests/cases/$case"
 done
 
+# Rows delivered at the render row limit of the integration notes
+run step_row_limit +case="$root/tests/cases/step" +row_period=9120
+
 exit $failed
