@@ -39,7 +39,7 @@ module mvi_lane #(
 );
 
   localparam int QUEUE = 8;             // subpixels between address and blend stage
-  localparam int OUT_BUFFER = 8;        // output buffer entries of this lane
+  localparam int OUT_BUFFER = 12;       // output buffer entries of this lane
 
   // CLOCK GATE
   logic busy;
@@ -165,6 +165,8 @@ module mvi_lane #(
   logic        s1_occ_r;
   logic        s1_first;
   logic        s1_half;
+  logic [8:0]  s1_weight;               // A
+  logic [8:0]  s1_weight_right;         // 256 - A
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -184,6 +186,8 @@ module mvi_lane #(
       s1_occ_r <= nsub == 5'd0 ? vec_occ_r : cur_occ_r;
       s1_first <= nsub == 5'd0 && bx == 7'd0;
       s1_half  <= line[1];
+      s1_weight       <= weight(v);
+      s1_weight_right <= weight(~v);
     end
   end
 
@@ -200,11 +204,6 @@ module mvi_lane #(
   logic [12:0] s2_left_high;
   logic [12:0] s2_right_low;
   logic [12:0] s2_right_high;
-  logic [8:0]  s1_weight;
-  logic [8:0]  s1_weight_right;
-
-  assign s1_weight       = weight(s1_v);
-  assign s1_weight_right = weight(~s1_v);       // 256 - A
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -636,6 +635,41 @@ module mvi_lane #(
   // ==========================================================================
   // BLEND
   // ==========================================================================
+  // Stage B0: the retired queue entry.
+  // The slots are read one cycle after the entry leaves the queue. A freed
+  // slot can be allocated again in that cycle, but its new word arrives five
+  // cycles later at the earliest.
+  logic            b0_valid;
+  logic [1:0][2:0] b0_slot_a;
+  logic [1:0][2:0] b0_slot_b;
+  logic [1:0][1:0] b0_pixel;
+  logic [1:0][3:0] b0_frac;
+  logic [1:0]      b0_c;
+  logic [2:0]      b0_v;
+  logic            b0_occ_l;
+  logic            b0_occ_r;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      b0_valid <= 1'b0;
+    end else begin
+      b0_valid <= retire;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (retire) begin
+      b0_slot_a <= head_slot_a;
+      b0_slot_b <= head_slot_b;
+      b0_pixel  <= head.pixel;
+      b0_frac   <= head.frac;
+      b0_c      <= head.c;
+      b0_v      <= head.v;
+      b0_occ_l  <= head.occ_l;
+      b0_occ_r  <= head.occ_r;
+    end
+  end
+
   // Stage B1: the four source components.
   logic            b1_valid;
   logic [1:0][9:0] b1_first_px;
@@ -649,27 +683,28 @@ module mvi_lane #(
     if (rst) begin
       b1_valid <= 1'b0;
     end else begin
-      b1_valid <= retire;
+      b1_valid <= b0_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (retire) begin
+    if (b0_valid) begin
       for (int s = 0; s < 2; s++) begin
-        b1_first_px[s]  <= component(slot_data[head_slot_a[s]], head.pixel[s], head.c);
-        b1_second_px[s] <= component(slot_data[head_slot_b[s]], head.pixel[s] + 2'd1, head.c);
+        b1_first_px[s]  <= component(slot_data[b0_slot_a[s]], b0_pixel[s], b0_c);
+        b1_second_px[s] <= component(slot_data[b0_slot_b[s]], b0_pixel[s] + 2'd1, b0_c);
       end
-      b1_frac  <= head.frac;
-      b1_v     <= head.v;
-      b1_occ_l <= head.occ_l;
-      b1_occ_r <= head.occ_r;
+      b1_frac  <= b0_frac;
+      b1_v     <= b0_v;
+      b1_occ_l <= b0_occ_l;
+      b1_occ_r <= b0_occ_r;
     end
   end
 
   // Stage B2: interpolated samples SL and SR.
   logic            b2_valid;
   logic [1:0][9:0] b2_sample;
-  logic [2:0]      b2_v;
+  logic [8:0]      b2_weight;           // A
+  logic [8:0]      b2_weight_left;      // 256 - A
   logic            b2_occ_l;
   logic            b2_occ_r;
 
@@ -686,16 +721,19 @@ module mvi_lane #(
       for (int s = 0; s < 2; s++) begin
         b2_sample[s] <= 10'((15'(b1_first_px[s]) * 15'(5'd16 - 5'(b1_frac[s])) + 15'(b1_second_px[s]) * 15'(b1_frac[s])) >> 4);
       end
-      b2_v     <= b1_v;
-      b2_occ_l <= b1_occ_l;
-      b2_occ_r <= b1_occ_r;
+      b2_weight      <= weight(b1_v);
+      b2_weight_left <= weight(~b1_v);
+      b2_occ_l       <= b1_occ_l;
+      b2_occ_r       <= b1_occ_r;
     end
   end
 
-  // Stage B3: weighted samples.
+  // Stage B3: partial products of SL (256 - A) and SR A.
   logic            b3_valid;
-  logic [17:0]     b3_left;
-  logic [17:0]     b3_right;
+  logic [13:0]     b3_left_low;
+  logic [14:0]     b3_left_high;
+  logic [13:0]     b3_right_low;
+  logic [14:0]     b3_right_high;
   logic [1:0][9:0] b3_sample;
   logic            b3_occ_l;
   logic            b3_occ_r;
@@ -710,18 +748,20 @@ module mvi_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (b2_valid) begin
-      b3_left   <= b2_sample[0] * weight(~b2_v);
-      b3_right  <= b2_sample[1] * weight(b2_v);
-      b3_sample <= b2_sample;
-      b3_occ_l  <= b2_occ_l;
-      b3_occ_r  <= b2_occ_r;
+      b3_left_low   <= b2_sample[0] * b2_weight_left[3:0];
+      b3_left_high  <= b2_sample[0] * b2_weight_left[8:4];
+      b3_right_low  <= b2_sample[1] * b2_weight[3:0];
+      b3_right_high <= b2_sample[1] * b2_weight[8:4];
+      b3_sample     <= b2_sample;
+      b3_occ_l      <= b2_occ_l;
+      b3_occ_r      <= b2_occ_r;
     end
   end
 
-  // Stage B4: visibility select.
+  // Stage B4: blend and visibility select.
   logic [9:0] blend;
 
-  assign blend = 10'((b3_left + b3_right) >> 8);
+  assign blend = 10'((18'(b3_left_low) + {b3_left_high, 4'b0000} + 18'(b3_right_low) + {b3_right_high, 4'b0000}) >> 8);
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -757,7 +797,7 @@ module mvi_lane #(
   // ==========================================================================
   assign busy = active || line_start || ren_frame_go || sub_credit
              || s1_valid || s2_valid || s3_valid || s4_valid || al_valid
-             || !queue_empty || b1_valid || b2_valid || b3_valid || sub_valid
+             || !queue_empty || b0_valid || b1_valid || b2_valid || b3_valid || sub_valid
              || rd_req != 2'b00 || skid_valid != 2'b00 || slot_pending != 8'd0;
 
   // ==========================================================================

@@ -26,18 +26,21 @@ module mvi_panel_out
   output logic                   ren_frame_done
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 12;            // subpixels a lane, four groups of three
 
   // LANE BUFFERS
+  // A lane's subpixels are read three at a time, so the read side steps
+  // through four groups and never wraps inside a beat.
   logic [LANES-1:0][DEPTH-1:0][9:0] buffer;
   logic [LANES-1:0][3:0]            write_ptr;
-  logic [LANES-1:0][3:0]            read_ptr;
+  logic [LANES-1:0][1:0]            read_group;
+  logic [LANES-1:0][3:0]            count;
   logic                             form;
 
   always_comb begin
     form = !pnl_tvalid;
     for (int l = 0; l < LANES; l++) begin
-      if (write_ptr[l] - read_ptr[l] < 4'd3) begin
+      if (count[l] < 4'd3) begin
         form = 1'b0;
       end
     end
@@ -45,12 +48,16 @@ module mvi_panel_out
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
+      write_ptr  <= '0;
+      read_group <= '0;
+      count      <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        write_ptr[l] <= write_ptr[l] + 4'(sub_valid[l]);
-        read_ptr[l]  <= read_ptr[l] + (form ? 4'd3 : 4'd0);
+        if (sub_valid[l]) begin
+          write_ptr[l] <= write_ptr[l] == 4'(DEPTH - 1) ? 4'd0 : write_ptr[l] + 4'd1;
+        end
+        read_group[l] <= read_group[l] + 2'(form);
+        count[l]      <= count[l] + 4'(sub_valid[l]) - (form ? 4'd3 : 4'd0);
       end
     end
   end
@@ -58,7 +65,7 @@ module mvi_panel_out
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (sub_valid[l]) begin
-        buffer[l][write_ptr[l][2:0]] <= sub_data[l];
+        buffer[l][write_ptr[l]] <= sub_data[l];
       end
     end
   end
@@ -73,16 +80,14 @@ module mvi_panel_out
 
   // BEAT ASSEMBLY
   // Subpixel 3q + c of the beat, pixel q and colour c, is entry (3q + c) / 4
-  // of lane (3q + c) mod 4.
+  // of the group read from lane (3q + c) mod 4.
   logic [127:0] beat;
 
   always_comb begin
     beat = '0;
     for (int q = 0; q < 4; q++) begin
       for (int c = 0; c < 3; c++) begin
-        logic [2:0] entry;
-        entry = 3'(read_ptr[(3 * q + c) % 4]) + 3'((3 * q + c) / 4);
-        beat[32 * q + 10 * (2 - c) +: 10] = buffer[(3 * q + c) % 4][entry];
+        beat[32 * q + 10 * (2 - c) +: 10] = buffer[(3 * q + c) % 4][3 * read_group[(3 * q + c) % 4] + (3 * q + c) / 4];
       end
     end
   end
@@ -137,7 +142,7 @@ module mvi_panel_out
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    as_no_overflow : assert property (@(posedge clk) disable iff (rst) sub_valid[l] |-> write_ptr[l] - read_ptr[l] < 4'(DEPTH));
+    as_no_overflow : assert property (@(posedge clk) disable iff (rst) sub_valid[l] |-> count[l] < 4'(DEPTH));
   end
 
 endmodule
