@@ -237,7 +237,9 @@ its full and partial buffers never compete and share the lowest priority.
 
 The arbiter runs in the cycle in which the lane's request register holds the
 request, and its result is the request register at the bank, which drives the
-macro inputs directly. A read granted in cycle t is sampled by the macro at
+macro inputs directly. The write data comes from the row writer's word
+register of the bank, which is placed at the macro and holds the word until
+the cycle after wr_gnt. A read granted in cycle t is sampled by the macro at
 the end of t + 1, registered beside the bank at the end of t + 2 and in the
 return register of its bank beside the lanes at the end of t + 3. The lane
 writes the word into the slot named by the tag at the end of t + 4, five

@@ -82,10 +82,11 @@ module mvi_row_crossbar
       end
 
       // SRAM INPUT REGISTERS
+      // The write data comes straight from the row writer's word register of
+      // this bank, which holds it until the cycle after the grant.
       logic         sram_ce;
       logic         sram_we;
       logic [7:0]   sram_addr;
-      logic [119:0] sram_wdata;
       /* verilator lint_off UNUSEDSIGNAL */
       logic [127:0] sram_rdata;         // bits 127:120 are zero
       /* verilator lint_on UNUSEDSIGNAL */
@@ -108,18 +109,12 @@ module mvi_row_crossbar
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (!any_read && wr_req[side][bank]) begin
-          sram_wdata <= wr_data[side][bank];
-        end
-      end
-
       mvi_sram_256x128 u_sram (
         .clk   (clk),
         .ce    (sram_ce),
         .we    (sram_we),
         .addr  (sram_addr),
-        .wdata ({8'd0, sram_wdata}),
+        .wdata ({8'd0, wr_data[side][bank]}),
         .rdata (sram_rdata)
       );
 

@@ -92,6 +92,9 @@ module mvi_row_writer (
     end
 
     // ONE WORD A BANK
+    // The word register drives the macro's data pins and is placed at its
+    // bank. It can change at the earliest one cycle after the grant, at the
+    // edge at which the macro samples it.
     for (genvar b = 0; b < 4; b++) begin : g_bank
       logic         held;
       logic [7:0]   held_addr;
