@@ -1,5 +1,7 @@
 // Render path bench: row writer, crossbar, lanes, vector fetch and panel output against the rendering formulas.
-module render_tb;
+module render_tb #(
+  parameter bit CONTENDED = 1'b0        // bank model that refuses grants at random instead of the crossbar
+);
   import mvi_pkg::*;
 
   // SETTINGS
@@ -21,6 +23,7 @@ module render_tb;
   int stall_stream;     // percent of cycles without a stream beat
   int stall_field;      // percent of cycles the field port refuses
   int seed;
+  int stall_banks;      // percent of bank cycles refused to every lane in the bank model
   int gates_open;       // clock gates held open through their test enable
   int width;
   int lines;
@@ -204,22 +207,88 @@ module render_tb;
     .rows_complete   (rows_complete)
   );
 
-  mvi_row_crossbar u_row_crossbar (
-    .clk       (clk),
-    .rst       (rst),
-    .rd_req    (rd_req),
-    .rd_bank   (rd_bank),
-    .rd_addr   (rd_addr),
-    .rd_tag    (rd_tag),
-    .rd_gnt    (rd_gnt),
-    .ret_valid (ret_valid),
-    .ret_tag   (ret_tag),
-    .ret_data  (ret_data),
-    .wr_req    (wr_req),
-    .wr_addr   (wr_addr),
-    .wr_data   (wr_data),
-    .wr_gnt    (wr_gnt)
-  );
+  if (!CONTENDED) begin : g_crossbar
+    mvi_row_crossbar u_row_crossbar (
+      .clk       (clk),
+      .rst       (rst),
+      .rd_req    (rd_req),
+      .rd_bank   (rd_bank),
+      .rd_addr   (rd_addr),
+      .rd_tag    (rd_tag),
+      .rd_gnt    (rd_gnt),
+      .ret_valid (ret_valid),
+      .ret_tag   (ret_tag),
+      .ret_data  (ret_data),
+      .wr_req    (wr_req),
+      .wr_addr   (wr_addr),
+      .wr_data   (wr_data),
+      .wr_gnt    (wr_gnt)
+    );
+  end else begin : g_bank_model
+    // Same latency as the crossbar, a random winner, and bank cycles taken
+    // away at random, so that requests wait in any pattern.
+    logic [119:0]                 memory [2][4][256];
+    logic [1:0][3:0]              refuse;
+    logic [1:0][3:0][LANES-1:0]   served;
+    logic [1:0][3:0][LANES-1:0]   lanes_pipe [4];
+    logic [1:0][3:0][LANES-1:0][1:0] tag_pipe [4];
+    logic [1:0][3:0][119:0]       data_pipe [4];
+
+    always @(negedge clk) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          refuse[s][b] = $urandom_range(99) < stall_banks;
+        end
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          int winner;
+          winner = -1;
+          served[s][b] = '0;
+          if (!refuse[s][b]) begin
+            for (int k = 0; k < LANES; k++) begin
+              int l;
+              l = (k + int'(cycle % LANES)) % LANES;
+              if (winner < 0 && rd_req[s][l] && rd_bank[s][l] == 2'(b)) winner = l;
+            end
+            for (int l = 0; l < LANES && winner >= 0; l++) begin
+              if (rd_req[s][l] && rd_bank[s][l] == 2'(b) && rd_addr[s][l] == rd_addr[s][winner]) served[s][b][l] = 1'b1;
+            end
+          end
+          wr_gnt[s][b] = wr_req[s][b] && winner < 0 && !refuse[s][b];
+        end
+        for (int l = 0; l < LANES; l++) begin
+          rd_gnt[s][l] = 1'b0;
+          for (int b = 0; b < 4; b++) rd_gnt[s][l] = rd_gnt[s][l] | served[s][b][l];
+        end
+      end
+    end
+
+    always @(posedge clk) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          lanes_pipe[0][s][b] <= rst ? '0 : served[s][b];
+          for (int l = 0; l < LANES; l++) tag_pipe[0][s][b][l] <= rd_tag[s][l];
+          for (int l = 0; l < LANES; l++) begin
+            if (served[s][b][l]) data_pipe[0][s][b] <= memory[s][b][rd_addr[s][l]];
+          end
+          if (wr_gnt[s][b]) memory[s][b][wr_addr[s][b]] <= wr_data[s][b];
+        end
+      end
+      for (int i = 1; i < 4; i++) begin
+        lanes_pipe[i] <= rst ? '0 : lanes_pipe[i - 1];
+        tag_pipe[i]   <= tag_pipe[i - 1];
+        data_pipe[i]  <= data_pipe[i - 1];
+      end
+    end
+
+    assign ret_valid = lanes_pipe[3];
+    assign ret_tag   = tag_pipe[3];
+    assign ret_data  = data_pipe[3];
+  end
 
   mvi_vector_fetch u_vector_fetch (
     .clk             (clk),
@@ -564,6 +633,7 @@ module render_tb;
     if (!$value$plusargs("stall_stream=%d", stall_stream)) stall_stream = 0;
     if (!$value$plusargs("stall_field=%d", stall_field)) stall_field = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stall_banks=%d", stall_banks)) stall_banks = 0;
     if (!$value$plusargs("debug=%d", debug)) debug = 0;
     if (!$value$plusargs("gates_open=%d", gates_open)) gates_open = 0;
     if (!$value$plusargs("formula=%d", formula)) formula = 1;
