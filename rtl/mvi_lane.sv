@@ -803,31 +803,34 @@ module mvi_lane #(
   // ==========================================================================
   // ASSERTIONS
   // ==========================================================================
-  // Slots used by subpixels in the queue.
-  function automatic logic [7:0] queued_slots();
+  // Slots used by subpixels in the queue. The state comes in as arguments, so
+  // that an assertion sees its sampled values.
+  function automatic logic [7:0] queued_slots(input queue_entry_t [QUEUE-1:0] entries,
+                                             input logic [3:0] read_ptr, input logic [3:0] write_ptr);
     queued_slots = '0;
     for (int i = 0; i < QUEUE; i++) begin
       logic [2:0] position;
-      position = queue_read[2:0] + 3'(i);
-      if (4'(i) < queue_write - queue_read) begin
+      position = read_ptr[2:0] + 3'(i);
+      if (4'(i) < write_ptr - read_ptr) begin
         for (int s = 0; s < 2; s++) begin
-          queued_slots[s * 4 + int'(queue[position].v[2]) * 2 + int'(queue[position].slot_a[s])] = 1'b1;
-          queued_slots[s * 4 + int'(queue[position].v[2]) * 2 + int'(queue[position].slot_b[s])] = 1'b1;
+          queued_slots[s * 4 + int'(entries[position].v[2]) * 2 + int'(entries[position].slot_a[s])] = 1'b1;
+          queued_slots[s * 4 + int'(entries[position].v[2]) * 2 + int'(entries[position].slot_b[s])] = 1'b1;
         end
       end
     end
   endfunction
 
   // No slot is refilled while a queued subpixel still uses its word.
-  as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst) (alloc_onehot & queued_slots()) == 8'd0);
+  as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst) (alloc_onehot & queued_slots(queue, queue_read, queue_write)) == 8'd0);
   as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst) (fill & ~slot_pending) == 8'd0);
 
   // Slots whose request is granted in its first cycle at the port.
-  function automatic logic [7:0] granted_at_once();
+  function automatic logic [7:0] granted_at_once(input logic [1:0] request, input logic [1:0] first,
+                                                input logic [1:0] grant, input logic [1:0][1:0] tag);
     granted_at_once = '0;
     for (int s = 0; s < 2; s++) begin
-      if (rd_req[s] && request_first[s] && rd_gnt[s]) begin
-        granted_at_once[s * 4 + int'(rd_tag[s])] = 1'b1;
+      if (request[s] && first[s] && grant[s]) begin
+        granted_at_once[s * 4 + int'(tag[s])] = 1'b1;
       end
     end
   endfunction
@@ -836,7 +839,7 @@ module mvi_lane #(
   // slot five cycles after the request register was loaded. Grants from
   // before a reset are not followed.
   as_access_bound : assert property (@(posedge lane_clk) disable iff (rst)
-    ($past(granted_at_once(), 5) & ~slot_filled) == 8'd0
+    ($past(granted_at_once(rd_req, request_first, rd_gnt, rd_tag), 5) & ~slot_filled) == 8'd0
     || $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4));
 
   as_credit : assert property (@(posedge lane_clk) disable iff (rst) credit <= 4'(OUT_BUFFER));

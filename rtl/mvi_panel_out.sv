@@ -125,19 +125,24 @@ module mvi_panel_out
   always_ff @(posedge clk) begin
     if (rst) begin
       pnl_tvalid     <= 1'b0;
+      pnl_tlast      <= 1'b0;
+      pnl_tuser      <= 1'b0;
+      last_of_frame  <= 1'b0;
       ren_frame_done <= 1'b0;
     end else begin
       pnl_tvalid     <= form || (pnl_tvalid && !pnl_tready);
       ren_frame_done <= pnl_tvalid && pnl_tready && pnl_tlast && last_of_frame;
+      if (form) begin
+        pnl_tlast     <= line_end;
+        pnl_tuser     <= line == 12'd0 && beat_index == 10'd0;
+        last_of_frame <= frame_end;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (form) begin
-      pnl_tdata     <= beat;
-      pnl_tlast     <= line_end;
-      pnl_tuser     <= line == 12'd0 && beat_index == 10'd0;
-      last_of_frame <= frame_end;
+      pnl_tdata <= beat;
     end
   end
 

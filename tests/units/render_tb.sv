@@ -479,8 +479,8 @@ module render_tb #(
           if (count >= 2) double_returns++;
         end
       end
-      prompt_grants += $countones(g_lane[0].u_lane.granted_at_once()) + $countones(g_lane[1].u_lane.granted_at_once())
-                     + $countones(g_lane[2].u_lane.granted_at_once()) + $countones(g_lane[3].u_lane.granted_at_once());
+      prompt_grants += $countones(g_lane[0].u_lane.granted_at_once(g_lane[0].lane_req, g_lane[0].u_lane.request_first, g_lane[0].lane_gnt, g_lane[0].lane_tag)) + $countones(g_lane[1].u_lane.granted_at_once(g_lane[1].lane_req, g_lane[1].u_lane.request_first, g_lane[1].lane_gnt, g_lane[1].lane_tag))
+                     + $countones(g_lane[2].u_lane.granted_at_once(g_lane[2].lane_req, g_lane[2].u_lane.request_first, g_lane[2].lane_gnt, g_lane[2].lane_tag)) + $countones(g_lane[3].u_lane.granted_at_once(g_lane[3].lane_req, g_lane[3].u_lane.request_first, g_lane[3].lane_gnt, g_lane[3].lane_tag));
     end
   end
 
