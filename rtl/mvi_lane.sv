@@ -88,10 +88,10 @@ module mvi_lane #(
   logic [1:0]  c;
   logic [2:0]  v;
   logic [6:0]  bx;
-  logic [4:0]  nsub;
-  logic [7:0]  cur_dl;
-  logic        cur_occ_l;
-  logic        cur_occ_r;
+  logic [4:0]  block_step;
+  logic [7:0]  block_dl;
+  logic        block_occ_l;
+  logic        block_occ_r;
   logic        row_ready;
   logic        line_start;
   logic        emit;
@@ -101,9 +101,9 @@ module mvi_lane #(
 
   assign row_ready     = rows_complete > line[11:1];
   assign line_start    = frame_run && !active && row_ready;
-  assign emit          = active && advance && (nsub != 5'd0 || vec_valid);
-  assign vec_take      = emit && nsub == 5'd0;
-  assign last_in_block = nsub == 5'd23;
+  assign emit          = active && advance && (block_step != 5'd0 || vec_valid);
+  assign vec_take      = emit && block_step == 5'd0;
+  assign last_in_block = block_step == 5'd23;
   assign last_in_line  = last_in_block && bx == {ren_w64, 2'b00} - 7'd1;
   assign start_view    = 3'(LANE) + 3'(ren_slant * line[2:0]);
 
@@ -130,25 +130,25 @@ module mvi_lane #(
   // Lane k starts the line at subpixel s = k and steps s by 4.
   always_ff @(posedge lane_clk) begin
     if (line_start) begin
-      x    <= LANE == 3 ? 12'd1 : 12'd0;
-      c    <= LANE == 3 ? 2'd0 : 2'(LANE);
-      v    <= start_view;
-      bx   <= '0;
-      nsub <= '0;
+      x          <= LANE == 3 ? 12'd1 : 12'd0;
+      c          <= LANE == 3 ? 2'd0 : 2'(LANE);
+      v          <= start_view;
+      bx         <= '0;
+      block_step <= '0;
     end else if (emit) begin
-      x    <= x + (c == 2'd2 ? 12'd2 : 12'd1);
-      c    <= c == 2'd0 ? 2'd1 : (c == 2'd1 ? 2'd2 : 2'd0);
-      v    <= {~v[2], v[1:0]};
-      nsub <= last_in_block ? 5'd0 : nsub + 1'b1;
-      bx   <= bx + 7'(last_in_block);
+      x          <= x + (c == 2'd2 ? 12'd2 : 12'd1);
+      c          <= c == 2'd0 ? 2'd1 : (c == 2'd1 ? 2'd2 : 2'd0);
+      v          <= {~v[2], v[1:0]};
+      block_step <= last_in_block ? 5'd0 : block_step + 1'b1;
+      bx         <= bx + 7'(last_in_block);
     end
   end
 
   always_ff @(posedge lane_clk) begin
     if (vec_take) begin
-      cur_dl    <= vec_dl;
-      cur_occ_l <= vec_occ_l;
-      cur_occ_r <= vec_occ_r;
+      block_dl    <= vec_dl;
+      block_occ_l <= vec_occ_l;
+      block_occ_r <= vec_occ_r;
     end
   end
 
@@ -178,14 +178,14 @@ module mvi_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (advance) begin
-      s1_x     <= x;
-      s1_c     <= c;
-      s1_v     <= v;
-      s1_dl    <= nsub == 5'd0 ? vec_dl : cur_dl;
-      s1_occ_l <= nsub == 5'd0 ? vec_occ_l : cur_occ_l;
-      s1_occ_r <= nsub == 5'd0 ? vec_occ_r : cur_occ_r;
-      s1_first <= nsub == 5'd0 && bx == 7'd0;
-      s1_half  <= line[1];
+      s1_x            <= x;
+      s1_c            <= c;
+      s1_v            <= v;
+      s1_dl           <= block_step == 5'd0 ? vec_dl : block_dl;
+      s1_occ_l        <= block_step == 5'd0 ? vec_occ_l : block_occ_l;
+      s1_occ_r        <= block_step == 5'd0 ? vec_occ_r : block_occ_r;
+      s1_first        <= block_step == 5'd0 && bx == 7'd0;
+      s1_half         <= line[1];
       s1_weight       <= weight(v);
       s1_weight_right <= weight(~v);
     end
@@ -304,9 +304,9 @@ module mvi_lane #(
   logic               al_first;
   logic               al_half;
   logic [1:0][14:0]   al_pos;
-  logic signed [17:0] row_end;
+  logic signed [17:0] position_limit;
 
-  assign row_end = signed'({3'b000, ren_w64, 10'd0}) - 18'sd16;
+  assign position_limit = signed'({3'b000, ren_w64, 10'd0}) - 18'sd16;
 
   function automatic logic [14:0] clamp(input logic signed [17:0] raw, input logic signed [17:0] limit);
     if (raw < 0) begin
@@ -334,8 +334,8 @@ module mvi_lane #(
       al_occ_r  <= s4_occ_r;
       al_first  <= s4_first;
       al_half   <= s4_half;
-      al_pos[0] <= clamp(s4_left_raw, row_end);
-      al_pos[1] <= clamp(s4_right_raw, row_end);
+      al_pos[0] <= clamp(s4_left_raw, position_limit);
+      al_pos[1] <= clamp(s4_right_raw, position_limit);
     end
   end
 
