@@ -552,8 +552,13 @@ module mvi_lane #(
     end
   end
 
-  assign head_ready = slot_filled[head_slot_a[0]] && slot_filled[head_slot_b[0]]
-                   && slot_filled[head_slot_a[1]] && slot_filled[head_slot_b[1]];
+  // A word that arrives in this cycle counts, because the blend stage reads
+  // the slots one cycle after the entry leaves the queue.
+  logic [7:0] slot_ready;
+
+  assign slot_ready = slot_filled | fill;
+  assign head_ready = slot_ready[head_slot_a[0]] && slot_ready[head_slot_b[0]]
+                   && slot_ready[head_slot_a[1]] && slot_ready[head_slot_b[1]];
   assign retire     = !queue_empty && head_ready && credit != 4'd0;
 
   always_ff @(posedge lane_clk) begin
