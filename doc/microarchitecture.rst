@@ -280,11 +280,11 @@ last stage looks up the words of P[i] and, where f is not zero and i mod 4 is
 slot that no queued subpixel uses and that has no read on its way, and the
 request goes into the port register, with a one-entry skid behind it. The
 subpixel enters an 8-entry queue once all its words have slots. The blend
-stage takes the head of the queue when its slots are filled and the output
-buffer has room, and needs four more stages for the selection, the
-interpolation, the weights and the occlusion choice. A slot is free again
-when no queued subpixel refers to it. The first subpixel of a line forgets
-the words of the previous line.
+stage takes the head of the queue when its slots are filled, or are being
+filled in that cycle, and the lane's output buffer has room. Five more stages
+hold the entry, select the four components, interpolate, weight and choose by
+occlusion. A slot is free again when no queued subpixel refers to it. The
+first subpixel of a line forgets the words of the previous line.
 
 =================== ============= ====== =====================================
 signal              width         dir    meaning
@@ -355,8 +355,9 @@ vec_take            [3:0]            in
 Panel output
 ~~~~~~~~~~~~
 
-Each lane has an 8-entry buffer. A beat is formed when every buffer holds
-three subpixels and the output register is empty. Subpixel 3q + c of the beat
+Each lane has a 12-entry buffer, read in groups of three. A beat is formed
+when every buffer holds three subpixels and the output register is empty. The
+lane counts its free entries and gets three back with every sub_credit. Subpixel 3q + c of the beat
 (pixel q, colour c) is entry (3q + c) / 4 of lane (3q + c) mod 4. The output
 register is loaded only when empty, so pnl_tready drives only the valid flop,
 and one beat in two cycles is more than the lanes produce.
