@@ -508,7 +508,8 @@ signal              width  dir    meaning
 ren_frame_go        1      in     render frame start
 ren_w64             5      in
 lines_done          12     in     from mvi_panel_out
-px_valid            [1:0]  in     from u_ren_l (side 0) and u_ren_r (side 1)
+px_valid            [1:0]  in     u_ren_l (side 0) and u_ren_r (side 1),
+                                  through the render stream relays
 px_ready            [1:0]  out
 px_data             [1:0]  in     60 bits a side
                     [59:0]
