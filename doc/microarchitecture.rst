@@ -622,8 +622,10 @@ waits for its row has its clock stopped.
 
 The lane asserts the access bound (a request granted in the first cycle in its
 register has its slot filled five cycles after the register was loaded), that
-no slot is allocated while a queued subpixel refers to it, and that a word is
-only written into a slot that waits for it.
+every granted read fills the slot that it was issued for four cycles after the
+grant and nothing else fills a slot, that no slot is allocated while a queued
+subpixel refers to it, and that a word is only written into a slot that waits
+for it.
 
 Vector fetch
 ~~~~~~~~~~~~

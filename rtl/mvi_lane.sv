@@ -847,6 +847,23 @@ module mvi_lane #(
     ($past(granted_at_once(rd_req, request_first, rd_gnt, rd_tag), 5) & ~slot_filled) == 8'd0
     || $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4));
 
+  // Slots whose request is granted, first cycle or not.
+  function automatic logic [7:0] granted(input logic [1:0] request, input logic [1:0] grant,
+                                         input logic [1:0][1:0] tag);
+    granted = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (request[s] && grant[s]) begin
+        granted[s * 4 + int'(tag[s])] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Every granted read fills the slot that it was issued for, and nothing else
+  // fills a slot.
+  as_read_fills_slot : assert property (@(posedge lane_clk) disable iff (rst)
+    fill == $past(granted(rd_req, rd_gnt, rd_tag), 4)
+    || $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4));
+
   as_credit : assert property (@(posedge lane_clk) disable iff (rst) credit <= 4'(OUT_BUFFER));
 
 endmodule
