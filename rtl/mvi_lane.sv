@@ -271,7 +271,7 @@ module mvi_lane #(
   logic               s4_occ_r;
   logic               s4_first;
   logic               s4_half;
-  logic signed [17:0] s4_left_raw;
+  logic [16:0]        s4_left_raw;      // 8x plus a shift, never negative
   logic signed [17:0] s4_right_raw;
 
   always_ff @(posedge lane_clk) begin
@@ -290,7 +290,7 @@ module mvi_lane #(
       s4_occ_r     <= s3_occ_r;
       s4_first     <= s3_first;
       s4_half      <= s3_half;
-      s4_left_raw  <= signed'({3'b000, s3_x, 3'b000}) + signed'({3'b000, s3_left_shift});
+      s4_left_raw  <= {2'b00, s3_x, 3'b000} + {2'b00, s3_left_shift};
       s4_right_raw <= signed'({3'b000, s3_x, 3'b000}) - signed'({3'b000, s3_right_shift});
     end
   end
@@ -304,17 +304,26 @@ module mvi_lane #(
   logic               al_first;
   logic               al_half;
   logic [1:0][14:0]   al_pos;
-  logic signed [17:0] position_limit;
+  logic [16:0]        position_limit;   // 16 (W - 1)
 
-  assign position_limit = signed'({3'b000, ren_w64, 10'd0}) - 18'sd16;
+  assign position_limit = {2'b00, ren_w64, 10'd0} - 17'd16;
 
-  function automatic logic [14:0] clamp(input logic signed [17:0] raw, input logic signed [17:0] limit);
+  function automatic logic [14:0] clamp(input logic signed [17:0] raw, input logic [16:0] limit);
     if (raw < 0) begin
       clamp = '0;
-    end else if (raw > limit) begin
+    end else if (raw > signed'({1'b0, limit})) begin
       clamp = limit[14:0];
     end else begin
       clamp = raw[14:0];
+    end
+  endfunction
+
+  // The left position only needs the upper bound.
+  function automatic logic [14:0] clamp_high(input logic [16:0] raw, input logic [16:0] limit);
+    if (raw > limit) begin
+      clamp_high = limit[14:0];
+    end else begin
+      clamp_high = raw[14:0];
     end
   endfunction
 
@@ -334,7 +343,7 @@ module mvi_lane #(
       al_occ_r  <= s4_occ_r;
       al_first  <= s4_first;
       al_half   <= s4_half;
-      al_pos[0] <= clamp(s4_left_raw, position_limit);
+      al_pos[0] <= clamp_high(s4_left_raw, position_limit);
       al_pos[1] <= clamp(s4_right_raw, position_limit);
     end
   end
