@@ -71,8 +71,6 @@ module mvi_regs (
 
   // WRITES
   logic [5:0]  word;
-  logic [4:0]  write_w64;
-  logic [7:0]  write_h8;
   logic [17:0] status;
   logic [31:0] frame_count;
   logic [5:0]  field_state;
@@ -83,20 +81,28 @@ module mvi_regs (
 
   assign word = reg_addr[7:2];
 
-  always_comb begin
-    write_w64 = reg_wdata[10:6];
-    if (write_w64 == 5'd0) begin
-      write_w64 = 5'd1;
-    end else if (write_w64 > 5'd30) begin
-      write_w64 = 5'd30;
+  // Frame size clamps
+  // They are called inside the register process, so that the written value
+  // is taken from reg_wdata at the clock edge. As a separate combinational
+  // block the simulator kept its value from time zero whenever the master
+  // drove reg_wdata from a class task, and every frame ran at 64x16.
+  function automatic logic [4:0] clamp_w64(logic [4:0] value);
+    if (value == 5'd0) begin
+      return 5'd1;
+    end else if (value > 5'd30) begin
+      return 5'd30;
     end
-    write_h8 = reg_wdata[26:19];
-    if (write_h8 < 8'd2) begin
-      write_h8 = 8'd2;
-    end else if (write_h8 > 8'd135) begin
-      write_h8 = 8'd135;
+    return value;
+  endfunction
+
+  function automatic logic [7:0] clamp_h8(logic [7:0] value);
+    if (value < 8'd2) begin
+      return 8'd2;
+    end else if (value > 8'd135) begin
+      return 8'd135;
     end
-  end
+    return value;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,8 +123,8 @@ module mvi_regs (
           ctrl_slant <= reg_wdata[6:4];
         end
         A_FRAME_SIZE: begin
-          size_w64 <= write_w64;
-          size_h8 <= write_h8;
+          size_w64 <= clamp_w64(reg_wdata[10:6]);
+          size_h8 <= clamp_h8(reg_wdata[26:19]);
         end
         A_EST_PARAM: begin
           cons_thr <= reg_wdata[5:0];
