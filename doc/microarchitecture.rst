@@ -343,8 +343,8 @@ each {winner[7:0], best[11:0], next[11:0]}. Words 120..127 hold the coarse
 winners, winner ex in byte ex mod 8 of word 120 + ex / 8.
 
 ========================= ====== ===========================================
-co_req, co_we, co_addr[6:0], co_wdata[63:0], co_gnt, co_rdata[63:0], co_rvalid
-                                 coarse port, latency three
+co_req, co_addr[6:0], co_wdata[63:0], co_gnt
+                                 coarse port, write only
 cc_req, cc_addr[6:0], cc_gnt, cc_rdata[63:0], cc_rvalid
                                  consistency port, read only, latency three
 ========================= ====== ===========================================
@@ -352,9 +352,9 @@ cc_req, cc_addr[6:0], cc_gnt, cc_rdata[63:0], cc_rvalid
 The grant is combinational in the request cycle, and the request must be held
 until it is granted. The selected request is registered beside the macro, so a
 read granted in cycle t has its data registered after the macro and valid
-during t+3, with co_rvalid or cc_rvalid high for that one cycle. A write is
-performed at the end of t+1. Requests are served in grant order, so a read
-granted after a write sees the written word.
+during t+3, with cc_rvalid high for that one cycle. A write is performed at
+the end of t+1. Requests are served in grant order, so a read granted after a
+write sees the written word.
 
 The estimator writes the entry of block (bx, by) into word bx before it
 signals qrow_done, and keeps the other entry of the word as it read it. The

@@ -533,19 +533,13 @@ module mvi (
   logic [6:0]  cons_rows_done;
 
   logic        co_lr_req;
-  logic        co_lr_we;
   logic [6:0]  co_lr_addr;
   logic [63:0] co_lr_wdata;
   logic        co_lr_gnt;
-  logic [63:0] co_lr_rdata;
-  logic        co_lr_rvalid;
   logic        co_rl_req;
-  logic        co_rl_we;
   logic [6:0]  co_rl_addr;
   logic [63:0] co_rl_wdata;
   logic        co_rl_gnt;
-  logic [63:0] co_rl_rdata;
-  logic        co_rl_rvalid;
 
   mvi_coarse u_coarse (
     .clk              (core_clk),
@@ -569,12 +563,10 @@ module mvi (
     .qrow_done_rl     (qrow_done_rl),
     .cons_rows_done   (cons_rows_done),
     .co_lr_req        (co_lr_req),
-    .co_lr_we         (co_lr_we),
     .co_lr_addr       (co_lr_addr),
     .co_lr_wdata      (co_lr_wdata),
     .co_lr_gnt        (co_lr_gnt),
     .co_rl_req        (co_rl_req),
-    .co_rl_we         (co_rl_we),
     .co_rl_addr       (co_rl_addr),
     .co_rl_wdata      (co_rl_wdata),
     .co_rl_gnt        (co_rl_gnt)
@@ -639,12 +631,9 @@ module mvi (
     .tp_w64      (tp_w64),
     .tp_h8       (tp_h8),
     .co_req      (co_lr_req),
-    .co_we       (co_lr_we),
     .co_addr     (co_lr_addr),
     .co_wdata    (co_lr_wdata),
     .co_gnt      (co_lr_gnt),
-    .co_rdata    (co_lr_rdata),
-    .co_rvalid   (co_lr_rvalid),
     .cc_req      (cc_lr_req),
     .cc_addr     (cc_lr_addr),
     .cc_gnt      (cc_lr_gnt),
@@ -684,12 +673,9 @@ module mvi (
     .tp_w64      (tp_w64),
     .tp_h8       (tp_h8),
     .co_req      (co_rl_req),
-    .co_we       (co_rl_we),
     .co_addr     (co_rl_addr),
     .co_wdata    (co_rl_wdata),
     .co_gnt      (co_rl_gnt),
-    .co_rdata    (co_rl_rdata),
-    .co_rvalid   (co_rl_rvalid),
     .cc_req      (cc_rl_req),
     .cc_addr     (cc_rl_addr),
     .cc_gnt      (cc_rl_gnt),

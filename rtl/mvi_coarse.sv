@@ -31,14 +31,12 @@ module mvi_coarse (
 
   // COST BANK PORT, LEFT TO RIGHT
   output logic         co_lr_req,
-  output logic         co_lr_we,
   output logic [6:0]   co_lr_addr,
   output logic [63:0]  co_lr_wdata,
   input  logic         co_lr_gnt,
 
   // COST BANK PORT, RIGHT TO LEFT
   output logic         co_rl_req,
-  output logic         co_rl_we,
   output logic [6:0]   co_rl_addr,
   output logic [63:0]  co_rl_wdata,
   input  logic         co_rl_gnt
@@ -612,11 +610,9 @@ module mvi_coarse (
   end
 
   assign co_lr_req   = wstate[0] == W_WRITE;
-  assign co_lr_we    = 1'b1;
   assign co_lr_addr  = COARSE_WORD + {4'd0, windex[0]};
   assign co_lr_wdata = wword[0];
   assign co_rl_req   = wstate[1] == W_WRITE;
-  assign co_rl_we    = 1'b1;
   assign co_rl_addr  = COARSE_WORD + {4'd0, windex[1]};
   assign co_rl_wdata = wword[1];
 

@@ -43,12 +43,9 @@ module mvi_estimator
 
   // COARSE PORT
   input  logic         co_req,
-  input  logic         co_we,
   input  logic [6:0]   co_addr,
   input  logic [63:0]  co_wdata,
   output logic         co_gnt,
-  output logic [63:0]  co_rdata,
-  output logic         co_rvalid,
 
   // CONSISTENCY PORT
   input  logic         cc_req,
@@ -78,8 +75,7 @@ module mvi_estimator
   localparam logic [2:0] TAG_NONE   = 3'd0;
   localparam logic [2:0] TAG_UPPER  = 3'd1;
   localparam logic [2:0] TAG_COARSE = 3'd2;
-  localparam logic [2:0] TAG_CO     = 3'd3;
-  localparam logic [2:0] TAG_CC     = 3'd4;
+  localparam logic [2:0] TAG_CC     = 3'd3;
 
   function automatic logic [4:0] div28(input logic [9:0] col);
     logic [4:0] word;
@@ -850,9 +846,9 @@ module mvi_estimator
         bank_addr <= own_addr;
         bank_tag <= own_tag;
       end else if (co_req) begin
-        bank_we <= co_we;
+        bank_we <= 1'b1;
         bank_addr <= co_addr;
-        bank_tag <= co_we ? TAG_NONE : TAG_CO;
+        bank_tag <= TAG_NONE;
       end else begin
         bank_we <= 1'b0;
         bank_addr <= cc_addr;
@@ -889,8 +885,6 @@ module mvi_estimator
       out_data <= bank_rdata;
   end
 
-  assign co_rdata = out_data;
-  assign co_rvalid = (out_tag == TAG_CO);
   assign cc_rdata = out_data;
   assign cc_rvalid = (out_tag == TAG_CC);
 

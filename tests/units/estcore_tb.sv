@@ -95,12 +95,9 @@ module estcore_tb;
   logic [15:0]  tp_rdata [2];
   logic         tp_rvalid [2];
   logic         co_req [2];
-  logic         co_we [2];
   logic [6:0]   co_addr [2];
   logic [63:0]  co_wdata [2];
   logic         co_gnt [2];
-  logic [63:0]  co_rdata [2];
-  logic         co_rvalid [2];
   logic         cc_req [2];
   logic [6:0]   cc_addr [2];
   logic         cc_gnt [2];
@@ -152,8 +149,8 @@ module estcore_tb;
     .r_gnt (r_gnt[0]), .r_pix (r_pix[0]), .r_pix_valid (r_pix_valid[0]),
     .tp_req (tp_req[0]), .tp_bank (tp_bank[0]), .tp_addr (tp_addr[0]), .tp_gnt (tp_gnt[0]),
     .tp_rdata (tp_rdata[0]), .tp_rvalid (tp_rvalid[0]), .tp_w64 (tp_w64), .tp_h8 (tp_h8),
-    .co_req (co_req[0]), .co_we (co_we[0]), .co_addr (co_addr[0]), .co_wdata (co_wdata[0]),
-    .co_gnt (co_gnt[0]), .co_rdata (co_rdata[0]), .co_rvalid (co_rvalid[0]),
+    .co_req (co_req[0]), .co_addr (co_addr[0]), .co_wdata (co_wdata[0]),
+    .co_gnt (co_gnt[0]),
     .cc_req (cc_req[0]), .cc_addr (cc_addr[0]), .cc_gnt (cc_gnt[0]), .cc_rdata (cc_rdata[0]),
     .cc_rvalid (cc_rvalid[0])
   );
@@ -167,8 +164,8 @@ module estcore_tb;
     .r_gnt (r_gnt[1]), .r_pix (r_pix[1]), .r_pix_valid (r_pix_valid[1]),
     .tp_req (tp_req[1]), .tp_bank (tp_bank[1]), .tp_addr (tp_addr[1]), .tp_gnt (tp_gnt[1]),
     .tp_rdata (tp_rdata[1]), .tp_rvalid (tp_rvalid[1]), .tp_w64 (tp_w64), .tp_h8 (tp_h8),
-    .co_req (co_req[1]), .co_we (co_we[1]), .co_addr (co_addr[1]), .co_wdata (co_wdata[1]),
-    .co_gnt (co_gnt[1]), .co_rdata (co_rdata[1]), .co_rvalid (co_rvalid[1]),
+    .co_req (co_req[1]), .co_addr (co_addr[1]), .co_wdata (co_wdata[1]),
+    .co_gnt (co_gnt[1]),
     .cc_req (cc_req[1]), .cc_addr (cc_addr[1]), .cc_gnt (cc_gnt[1]), .cc_rdata (cc_rdata[1]),
     .cc_rvalid (cc_rvalid[1])
   );
@@ -232,7 +229,6 @@ module estcore_tb;
   task automatic co_write(input int dir, input int addr, input logic [63:0] data);
     @(negedge clk);
     co_req[dir] = 1'b1;
-    co_we[dir] = 1'b1;
     co_addr[dir] = 7'(addr);
     co_wdata[dir] = data;
     forever begin
@@ -436,7 +432,6 @@ module estcore_tb;
     vf_addr = '0;
     for (int d = 0; d < 2; d++) begin
       co_req[d] = 1'b0;
-      co_we[d] = 1'b0;
       co_addr[d] = '0;
       co_wdata[d] = '0;
     end

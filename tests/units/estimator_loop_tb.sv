@@ -44,8 +44,6 @@ module estimator_loop_tb;
   logic [10:0]  tp_addr;
   logic         tp_rvalid = 1'b0;
   logic         co_gnt;
-  logic [63:0]  co_rdata;
-  logic         co_rvalid;
   logic         cc_gnt;
   logic [63:0]  cc_rdata;
   logic         cc_rvalid;
@@ -80,12 +78,9 @@ module estimator_loop_tb;
     .tp_w64      (5'd0),
     .tp_h8       (8'd0),
     .co_req      (1'b0),
-    .co_we       (1'b0),
     .co_addr     (7'd0),
     .co_wdata    (64'd0),
     .co_gnt      (co_gnt),
-    .co_rdata    (co_rdata),
-    .co_rvalid   (co_rvalid),
     .cc_req      (1'b0),
     .cc_addr     (7'd0),
     .cc_gnt      (cc_gnt),

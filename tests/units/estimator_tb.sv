@@ -54,12 +54,9 @@ module estimator_tb;
   logic [4:0]   field_w64;
   logic [7:0]   field_h8;
   logic         co_req [2];
-  logic         co_we [2];
   logic [6:0]   co_addr [2];
   logic [63:0]  co_wdata [2];
   logic         co_gnt [2];
-  logic [63:0]  co_rdata [2];
-  logic         co_rvalid [2];
   logic         cc_req [2];
   logic [6:0]   cc_addr [2];
   logic         cc_gnt [2];
@@ -75,8 +72,8 @@ module estimator_tb;
     .r_gnt (r_gnt[0]), .r_pix (r_pix[0]), .r_pix_valid (r_pix_valid[0]),
     .tp_req (tp_req[0]), .tp_bank (tp_bank[0]), .tp_addr (tp_addr[0]), .tp_gnt (tp_gnt[0]),
     .tp_rdata (tp_rdata[0]), .tp_rvalid (tp_rvalid[0]), .tp_w64 (field_w64), .tp_h8 (field_h8),
-    .co_req (co_req[0]), .co_we (co_we[0]), .co_addr (co_addr[0]), .co_wdata (co_wdata[0]),
-    .co_gnt (co_gnt[0]), .co_rdata (co_rdata[0]), .co_rvalid (co_rvalid[0]),
+    .co_req (co_req[0]), .co_addr (co_addr[0]), .co_wdata (co_wdata[0]),
+    .co_gnt (co_gnt[0]),
     .cc_req (cc_req[0]), .cc_addr (cc_addr[0]), .cc_gnt (cc_gnt[0]), .cc_rdata (cc_rdata[0]),
     .cc_rvalid (cc_rvalid[0])
   );
@@ -90,8 +87,8 @@ module estimator_tb;
     .r_gnt (r_gnt[1]), .r_pix (r_pix[1]), .r_pix_valid (r_pix_valid[1]),
     .tp_req (tp_req[1]), .tp_bank (tp_bank[1]), .tp_addr (tp_addr[1]), .tp_gnt (tp_gnt[1]),
     .tp_rdata (tp_rdata[1]), .tp_rvalid (tp_rvalid[1]), .tp_w64 (field_w64), .tp_h8 (field_h8),
-    .co_req (co_req[1]), .co_we (co_we[1]), .co_addr (co_addr[1]), .co_wdata (co_wdata[1]),
-    .co_gnt (co_gnt[1]), .co_rdata (co_rdata[1]), .co_rvalid (co_rvalid[1]),
+    .co_req (co_req[1]), .co_addr (co_addr[1]), .co_wdata (co_wdata[1]),
+    .co_gnt (co_gnt[1]),
     .cc_req (cc_req[1]), .cc_addr (cc_addr[1]), .cc_gnt (cc_gnt[1]), .cc_rdata (cc_rdata[1]),
     .cc_rvalid (cc_rvalid[1])
   );
@@ -156,7 +153,6 @@ module estimator_tb;
   // COST PORT DRIVERS
   logic        row_running;
   logic        main_co_req [2];
-  logic        main_co_we [2];
   logic [6:0]  main_co_addr [2];
   logic [63:0] main_co_wdata [2];
   logic        main_cc_req [2];
@@ -164,19 +160,21 @@ module estimator_tb;
   logic        bg_co_req [2];
   logic        bg_cc_req [2];
   logic [6:0]  bg_addr [2];
+  logic [2:0]  bg_coarse [2];
+  logic [63:0] coarse_word [2][8];
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       co_req[d] = row_running ? bg_co_req[d] : main_co_req[d];
-      co_we[d] = row_running ? 1'b0 : main_co_we[d];
-      co_addr[d] = row_running ? bg_addr[d] : main_co_addr[d];
-      co_wdata[d] = main_co_wdata[d];
+      co_addr[d] = row_running ? 7'd120 + 7'(bg_coarse[d]) : main_co_addr[d];
+      co_wdata[d] = row_running ? coarse_word[d][bg_coarse[d]] : main_co_wdata[d];
       cc_req[d] = row_running ? bg_cc_req[d] : main_cc_req[d];
       cc_addr[d] = row_running ? bg_addr[d] : main_cc_addr[d];
     end
   end
 
-  // Background reads load the cost bank arbiter while rows run.
+  // Background traffic loads the cost bank arbiter while rows run: consistency
+  // reads, and coarse writes that store the current coarse words again.
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
       if (rst || !row_running) begin
@@ -191,7 +189,9 @@ module estimator_tb;
           bg_cc_req[d] <= 1'b0;
         else if (!bg_cc_req[d] && $urandom_range(99) < background_percent)
           bg_cc_req[d] <= 1'b1;
-        if (!bg_co_req[d] && !bg_cc_req[d])
+        if (!bg_co_req[d])
+          bg_coarse[d] <= 3'($urandom_range(7));
+        if (!bg_cc_req[d])
           bg_addr[d] <= 7'($urandom_range(127));
       end
     end
@@ -201,7 +201,6 @@ module estimator_tb;
   task automatic co_write(input int dir, input int addr, input logic [63:0] data);
     @(negedge clk);
     main_co_req[dir] = 1'b1;
-    main_co_we[dir] = 1'b1;
     main_co_addr[dir] = 7'(addr);
     main_co_wdata[dir] = data;
     forever begin
@@ -391,6 +390,7 @@ module estimator_tb;
         for (int k = 0; k < 8; k++)
           if (8 * j + k < NBX / 2)
             word[8 * k +: 8] = 8'(coarse[ey][8 * j + k]);
+        coarse_word[d][j] = word;
         co_write(d, 120 + j, word);
       end
     end
@@ -449,7 +449,6 @@ module estimator_tb;
     row_running = 1'b0;
     for (int d = 0; d < 2; d++) begin
       main_co_req[d] = 1'b0;
-      main_co_we[d] = 1'b0;
       main_co_addr[d] = '0;
       main_co_wdata[d] = '0;
       main_cc_req[d] = 1'b0;

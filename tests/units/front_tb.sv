@@ -42,7 +42,6 @@ module front_tb;
   logic             qrow_done_rl;
   logic [6:0]       cons_rows_done;
   logic [1:0]       co_req;
-  logic [1:0]       co_we;
   logic [1:0][6:0]  co_addr;
   logic [1:0][63:0] co_wdata;
   logic [1:0]       co_gnt;
@@ -103,9 +102,9 @@ module front_tb;
     .qrow_start (qrow_start), .qrow_by (qrow_by),
     .qrow_done_lr (qrow_done_lr), .qrow_done_rl (qrow_done_rl),
     .cons_rows_done (cons_rows_done),
-    .co_lr_req (co_req[0]), .co_lr_we (co_we[0]), .co_lr_addr (co_addr[0]),
+    .co_lr_req (co_req[0]), .co_lr_addr (co_addr[0]),
     .co_lr_wdata (co_wdata[0]), .co_lr_gnt (co_gnt[0]),
-    .co_rl_req (co_req[1]), .co_rl_we (co_we[1]), .co_rl_addr (co_addr[1]),
+    .co_rl_req (co_req[1]), .co_rl_addr (co_addr[1]),
     .co_rl_wdata (co_wdata[1]), .co_rl_gnt (co_gnt[1])
   );
 
@@ -135,7 +134,7 @@ module front_tb;
   always @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
       allow[d] <= ($urandom % 3) != 0;
-      if (co_gnt[d] && co_we[d]) cost_mem[d][co_addr[d]] <= co_wdata[d];
+      if (co_gnt[d]) cost_mem[d][co_addr[d]] <= co_wdata[d];
     end
   end
 
