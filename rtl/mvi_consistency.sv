@@ -293,13 +293,13 @@ module mvi_consistency (
   assign check_lr = row_by[0] ? cc_lr_rdata[63:32] : cc_lr_rdata[31:0];
   assign check_rl = row_by[0] ? cc_rl_rdata[63:32] : cc_rl_rdata[31:0];
 
-  a_winner_range: assert property (@(posedge clk) disable iff (rst)
+  a_winner_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cc_lr_rvalid |-> check_lr[31:24] <= 8'd63 && check_lr[23:12] <= check_lr[11:0]);
 
-  a_winner_range_rl: assert property (@(posedge clk) disable iff (rst)
+  a_winner_range_rl: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cc_rl_rvalid |-> check_rl[31:24] <= 8'd63 && check_rl[23:12] <= check_rl[11:0]);
 
-  a_rows_in_order: assert property (@(posedge clk) disable iff (rst)
+  a_rows_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     state == ST_IDLE && !est_frame_go |-> rows_lr <= nby && rows_rl <= nby);
 
 endmodule

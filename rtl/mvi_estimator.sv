@@ -911,22 +911,22 @@ module mvi_estimator
     end
   end
 
-  a_loop_bound: assert property (@(posedge clk) disable iff (rst)
+  a_loop_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     loop_open && !winner_granted |-> loop_cycles < 4'd7);
 
-  a_winner_granted: assert property (@(posedge clk) disable iff (rst)
+  a_winner_granted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     c_req && c_winner |-> c_gnt);
 
-  a_window_timing: assert property (@(posedge clk) disable iff (rst)
+  a_window_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     c_pix_valid == s2_valid);
 
-  a_cost_timing: assert property (@(posedge clk) disable iff (rst)
+  a_cost_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sad_valid == s4_valid);
 
-  a_row_idle: assert property (@(posedge clk) disable iff (rst)
+  a_row_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     qrow_start |-> !row_active);
 
-  a_prefetch_ready: assert property (@(posedge clk) disable iff (rst)
+  a_prefetch_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     block_end && !cur_last |-> prefetched);
 
 endmodule

@@ -373,13 +373,13 @@ module mvi_field_store (
   end
 
   // ASSERTIONS
-  a_write_pair: assert property (@(posedge clk) disable iff (rst)
+  a_write_pair: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fw_req |-> est_busy && (!ren_busy || est_pair != ren_pair));
 
-  a_write_not_latest: assert property (@(posedge clk) disable iff (rst)
+  a_write_not_latest: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fw_req |-> est_pair != latest_pair);
 
-  a_field_word: assert property (@(posedge clk) disable iff (rst)
+  a_field_word: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fw_req |-> !fw_data[38]);
 
 endmodule

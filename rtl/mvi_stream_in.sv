@@ -290,7 +290,7 @@ module mvi_stream_in (
 
   // RULES
   // The sequencer starts a pair only when both streams hold a tuser beat.
-  frame_go_at_start : assert property (@(posedge clk) disable iff (rst) frame_go |-> at_start);
-  head_holds_tuser : assert property (@(posedge clk) disable iff (rst) at_start |-> head_valid & head_user);
+  frame_go_at_start : assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_go |-> at_start);
+  head_holds_tuser : assert property (@(posedge clk) disable iff (rst !== 1'b0) at_start |-> head_valid & head_user);
 
 endmodule
