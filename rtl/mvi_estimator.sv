@@ -43,12 +43,9 @@ module mvi_estimator
 
   // COARSE PORT
   input  logic         co_req,
-  input  logic         co_we,
   input  logic [6:0]   co_addr,
   input  logic [63:0]  co_wdata,
   output logic         co_gnt,
-  output logic [63:0]  co_rdata,
-  output logic         co_rvalid,
 
   // CONSISTENCY PORT
   input  logic         cc_req,
@@ -78,8 +75,7 @@ module mvi_estimator
   localparam logic [2:0] TAG_NONE   = 3'd0;
   localparam logic [2:0] TAG_UPPER  = 3'd1;
   localparam logic [2:0] TAG_COARSE = 3'd2;
-  localparam logic [2:0] TAG_CO     = 3'd3;
-  localparam logic [2:0] TAG_CC     = 3'd4;
+  localparam logic [2:0] TAG_CC     = 3'd3;
 
   function automatic logic [4:0] div28(input logic [9:0] col);
     logic [4:0] word;
@@ -850,9 +846,9 @@ module mvi_estimator
         bank_addr <= own_addr;
         bank_tag <= own_tag;
       end else if (co_req) begin
-        bank_we <= co_we;
+        bank_we <= 1'b1;
         bank_addr <= co_addr;
-        bank_tag <= co_we ? TAG_NONE : TAG_CO;
+        bank_tag <= TAG_NONE;
       end else begin
         bank_we <= 1'b0;
         bank_addr <= cc_addr;
@@ -889,8 +885,6 @@ module mvi_estimator
       out_data <= bank_rdata;
   end
 
-  assign co_rdata = out_data;
-  assign co_rvalid = (out_tag == TAG_CO);
   assign cc_rdata = out_data;
   assign cc_rvalid = (out_tag == TAG_CC);
 
@@ -917,22 +911,22 @@ module mvi_estimator
     end
   end
 
-  a_loop_bound: assert property (@(posedge clk) disable iff (rst)
+  a_loop_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     loop_open && !winner_granted |-> loop_cycles < 4'd7);
 
-  a_winner_granted: assert property (@(posedge clk) disable iff (rst)
+  a_winner_granted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     c_req && c_winner |-> c_gnt);
 
-  a_window_timing: assert property (@(posedge clk) disable iff (rst)
+  a_window_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     c_pix_valid == s2_valid);
 
-  a_cost_timing: assert property (@(posedge clk) disable iff (rst)
+  a_cost_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sad_valid == s4_valid);
 
-  a_row_idle: assert property (@(posedge clk) disable iff (rst)
+  a_row_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     qrow_start |-> !row_active);
 
-  a_prefetch_ready: assert property (@(posedge clk) disable iff (rst)
+  a_prefetch_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     block_end && !cur_last |-> prefetched);
 
 endmodule
