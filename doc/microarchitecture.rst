@@ -110,7 +110,6 @@ px_ready            1      from the consumer
 px_data             60     {pixel 2b+1, pixel 2b}, 30 bits each
 px_frame_first      1      first beat of the frame
 px_row_last         1      last beat of a row (beat W/2 - 1)
-px_frame_last       1      last beat of the frame
 px_row              11     source row of the beat
 =================== ====== ===================================================
 
@@ -526,7 +525,7 @@ wr_gnt              [1:0]  in     combinational, written at the end of the
 rows_complete       11     out    source rows of this frame in all 8 banks
 =================== ====== ====== ============================================
 
-px_frame_first and px_frame_last of the stream inputs are not used.
+The render side does not use px_frame_first, because the frame start comes from the frame sequencer.
 
 Row crossbar
 ~~~~~~~~~~~~

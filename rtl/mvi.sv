@@ -255,7 +255,6 @@ module mvi (
     .px_data          (est_l_px_data),
     .px_frame_first   (est_l_px_frame_first),
     .px_row_last      (est_l_px_row_last),
-    .px_frame_last    (),
     .px_row           (est_l_px_row),
     .error_event      (est_l_error)
   );
@@ -281,7 +280,6 @@ module mvi (
     .px_data          (est_r_px_data),
     .px_frame_first   (est_r_px_frame_first),
     .px_row_last      (est_r_px_row_last),
-    .px_frame_last    (),
     .px_row           (est_r_px_row),
     .error_event      (est_r_error)
   );
@@ -307,7 +305,6 @@ module mvi (
     .px_data          (ren_near_data[0]),
     .px_frame_first   (),
     .px_row_last      (ren_near_row_last[0]),
-    .px_frame_last    (),
     .px_row           (ren_near_row[0]),
     .error_event      (ren_l_error)
   );
@@ -333,7 +330,6 @@ module mvi (
     .px_data          (ren_near_data[1]),
     .px_frame_first   (),
     .px_row_last      (ren_near_row_last[1]),
-    .px_frame_last    (),
     .px_row           (ren_near_row[1]),
     .error_event      (ren_r_error)
   );

@@ -222,9 +222,9 @@ module mvi_config_sync (
 
   // RULES
   // The held buses change only while their request is down.
-  config_held_stable : assert property (@(posedge cfg_clk) disable iff (cfg_side_rst)
+  config_held_stable : assert property (@(posedge cfg_clk) disable iff (cfg_side_rst !== 1'b0)
                                         config_req |=> $stable(config_held));
-  status_held_stable : assert property (@(posedge core_clk) disable iff (core_side_rst)
+  status_held_stable : assert property (@(posedge core_clk) disable iff (core_side_rst !== 1'b0)
                                         status_req |=> $stable(status_held));
 
 endmodule

@@ -835,8 +835,8 @@ module mvi_lane #(
   endfunction
 
   // No slot is refilled while a queued subpixel still uses its word.
-  as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst) (alloc_onehot & queued_slots(queue, queue_read, queue_write)) == 8'd0);
-  as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst) (fill & ~slot_pending) == 8'd0);
+  as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) (alloc_onehot & queued_slots(queue, queue_read, queue_write)) == 8'd0);
+  as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) (fill & ~slot_pending) == 8'd0);
 
   // Slots whose request is granted in its first cycle at the port.
   function automatic logic [7:0] granted_at_once(input logic [1:0] request, input logic [1:0] first,
@@ -852,7 +852,7 @@ module mvi_lane #(
   // Access bound: a request granted without contention has its word in the
   // slot five cycles after the request register was loaded. Grants from
   // before a reset are not followed.
-  as_access_bound : assert property (@(posedge lane_clk) disable iff (rst)
+  as_access_bound : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0)
     ($past(granted_at_once(rd_req, request_first, rd_gnt, rd_tag), 5) & ~slot_filled) == 8'd0
     || $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4));
 
@@ -869,10 +869,10 @@ module mvi_lane #(
 
   // Every granted read fills the slot that it was issued for, and nothing else
   // fills a slot.
-  as_read_fills_slot : assert property (@(posedge lane_clk) disable iff (rst)
+  as_read_fills_slot : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0)
     fill == $past(granted(rd_req, rd_gnt, rd_tag), 4)
     || $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4));
 
-  as_credit : assert property (@(posedge lane_clk) disable iff (rst) credit <= 4'(OUT_BUFFER));
+  as_credit : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) credit <= 4'(OUT_BUFFER));
 
 endmodule

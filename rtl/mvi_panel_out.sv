@@ -147,7 +147,7 @@ module mvi_panel_out
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    as_no_overflow : assert property (@(posedge clk) disable iff (rst) sub_valid[l] |-> count[l] < 4'(DEPTH));
+    as_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) sub_valid[l] |-> count[l] < 4'(DEPTH));
   end
 
 endmodule

@@ -194,6 +194,6 @@ module mvi_regs (
   end
 
   // RULES
-  ack_one_cycle : assert property (@(posedge clk) disable iff (rst) reg_ack |=> ~reg_ack);
+  ack_one_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0) reg_ack |=> ~reg_ack);
 
 endmodule

@@ -28,7 +28,6 @@ module mvi_stream_in (
   output logic [59:0] px_data,
   output logic        px_frame_first,
   output logic        px_row_last,
-  output logic        px_frame_last,
   output logic [10:0] px_row,
 
   // ERROR EVENTS
@@ -283,7 +282,6 @@ module mvi_stream_in (
       px_data <= emit_pad ? {last_pixel, last_pixel} : head_data;
       px_frame_first <= frame_first;
       px_row_last <= col_last;
-      px_frame_last <= col_last & row_last;
       px_row <= row;
     end
   end

@@ -202,9 +202,9 @@ module mvi_vector_fetch
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    as_take_valid : assert property (@(posedge clk) disable iff (rst) vec_take[l] |-> vec_valid[l]);
+    as_take_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0) vec_take[l] |-> vec_valid[l]);
   end
 
-  as_rvalid_expected : assert property (@(posedge clk) disable iff (rst) vf_rvalid |-> waiting);
+  as_rvalid_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0) vf_rvalid |-> waiting);
 
 endmodule

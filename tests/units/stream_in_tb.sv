@@ -24,7 +24,6 @@ module stream_in_tb;
   logic [59:0] px_data [2];
   logic        px_frame_first [2];
   logic        px_row_last [2];
-  logic        px_frame_last [2];
   logic [10:0] px_row [2];
   logic [3:0]  error_event [2];
   logic        frame_go = 1'b0;
@@ -53,7 +52,6 @@ module stream_in_tb;
       .px_data          (px_data[s]),
       .px_frame_first   (px_frame_first[s]),
       .px_row_last      (px_row_last[s]),
-      .px_frame_last    (px_frame_last[s]),
       .px_row           (px_row[s]),
       .error_event      (error_event[s])
     );
@@ -290,10 +288,10 @@ module stream_in_tb;
         end else begin
           p = expected[s].pop_front();
           if (px_data[s] !== p.data || px_frame_first[s] !== p.first || px_row_last[s] !== p.row_last
-              || px_frame_last[s] !== p.frame_last || px_row[s] !== 11'(p.row)) begin
-            $display("FAIL stream %0d at %t: got %h f%0b r%0b l%0b row %0d, expected %h f%0b r%0b l%0b row %0d",
-                     s, $time, px_data[s], px_frame_first[s], px_row_last[s], px_frame_last[s], px_row[s],
-                     p.data, p.first, p.row_last, p.frame_last, p.row);
+              || px_row[s] !== 11'(p.row)) begin
+            $display("FAIL stream %0d at %t: got %h f%0b r%0b row %0d, expected %h f%0b r%0b row %0d",
+                     s, $time, px_data[s], px_frame_first[s], px_row_last[s], px_row[s],
+                     p.data, p.first, p.row_last, p.row);
             failures++;
           end
           pixels_checked++;
