@@ -69,9 +69,10 @@ consumer, whatever arrives:
 Each error sets a sticky bit in STATUS.
 
 The two streams of a pair (est_l with est_r, ren_l with ren_r) start their
-frames together. A stream that reaches tuser holds it (tready low) until its
-partner is also at tuser and the frame is allowed to start (see Frame
-sequencing). If the partner has not reached tuser within PAIR_WAIT x 16 cycles,
+frames together. tready is a register output, so a stream input sees a tuser
+only in a beat that it has taken. It takes the tuser beat and at most one beat
+after it into its skid buffer, and then holds tready low until its partner is
+also at tuser and the frame is allowed to start (see Frame sequencing). If the partner has not reached tuser within PAIR_WAIT x 16 cycles,
 the waiting stream discards that frame (accepts and drops beats up to the next
 tuser) and sets the pair timeout error. This makes the two views resume on the
 same frame after a core reset, when one stream had already passed a tuser.
@@ -276,7 +277,10 @@ resets that side of both crossings.
   until that configuration is captured, and it takes effect at once. Each stream
   then drops beats up to a tuser.
 - A configuration reset alone returns the register file to its defaults and
-  holds reg_ack low. The crossings return to idle, the defaults are sent, and
+  holds reg_ack low. An access whose reg_req is up when cfg_rst_n asserts may
+  still be acknowledged in the two cfg_clk cycles that the reset takes to reach
+  the register file. A master that is reset with the configuration side
+  ignores that acknowledge. The crossings return to idle, the defaults are sent, and
   the core takes them at the next estimation frame start. The core keeps running.
 - Clock gates are forced open while their domain is in reset, so that gated
   registers see the reset.

@@ -262,6 +262,7 @@ module mvi_tb;
   int src_period [4];
   bit src_spare_bits = 0;
   longint src_started_at [4][0:MAX_FRAMES];     // tuser beat accepted, by case frame
+  longint src_third_at [4][0:MAX_FRAMES];       // third beat accepted, the first past the skid buffer
   longint src_row0_at [4][0:MAX_FRAMES];        // last beat of row 0 accepted
   longint src_done_at [4][0:MAX_FRAMES];
   logic [31:0] extra_malformation [0:7];        // bench-only, leave the delivered picture unchanged
@@ -297,6 +298,7 @@ module mvi_tb;
     for (int s = 0; s < 4; s++)
       for (int k = 0; k <= MAX_FRAMES; k++) begin
         src_started_at[s][k] = 0;
+        src_third_at[s][k] = 0;
         src_row0_at[s][k] = 0;
         src_done_at[s][k] = 0;
       end
@@ -421,6 +423,8 @@ module mvi_tb;
     if (src_frame[s] >= 0 && src_frame[s] <= MAX_FRAMES) begin
       if (src_user[s])
         src_started_at[s][src_frame[s]] = cycle;
+      if (src_y[s] == 0 && src_b[s] == 2)
+        src_third_at[s][src_frame[s]] = cycle;
       if (src_y[s] == 0 && src_b[s] == src_count[s][0] - 1)
         src_row0_at[s][src_frame[s]] = cycle;
     end
@@ -636,7 +640,9 @@ module mvi_tb;
     if (monitors_on) begin
       if (cfg_reset_edges > 4 && reg_ack !== 1'b0)
         fail("reg_ack during configuration reset");
-      if (reg_ack === 1'b1 && !reg_req)
+      // An access cut by cfg_rst_n may still be acknowledged in the two cycles
+      // that the synchronized reset takes (specification, Resets).
+      if (reg_ack === 1'b1 && !reg_req && !(cfg_reset_edges >= 1 && cfg_reset_edges <= 2))
         fail("reg_ack without reg_req");
       if (reg_ack === 1'b1 && ack_before === 1'b1)
         fail("reg_ack longer than one cycle");
@@ -1069,7 +1075,9 @@ module mvi_tb;
       expect_true(src_valid[EST_L] && src_user[EST_L] && src_valid[EST_R] && src_user[EST_R],
                   "estimation frame on offer in the first cycle after core reset");
       wait_core(SNAPSHOT_WAIT);
-      check_register(R_FIELD_STATE, FIELD_STATE_RESET, "FIELD_STATE after core reset");
+      // The frame on offer starts as soon as the configuration is captured, so
+      // estimation is busy (specification, Resets and Frame sequencing).
+      check_register(R_FIELD_STATE, FIELD_STATE_RESET | 32'h100, "FIELD_STATE after core reset");
       check_register(R_FRAME_COUNT, 32'h0, "FRAME_COUNT after core reset");
       for (int k = 0; k < 2; k++) begin
         wait_estimation(k + 1, 300000);
@@ -1327,12 +1335,16 @@ module mvi_tb;
       wait_core(40);
       sink_hold = 1;
       wait_core(20000);
-      expect_true(src_started_at[EST_L][2] == 0 && sink_frames_done == 0,
+      // The tuser beat and one more may wait in the skid buffer (specification,
+      // Input streams), so the frame is held if its third beat is not taken.
+      expect_true(src_third_at[EST_L][2] == 0 && sink_frames_done == 0,
                   "estimation frame 2 held while the panel stalls at the end of render frame 0");
       sink_hold = 0;
       wait_renders(1, 300000);
       wait_started(EST_L, 2, 100000);
-      expect_true(src_started_at[EST_L][2] > sink_last_beat_at - 1,
+      while (src_third_at[EST_L][2] == 0 && cycle < sink_last_beat_at + 100000)
+        wait_core(10);
+      expect_true(src_third_at[EST_L][2] > sink_last_beat_at - 1,
                   "estimation frame 2 starts after the last beat of render frame 0");
       check_renders(1);
       check_fields(1);
