@@ -1,0 +1,114 @@
+BUILD ?= build/mvi
+THREADS ?= 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/mvi.sdc
+MACROS = fakeram7_64x256 fakeram7_128x64 fakeram7_2048x39 fakeram_256x128
+
+# Flip-flops without a scan twin, latches, scan flip-flops and clock gates are
+# barred; the platform's own list comes first.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+
+STAMPS = $(BUILD)/stamps
+RESULTS = $(BUILD)/orfs/results/asap7/mvi/base
+
+include tools/tools.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  MVI_ROOT=$(CURDIR) MVI_BUILD=$(CURDIR)/$(BUILD) MVI_MACROS="$(MACROS)" \
+  MVI_PNR=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+# A stage is redone only when the content of its inputs changes: each stamp
+# holds the checksums of its stage's inputs and is rewritten only when they
+# differ.
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@echo "$(3)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+.PHONY: synth floorplan place check-place check-floorplan check-equivalence check-early test-checks power-sources
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(DONT_USE)))
+
+synth: $(BUILD)/synth.v
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILES) flow/config.mk flow/floorplan.tcl \
+  flow/scan_swap.tcl flow/macro_place.tcl flow/tap_keepouts.tcl flow/pdn.tcl
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE)))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+	LAYOUT_DB=$@ LAYOUT_DEF=$(BUILD)/floorplan.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
+
+floorplan: $(BUILD)/floorplan.odb
+
+# PLACEMENT
+PLACE_INPUTS = $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(DONT_USE)))
+
+$(BUILD)/placed.odb: $(STAMPS)/place.sha
+	$(ORFS) do-place
+	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/global_placed.odb
+	LAYOUT_DB=$(BUILD)/global_placed.odb LAYOUT_DEF=$(BUILD)/global_placed.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
+	cp $(RESULTS)/3_place.odb $@
+	LAYOUT_DB=$@ LAYOUT_DEF=$(BUILD)/placed.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
+	LAYOUT_DB=$@ LAYOUT_NETLIST=$(BUILD)/placed.v TAP_CELL=TAPCELL_ASAP7_75t_R $(PNR_EXE) -exit -no_init flow/write_netlist.tcl
+
+# The placed design must be fully constrained in both modes, with legal
+# macros, connected supplies and the Vt mix kept.
+$(eval $(call stamp,checks,$(BUILD)/placed.odb flow/check_flow.tcl flow/count_cells.py $(SDC_FILES)))
+
+$(BUILD)/placed.checked: $(STAMPS)/checks.sha
+	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=constraints/func.sdc CHECK_LAYOUT=1 $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
+	  > $(BUILD)/check_func.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_func.log; exit 1)
+	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
+	  > $(BUILD)/check_shift.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_shift.log; exit 1)
+	grep -h "^Setup at SS\|^Checks passed" $(BUILD)/check_func.log $(BUILD)/check_shift.log
+	python3 flow/count_cells.py $(BUILD)/placed.v --out $(BUILD)/placed_counts.txt
+	touch $@
+
+place: $(BUILD)/placed.checked
+
+# CHECKS AFTER PLACEMENT
+check-floorplan: $(BUILD)/placed.checked
+	LAYOUT_DB=$(BUILD)/placed.odb SYNTH_NETLIST=$(BUILD)/synth.v FLOW_CONFIG=flow/config.mk \
+	  $(PNR_EXE) -exit -no_init flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
+	  || (grep -v "^read \|ORD-2011" $(BUILD)/check_floorplan.log; exit 1)
+	grep -v "^read \|ORD-2011\|generated-by" $(BUILD)/check_floorplan.log
+
+check-place: check-floorplan check-equivalence check-early
+
+# Both checks must fail on damaged inputs from tests/cases.
+test-checks: $(BUILD)/placed.checked
+	LAYOUT_DB=$(BUILD)/placed.odb FAULTY_DB=$(BUILD)/faulty.odb $(PNR_EXE) -exit -no_init tests/cases/faulty_layout.tcl
+	! LAYOUT_DB=$(BUILD)/faulty.odb CHECK_SDC=tests/cases/faulty_constraints.sdc CHECK_LAYOUT=1 \
+	  $(PNR_EXE) -exit -no_init flow/check_flow.tcl > $(BUILD)/test_check_flow.log 2>&1
+	! LAYOUT_DB=$(BUILD)/faulty.odb SYNTH_NETLIST=$(BUILD)/synth.v FLOW_CONFIG=flow/config.mk \
+	  $(PNR_EXE) -exit -no_init flow/check_floorplan.tcl > $(BUILD)/test_check_floorplan.log 2>&1
+	for fault in "matches nothing" "unconstrained endpoint" "overlap" "is not on a POWER net"; do \
+	  grep -q "$$fault" $(BUILD)/test_check_flow.log || { echo "check_flow missed: $$fault"; exit 1; }; done
+	for fault in "not MY" "not on the east edge" "does not reach scan_out" "in no chain"; do \
+	  grep -q "$$fault" $(BUILD)/test_check_floorplan.log || { echo "check_floorplan missed: $$fault"; exit 1; }; done
+	grep -h "FAIL\|MISS" $(BUILD)/test_check_flow.log $(BUILD)/test_check_floorplan.log | cut -c1-120 | sort | uniq | head -20
+
+# Sign-off's early checks on the placed DEF: constraints against the locked
+# limits, exceptions and taps.
+SIGNOFF_CONFIG ?= signoff/mvi.toml
+check-early: $(BUILD)/placed.checked
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+
+# Supply feed points for sign-off's drop analysis, from the placed grid.
+power-sources: $(BUILD)/placed.checked
+	LAYOUT_DB=$(BUILD)/placed.odb SOURCES_TOML=$(BUILD)/power_sources.toml \
+	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
