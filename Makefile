@@ -1,1 +1,33 @@
+# The README's test command is `make test`; `make signoff` rebuilds every
+# result from a clean checkout and runs the whole sign-off.
+PYTHON ?= /usr/bin/python3
+TESTS = build/tests
+
 include flow/flow.mk
+
+.PHONY: test check-model check-bench check-bench-assert check-units check-reset-x cases
+
+# FUNCTION
+check-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+check-bench:
+	signoff run signoff/mvi.toml --only lock,design,bench,mutants --out $(TESTS)/signoff_bench
+
+check-bench-assert:
+	PYTHON=$(PYTHON) tests/bench_assert.sh $(CURDIR)/$(TESTS)/bench_assert
+
+check-units:
+	UNIT_BUILD=$(CURDIR)/$(TESTS)/units tests/units/run.sh
+	tests/units/run_render.sh $(CURDIR)/$(TESTS)/units/render
+	$(MAKE) --no-print-directory -f tests/units/estfront.mk UNIT_BUILD=$(TESTS)/units units-estfront
+	$(MAKE) --no-print-directory -f tests/units/estcore.mk UNIT_BUILD=$(TESTS)/units units-estcore
+
+check-reset-x:
+	BUILD_DIR=$(CURDIR)/$(TESTS) tests/reset_x/run.sh
+
+cases:
+	$(PYTHON) -m model.gen_cases
+
+# EVERYTHING THAT CI RUNS
+test: check-model check-bench check-bench-assert check-units check-reset-x check-place
