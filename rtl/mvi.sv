@@ -255,7 +255,6 @@ module mvi (
     .px_data          (est_l_px_data),
     .px_frame_first   (est_l_px_frame_first),
     .px_row_last      (est_l_px_row_last),
-    .px_frame_last    (),
     .px_row           (est_l_px_row),
     .error_event      (est_l_error)
   );
@@ -281,7 +280,6 @@ module mvi (
     .px_data          (est_r_px_data),
     .px_frame_first   (est_r_px_frame_first),
     .px_row_last      (est_r_px_row_last),
-    .px_frame_last    (),
     .px_row           (est_r_px_row),
     .error_event      (est_r_error)
   );
@@ -307,7 +305,6 @@ module mvi (
     .px_data          (ren_near_data[0]),
     .px_frame_first   (),
     .px_row_last      (ren_near_row_last[0]),
-    .px_frame_last    (),
     .px_row           (ren_near_row[0]),
     .error_event      (ren_l_error)
   );
@@ -333,7 +330,6 @@ module mvi (
     .px_data          (ren_near_data[1]),
     .px_frame_first   (),
     .px_row_last      (ren_near_row_last[1]),
-    .px_frame_last    (),
     .px_row           (ren_near_row[1]),
     .error_event      (ren_r_error)
   );
@@ -533,19 +529,13 @@ module mvi (
   logic [6:0]  cons_rows_done;
 
   logic        co_lr_req;
-  logic        co_lr_we;
   logic [6:0]  co_lr_addr;
   logic [63:0] co_lr_wdata;
   logic        co_lr_gnt;
-  logic [63:0] co_lr_rdata;
-  logic        co_lr_rvalid;
   logic        co_rl_req;
-  logic        co_rl_we;
   logic [6:0]  co_rl_addr;
   logic [63:0] co_rl_wdata;
   logic        co_rl_gnt;
-  logic [63:0] co_rl_rdata;
-  logic        co_rl_rvalid;
 
   mvi_coarse u_coarse (
     .clk              (core_clk),
@@ -569,12 +559,10 @@ module mvi (
     .qrow_done_rl     (qrow_done_rl),
     .cons_rows_done   (cons_rows_done),
     .co_lr_req        (co_lr_req),
-    .co_lr_we         (co_lr_we),
     .co_lr_addr       (co_lr_addr),
     .co_lr_wdata      (co_lr_wdata),
     .co_lr_gnt        (co_lr_gnt),
     .co_rl_req        (co_rl_req),
-    .co_rl_we         (co_rl_we),
     .co_rl_addr       (co_rl_addr),
     .co_rl_wdata      (co_rl_wdata),
     .co_rl_gnt        (co_rl_gnt)
@@ -639,12 +627,9 @@ module mvi (
     .tp_w64      (tp_w64),
     .tp_h8       (tp_h8),
     .co_req      (co_lr_req),
-    .co_we       (co_lr_we),
     .co_addr     (co_lr_addr),
     .co_wdata    (co_lr_wdata),
     .co_gnt      (co_lr_gnt),
-    .co_rdata    (co_lr_rdata),
-    .co_rvalid   (co_lr_rvalid),
     .cc_req      (cc_lr_req),
     .cc_addr     (cc_lr_addr),
     .cc_gnt      (cc_lr_gnt),
@@ -684,12 +669,9 @@ module mvi (
     .tp_w64      (tp_w64),
     .tp_h8       (tp_h8),
     .co_req      (co_rl_req),
-    .co_we       (co_rl_we),
     .co_addr     (co_rl_addr),
     .co_wdata    (co_rl_wdata),
     .co_gnt      (co_rl_gnt),
-    .co_rdata    (co_rl_rdata),
-    .co_rvalid   (co_rl_rvalid),
     .cc_req      (cc_rl_req),
     .cc_addr     (cc_rl_addr),
     .cc_gnt      (cc_rl_gnt),

@@ -28,7 +28,6 @@ module mvi_stream_in (
   output logic [59:0] px_data,
   output logic        px_frame_first,
   output logic        px_row_last,
-  output logic        px_frame_last,
   output logic [10:0] px_row,
 
   // ERROR EVENTS
@@ -283,14 +282,13 @@ module mvi_stream_in (
       px_data <= emit_pad ? {last_pixel, last_pixel} : head_data;
       px_frame_first <= frame_first;
       px_row_last <= col_last;
-      px_frame_last <= col_last & row_last;
       px_row <= row;
     end
   end
 
   // RULES
   // The sequencer starts a pair only when both streams hold a tuser beat.
-  frame_go_at_start : assert property (@(posedge clk) disable iff (rst) frame_go |-> at_start);
-  head_holds_tuser : assert property (@(posedge clk) disable iff (rst) at_start |-> head_valid & head_user);
+  frame_go_at_start : assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_go |-> at_start);
+  head_holds_tuser : assert property (@(posedge clk) disable iff (rst !== 1'b0) at_start |-> head_valid & head_user);
 
 endmodule
