@@ -1,3 +1,6 @@
+# The including Makefile keeps its own default goal.
+flow_default_goal := $(.DEFAULT_GOAL)
+
 BUILD ?= build/mvi
 THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -112,3 +115,5 @@ check-early: $(BUILD)/placed.checked
 power-sources: $(BUILD)/placed.checked
 	LAYOUT_DB=$(BUILD)/placed.odb SOURCES_TOML=$(BUILD)/power_sources.toml \
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
+
+.DEFAULT_GOAL := $(flow_default_goal)
