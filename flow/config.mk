@@ -21,6 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_FLOORPLAN_TCL = $(MVI_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(MVI_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MVI_ROOT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(MVI_ROOT)/flow/unit_regions.tcl
 # Rows stop 2 um from each macro. The 10 um halos become soft blockages that
 # steer global placement only, so legalization may still fill the channels;
 # without them the placed setup slack was several times worse.

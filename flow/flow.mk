@@ -43,7 +43,7 @@ synth: $(BUILD)/synth.v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILES) flow/config.mk flow/floorplan.tcl \
-  flow/scan_swap.tcl flow/macro_place.tcl flow/tap_keepouts.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/macro_place.tcl flow/unit_regions.tcl flow/tap_keepouts.tcl flow/pdn.tcl
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE)))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha

@@ -1,0 +1,69 @@
+# UNIT REGIONS
+# The stream inputs sit in the strip west of the first macro column, next to
+# their pins, and the panel output in the strip east of the last one. Other
+# cells may share the strips, such as port and repair buffers. Units in the
+# inner channels are left to global placement: regions there for the stages
+# of the render relays lost slack.
+set row_halo $::env(MACRO_ROWS_HALO_X)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($row_halo * $dbu)}]
+
+proc macro_boxes {pattern} {
+  upvar block block
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  return [lsort -integer -index 0 $boxes]
+}
+
+set all_macros [macro_boxes *]
+set west_end [expr {[lindex $all_macros 0 0] - $halo}]
+set east_start [expr {[tcl::mathfunc::max {*}[lmap box $all_macros {lindex $box 1}]] + $halo}]
+
+# The macros' soft halos would cover the strips; they are cut back to the
+# macro columns.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set x0 [expr {max([$box xMin], $west_end)}]
+  set x1 [expr {min([$box xMax], $east_start)}]
+  if {$x0 != [$box xMin] || $x1 != [$box xMax]} {
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    odb::dbBlockage_destroy $blockage
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+  }
+}
+
+proc unit_region {name x0 x1 patterns} {
+  upvar block block core core
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 40 "No instances for the region $name."
+  }
+  puts "Region $name: $count instances"
+}
+
+unit_region west_strip [$core xMin] $west_end {u_est_l.* u_est_r.* u_ren_l.* u_ren_r.*}
+unit_region east_strip $east_start [$core xMax] {u_panel_out.*}
