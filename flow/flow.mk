@@ -103,7 +103,8 @@ test-checks: $(BUILD)/placed.checked
 	  grep -q "$$fault" $(BUILD)/test_check_flow.log || { echo "check_flow missed: $$fault"; exit 1; }; done
 	for fault in "not MY" "not on the east edge" "does not reach scan_out" "in no chain"; do \
 	  grep -q "$$fault" $(BUILD)/test_check_floorplan.log || { echo "check_floorplan missed: $$fault"; exit 1; }; done
-	grep -h "FAIL\|MISS" $(BUILD)/test_check_flow.log $(BUILD)/test_check_floorplan.log | cut -c1-120 | sort | uniq | head -20
+	grep -h "^FAIL\|^MISS" $(BUILD)/test_check_flow.log $(BUILD)/test_check_floorplan.log \
+	  | grep -v "lies within the halo\|is in no chain" | cut -c1-120
 
 # Sign-off's early checks on the placed DEF: constraints against the locked
 # limits, exceptions and taps.

@@ -11,7 +11,8 @@ foreach inst [$block getInsts] {
 set first [lindex $macros 0]
 $first setPlacementStatus PLACED
 $first setOrient R180
-$first setLocation {*}[[lindex $macros 1] getOrigin]
+set target [[lindex $macros 1] getBBox]
+$first setLocation [$target xMin] [$target yMin]
 $first setPlacementStatus FIRM
 
 # PANEL PIN ON THE WEST EDGE
