@@ -32,6 +32,47 @@ model = ["tb/models/fakeram7_2048x39.v"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
+# PORTS
+# Chain 16 shifts on cfg_clk and takes the register port's budget; chains 0 to
+# 15 shift on core_clk.
+[[timing.port]]
+name = "scan_in[16]"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out[16]"
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ren_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "pnl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
