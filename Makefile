@@ -30,4 +30,4 @@ cases:
 	$(PYTHON) -m model.gen_cases
 
 # EVERYTHING THAT CI RUNS
-test: check-model check-bench check-bench-assert check-units check-reset-x check-place
+test: check-model check-bench check-bench-assert check-units check-reset-x check-place test-checks
