@@ -1,0 +1,14 @@
+Runs
+====
+
+One line a run that decided something. Slack is at SS with scan flip-flops,
+clock gates, 5% OCV and 30 ps setup uncertainty, from the flow's own timer at
+the stage reached (placement: ideal clocks, wire estimates, no repair). Area is
+standard-cell area from synthesis, macros aside. Each run has its record beside
+this file.
+
+=========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
+run         commit     stage reached WNS (ps)  TNS (ns)   hold   overflow DRC   cell area    record
+=========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
+trial-1     7ff7869    placement     -200.9    -567.8     n/a    n/a      n/a   13,600 um2   trial_synthesis.rst
+=========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
