@@ -118,3 +118,13 @@ power-sources: $(BUILD)/placed.checked
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
 
 .DEFAULT_GOAL := $(flow_default_goal)
+
+# PICTURE
+# A small placement density picture of the placed design, for the README.
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
+
+picture: $(BUILD)/placed.checked
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  LEFS="$(PICTURE_LEFS)" LAYOUT_DEF=$(BUILD)/placed.def PICTURE=$(BUILD)/placed.png \
+	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
