@@ -546,6 +546,12 @@ return register of its bank beside the lanes at the end of t + 3. The lane
 writes the word into the slot named by the tag at the end of t + 4, five
 cycles after its request register was loaded.
 
+The crossbar decodes the tag into a one-hot slot before the return register,
+so that the lane's slots select their words without a decoder. It keeps two
+registers of that decode: ret_fill selects the 120 data bits of a slot, and
+ret_slot drives only the slot state and the start of the blend stage, which
+have to settle in the same cycle. The lane asserts that both are equal.
+
 =================== ================ ====== ==================================
 signal              width            dir    meaning
 =================== ================ ====== ==================================
@@ -554,9 +560,11 @@ rd_bank             [1:0][3:0][1:0]  in     w mod 4
 rd_addr             [1:0][3:0][7:0]  in     half * 120 + w / 4
 rd_tag              [1:0][3:0][1:0]  in     {view bit, slot}
 rd_gnt              [1:0][3:0]       out    combinational in the request cycle
-ret_valid           [1:0][3:0][3:0]  out    side, bank, lane; registered
-ret_tag             [1:0][3:0][3:0]  out    tag of each lane served, registered
-                    [1:0]
+ret_slot            [1:0][3:0][3:0]  out    side, bank, lane; the tag of each
+                    [3:0]                   lane served as a one-hot slot,
+                                            zero for a lane not served,
+                                            registered
+ret_fill            as ret_slot      out    a second register of ret_slot
 ret_data            [1:0][3:0]       out    word of the bank, registered
                     [119:0]
 wr_req, wr_addr,    as the row       in,
@@ -604,9 +612,10 @@ vec_take            1             out    vector taken, first subpixel of a
 rd_req, rd_bank,    [1:0] a side  out    this lane's row of the crossbar
 rd_addr, rd_tag                          request ports, registered
 rd_gnt              [1:0]         in
-ret_valid           [1:0][3:0]    in     this lane's bit of each bank
-ret_tag             [1:0][3:0]    in
-                    [1:0]
+ret_slot            [1:0][3:0]    in     this lane's slot bits of each bank
+                    [3:0]
+ret_fill            [1:0][3:0]    in     copy of ret_slot, selects the word
+                    [3:0]
 ret_data            [1:0][3:0]    in     all return registers
                     [119:0]
 sub_valid           1             out    one subpixel, registered

@@ -840,8 +840,8 @@ module mvi (
   logic [1:0][LANES-1:0][7:0]       rd_addr;
   logic [1:0][LANES-1:0][1:0]       rd_tag;
   logic [1:0][LANES-1:0]            rd_gnt;
-  logic [1:0][3:0][LANES-1:0]       ret_valid;
-  logic [1:0][3:0][LANES-1:0][1:0]  ret_tag;
+  logic [1:0][3:0][LANES-1:0][3:0]  ret_slot;
+  logic [1:0][3:0][LANES-1:0][3:0] ret_fill;
   logic [1:0][3:0][119:0]           ret_data;
 
   mvi_row_crossbar u_row_crossbar (
@@ -852,8 +852,8 @@ module mvi (
     .rd_addr   (rd_addr),
     .rd_tag    (rd_tag),
     .rd_gnt    (rd_gnt),
-    .ret_valid (ret_valid),
-    .ret_tag   (ret_tag),
+    .ret_slot  (ret_slot),
+    .ret_fill  (ret_fill),
     .ret_data  (ret_data),
     .wr_req    (wr_req),
     .wr_addr   (wr_addr),
@@ -898,8 +898,8 @@ module mvi (
     logic [1:0][1:0]        lane_rd_bank;
     logic [1:0][7:0]        lane_rd_addr;
     logic [1:0][1:0]        lane_rd_tag;
-    logic [1:0][3:0]        lane_ret_valid;
-    logic [1:0][3:0][1:0]   lane_ret_tag;
+    logic [1:0][3:0][3:0]   lane_ret_slot;
+    logic [1:0][3:0][3:0]  lane_ret_fill;
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       assign rd_req[side][k] = lane_rd_req[side];
@@ -907,8 +907,8 @@ module mvi (
       assign rd_addr[side][k] = lane_rd_addr[side];
       assign rd_tag[side][k] = lane_rd_tag[side];
       for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-        assign lane_ret_valid[side][bank] = ret_valid[side][bank][k];
-        assign lane_ret_tag[side][bank] = ret_tag[side][bank][k];
+        assign lane_ret_slot[side][bank] = ret_slot[side][bank][k];
+        assign lane_ret_fill[side][bank] = ret_fill[side][bank][k];
       end
     end
 
@@ -933,8 +933,8 @@ module mvi (
       .rd_addr         (lane_rd_addr),
       .rd_tag          (lane_rd_tag),
       .rd_gnt          ({rd_gnt[1][k], rd_gnt[0][k]}),
-      .ret_valid       (lane_ret_valid),
-      .ret_tag         (lane_ret_tag),
+      .ret_slot        (lane_ret_slot),
+      .ret_fill        (lane_ret_fill),
       .ret_data        (ret_data),
       .sub_valid       (sub_valid[k]),
       .sub_data        (sub_data[k]),

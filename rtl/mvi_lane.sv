@@ -28,8 +28,8 @@ module mvi_lane #(
   input  logic [1:0]                 rd_gnt,
 
   // WORD RETURNS, ONE A BANK
-  input  logic [1:0][3:0]            ret_valid,
-  input  logic [1:0][3:0][1:0]       ret_tag,
+  input  logic [1:0][3:0][3:0]       ret_slot,
+  input  logic [1:0][3:0][3:0]       ret_fill,         // copy of ret_slot for the word select
   input  logic [1:0][3:0][119:0]     ret_data,
 
   // SUBPIXELS
@@ -499,18 +499,21 @@ module mvi_lane #(
   // ==========================================================================
   // WORD RETURNS
   // ==========================================================================
-  // Each slot selects among the four banks of its side by the returning tag,
-  // because two banks can return to one lane in the same cycle.
+  // Each slot selects among the four banks of its side, because two banks
+  // can return to one lane in the same cycle.
   logic [7:0]        fill;
+  logic [7:0]        fill_word;
   logic [7:0][119:0] fill_data;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       fill[g]      = 1'b0;
+      fill_word[g] = 1'b0;
       fill_data[g] = '0;
       for (int b = 0; b < 4; b++) begin
-        if (ret_valid[g / 4][b] && ret_tag[g / 4][b] == 2'(g % 4)) begin
-          fill[g]      = 1'b1;
+        fill[g] = fill[g] | ret_slot[g / 4][b][g % 4];
+        if (ret_fill[g / 4][b][g % 4]) begin
+          fill_word[g] = 1'b1;
           fill_data[g] = fill_data[g] | ret_data[g / 4][b];
         end
       end
@@ -519,7 +522,7 @@ module mvi_lane #(
 
   always_ff @(posedge lane_clk) begin
     for (int g = 0; g < 8; g++) begin
-      if (fill[g]) begin
+      if (fill_word[g]) begin
         slot_data[g] <= fill_data[g];
       end
     end
@@ -836,6 +839,7 @@ module mvi_lane #(
 
   // No slot is refilled while a queued subpixel still uses its word.
   as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) (alloc_onehot & queued_slots(queue, queue_read, queue_write)) == 8'd0);
+  as_fill_copy     : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) fill_word == fill);
   as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) (fill & ~slot_pending) == 8'd0);
 
   // Slots whose request is granted in its first cycle at the port.

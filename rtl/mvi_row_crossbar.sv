@@ -13,8 +13,8 @@ module mvi_row_crossbar
   output logic [1:0][LANES-1:0]                rd_gnt,
 
   // RETURNS, ONE REGISTER A BANK
-  output logic [1:0][3:0][LANES-1:0]           ret_valid,
-  output logic [1:0][3:0][LANES-1:0][1:0]      ret_tag,
+  output logic [1:0][3:0][LANES-1:0][3:0]      ret_slot,
+  output logic [1:0][3:0][LANES-1:0][3:0]      ret_fill,
   output logic [1:0][3:0][119:0]               ret_data,
 
   // ROW WRITER
@@ -122,11 +122,11 @@ module mvi_row_crossbar
       logic [LANES-1:0]      lanes_1;
       logic [LANES-1:0]      lanes_2;
       logic [LANES-1:0]      lanes_3;
-      logic [LANES-1:0]      lanes_4;
       logic [LANES-1:0][1:0] tag_1;
       logic [LANES-1:0][1:0] tag_2;
       logic [LANES-1:0][1:0] tag_3;
-      logic [LANES-1:0][1:0] tag_4;
+      logic [LANES-1:0][3:0] slot_4;
+      logic [LANES-1:0][3:0] fill_4;
       logic [119:0]          out_data;
       logic [119:0]          return_data;
 
@@ -135,12 +135,10 @@ module mvi_row_crossbar
           lanes_1 <= '0;
           lanes_2 <= '0;
           lanes_3 <= '0;
-          lanes_4 <= '0;
         end else begin
           lanes_1 <= served;
           lanes_2 <= lanes_1;
           lanes_3 <= lanes_2;
-          lanes_4 <= lanes_3;
         end
       end
 
@@ -148,7 +146,24 @@ module mvi_row_crossbar
         tag_1 <= rd_tag[side];
         tag_2 <= tag_1;
         tag_3 <= tag_2;
-        tag_4 <= tag_3;
+      end
+
+      // The tag is decoded into the slot of each lane before the return
+      // register, because every slot of a lane selects its word by it. A
+      // second copy drives the word select, so that the copy for the slot
+      // state and the blend stage's start has a small load.
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          slot_4 <= '0;
+          fill_4 <= '0;
+        end else begin
+          for (int l = 0; l < LANES; l++) begin
+            for (int k = 0; k < 4; k++) begin
+              slot_4[l][k] <= lanes_3[l] && tag_3[l] == 2'(k);
+              fill_4[l][k] <= lanes_3[l] && tag_3[l] == 2'(k);
+            end
+          end
+        end
       end
 
       // Bank output register beside the macro, return register beside the lanes.
@@ -164,9 +179,9 @@ module mvi_row_crossbar
         end
       end
 
-      assign ret_valid[side][bank] = lanes_4;
-      assign ret_tag[side][bank]   = tag_4;
-      assign ret_data[side][bank]  = return_data;
+      assign ret_slot[side][bank] = slot_4;
+      assign ret_fill[side][bank] = fill_4;
+      assign ret_data[side][bank] = return_data;
 
     end : g_bank
 

@@ -23,8 +23,9 @@ module access_bound_tb;
   logic [1:0][LANES-1:0][7:0]      rd_addr = '0;
   logic [1:0][LANES-1:0][1:0]      rd_tag = '0;
   logic [1:0][LANES-1:0]           rd_gnt;
+  logic [1:0][3:0][LANES-1:0][3:0] ret_slot;
+  logic [1:0][3:0][LANES-1:0][3:0] ret_fill;
   logic [1:0][3:0][LANES-1:0]      ret_valid;
-  logic [1:0][3:0][LANES-1:0][1:0] ret_tag;
   logic [1:0][3:0][119:0]          ret_data;
   logic [1:0][3:0]                 wr_req = '0;
   logic [1:0][3:0][7:0]            wr_addr = '0;
@@ -39,14 +40,22 @@ module access_bound_tb;
     .rd_addr   (rd_addr),
     .rd_tag    (rd_tag),
     .rd_gnt    (rd_gnt),
-    .ret_valid (ret_valid),
-    .ret_tag   (ret_tag),
+    .ret_slot  (ret_slot),
+    .ret_fill  (ret_fill),
     .ret_data  (ret_data),
     .wr_req    (wr_req),
     .wr_addr   (wr_addr),
     .wr_data   (wr_data),
     .wr_gnt    (wr_gnt)
   );
+
+  // A lane served by a bank, whatever its slot
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      for (int b = 0; b < 4; b++)
+        for (int l = 0; l < LANES; l++)
+          ret_valid[s][b][l] = ret_slot[s][b][l] != 4'd0;
+  end
 
   function automatic logic [119:0] pattern(int side, int bank, int address);
     logic [119:0] word;
@@ -87,11 +96,11 @@ module access_bound_tb;
     latency = cycle - issued + 1;
     if (latency > worst)
       worst = latency;
-    if (latency > bound || ret_tag[side][bank][lane] !== tag || ret_data[side][bank] !== pattern(side, bank, address)
+    if (latency > bound || ret_slot[side][bank][lane] !== 4'(1 << tag) || ret_fill !== ret_slot || ret_data[side][bank] !== pattern(side, bank, address)
         || ret_valid !== (1 << (side * 4 * LANES + bank * LANES + lane))) begin
       errors++;
-      $display("check side %0d lane %0d bank %0d address %0d: FAIL, %0d cycles, tag %0d, data %s, returns %h",
-               side, lane, bank, address, latency, ret_tag[side][bank][lane],
+      $display("check side %0d lane %0d bank %0d address %0d: FAIL, %0d cycles, slot %b, data %s, returns %h",
+               side, lane, bank, address, latency, ret_slot[side][bank][lane],
                ret_data[side][bank] === pattern(side, bank, address) ? "right" : "wrong", ret_valid);
     end else
       $display("check side %0d lane %0d bank %0d address %0d: ok, %0d cycles", side, lane, bank, address, latency);

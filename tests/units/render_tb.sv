@@ -162,8 +162,8 @@ module render_tb #(
   logic [1:0][LANES-1:0][7:0]    rd_addr;
   logic [1:0][LANES-1:0][1:0]    rd_tag;
   logic [1:0][LANES-1:0]         rd_gnt;
-  logic [1:0][3:0][LANES-1:0]    ret_valid;
-  logic [1:0][3:0][LANES-1:0][1:0] ret_tag;
+  logic [1:0][3:0][LANES-1:0][3:0] ret_slot;
+  logic [1:0][3:0][LANES-1:0][3:0] ret_fill;
   logic [1:0][3:0][119:0]        ret_data;
 
   logic                          vf_req;
@@ -216,8 +216,8 @@ module render_tb #(
       .rd_addr   (rd_addr),
       .rd_tag    (rd_tag),
       .rd_gnt    (rd_gnt),
-      .ret_valid (ret_valid),
-      .ret_tag   (ret_tag),
+      .ret_slot  (ret_slot),
+      .ret_fill  (ret_fill),
       .ret_data  (ret_data),
       .wr_req    (wr_req),
       .wr_addr   (wr_addr),
@@ -285,8 +285,17 @@ module render_tb #(
       end
     end
 
-    assign ret_valid = lanes_pipe[3];
-    assign ret_tag   = tag_pipe[3];
+    always_comb begin
+      for (int s = 0; s < 2; s++)
+        for (int b = 0; b < 4; b++)
+          for (int l = 0; l < LANES; l++)
+            for (int k = 0; k < 4; k++)
+              ret_slot[s][b][l][k] = lanes_pipe[3][s][b][l] && tag_pipe[3][s][b][l] == 2'(k);
+      for (int s = 0; s < 2; s++)
+        for (int b = 0; b < 4; b++)
+          for (int l = 0; l < LANES; l++)
+            ret_fill[s][b][l] = ret_slot[s][b][l];
+    end
     assign ret_data  = data_pipe[3];
   end
 
@@ -316,8 +325,8 @@ module render_tb #(
     logic [1:0][7:0]       lane_addr;
     logic [1:0][1:0]       lane_tag;
     logic [1:0]            lane_gnt;
-    logic [1:0][3:0]       lane_ret_valid;
-    logic [1:0][3:0][1:0]  lane_ret_tag;
+    logic [1:0][3:0][3:0]  lane_ret_slot;
+    logic [1:0][3:0][3:0]  lane_ret_fill;
 
     for (genvar s = 0; s < 2; s++) begin : g_side
       assign rd_req[s][k]  = lane_req[s];
@@ -326,8 +335,8 @@ module render_tb #(
       assign rd_tag[s][k]  = lane_tag[s];
       assign lane_gnt[s]   = rd_gnt[s][k];
       for (genvar b = 0; b < 4; b++) begin : g_bank
-        assign lane_ret_valid[s][b] = ret_valid[s][b][k];
-        assign lane_ret_tag[s][b]   = ret_tag[s][b][k];
+        assign lane_ret_slot[s][b] = ret_slot[s][b][k];
+        assign lane_ret_fill[s][b] = ret_fill[s][b][k];
       end
     end
 
@@ -350,8 +359,8 @@ module render_tb #(
       .rd_addr         (lane_addr),
       .rd_tag          (lane_tag),
       .rd_gnt          (lane_gnt),
-      .ret_valid       (lane_ret_valid),
-      .ret_tag         (lane_ret_tag),
+      .ret_slot        (lane_ret_slot),
+      .ret_fill        (lane_ret_fill),
       .ret_data        (ret_data),
       .sub_valid       (sub_valid[k]),
       .sub_data        (sub_data[k]),
@@ -474,7 +483,7 @@ module render_tb #(
           int count;
           count = 0;
           for (int b = 0; b < 4; b++) begin
-            if (ret_valid[s][b][k]) count++;
+            if (ret_slot[s][b][k] != 4'd0) count++;
           end
           if (count >= 2) double_returns++;
         end
