@@ -89,7 +89,10 @@ module mvi_stream_in (
         head_user <= tuser;
       end
     end
-    if (push & kept_valid) begin
+    // An empty skid register takes every cycle's input, beat or not, so that
+    // tvalid, which arrives late, does not drive the load of 62 bits. It holds
+    // a beat only while skid_valid is set.
+    if (~skid_valid) begin
       skid_data <= {tdata[61:32], tdata[29:0]};
       skid_last <= tlast;
       skid_user <= tuser;
@@ -277,8 +280,10 @@ module mvi_stream_in (
     end
   end
 
+  // The output register loads whenever it is free, because it holds no beat
+  // then, which keeps the state decode out of the load of its 73 bits.
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (out_free) begin
       px_data <= emit_pad ? {last_pixel, last_pixel} : head_data;
       px_frame_first <= frame_first;
       px_row_last <= col_last;
@@ -288,6 +293,7 @@ module mvi_stream_in (
 
   // RULES
   // The sequencer starts a pair only when both streams hold a tuser beat.
+  ready_skid_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) tready |-> ~skid_valid);
   frame_go_at_start : assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_go |-> at_start);
   head_holds_tuser : assert property (@(posedge clk) disable iff (rst !== 1'b0) at_start |-> head_valid & head_user);
 
