@@ -251,6 +251,7 @@ module mvi_estimator
   logic        s4_last;
   logic [5:0]  s4_left;
   read_t       s4_read;
+  logic        s4_done;                 // s4_valid and s4_last, a register of its own for its load
   logic        sad_valid;
   logic [11:0] sad;
 
@@ -630,11 +631,13 @@ module mvi_estimator
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
+      s4_done <= 1'b0;
     end else begin
       s1_valid <= granted;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
+      s4_done <= s3_valid & s3_last;
     end
   end
 
@@ -717,7 +720,7 @@ module mvi_estimator
     end
   end
 
-  assign block_done = s4_valid & s4_last;
+  assign block_done = s4_done;
 
   always_ff @(posedge gclk) begin
     if (s4_valid) begin
@@ -793,12 +796,16 @@ module mvi_estimator
       wb_bx <= cur_bx;
       wb_held <= cur_held;
     end
-    if (block_done) begin
-      if (row_by[0])
-        wb_data <= {2'b00, new_disp, new_best, new_next, wb_held};
-      else
-        wb_data <= {wb_held, 2'b00, new_disp, new_best, new_next};
-    end
+  end
+
+  // The bank takes the entry in the cycle after block_done, from the search
+  // registers, which hold the block's result until the next block's first
+  // cost arrives.
+  always_comb begin
+    if (row_by[0])
+      wb_data = {2'b00, run_disp, run_best, run_next, wb_held};
+    else
+      wb_data = {wb_held, 2'b00, run_disp, run_best, run_next};
   end
 
   always_ff @(posedge gclk) begin
@@ -919,6 +926,9 @@ module mvi_estimator
 
   a_window_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     c_pix_valid == s2_valid);
+
+  a_block_done: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    s4_done == (s4_valid & s4_last));
 
   a_cost_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sad_valid == s4_valid);
