@@ -17,7 +17,7 @@ cfg_clk                        in              south  register port clock, 200 M
 cfg_rst_n                      in    async     south  register port reset, active low
 est_l_tvalid, est_r_tvalid     in    core_clk  west   estimation streams, frame n
 est_l_tready, est_r_tready     out   core_clk  west
-est_l_tdata[63:0], est_r_...   in    core_clk  west   two pixels a beat
+est_l_tdata[63:0], est_r_tdata in    core_clk  west   two pixels a beat
 est_l_tlast, est_r_tlast       in    core_clk  west   last beat of a source row
 est_l_tuser, est_r_tuser       in    core_clk  west   first beat of a frame
 ren_l_*, ren_r_*               same  core_clk  west   render streams, frame n-1

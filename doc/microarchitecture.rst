@@ -17,6 +17,7 @@ Hierarchy
     u_regs            : mvi_regs          (cfg_clk)
     u_config_sync     : mvi_config_sync   (both clocks)
     u_est_l, u_est_r, u_ren_l, u_ren_r : mvi_stream_in
+    g_ren_relay[0..1].u_relay : mvi_stream_relay   (render streams to the row writer)
     u_pyramid_l, u_pyramid_r : mvi_pyramid
     u_quarter_l, u_quarter_r : mvi_quarter_banks   (4 x mvi_sram_64x256 each)
     u_coarse          : mvi_coarse        (2 x mvi_sram_64x256, estimation row sequencer)
@@ -341,12 +342,12 @@ the consistency port. Word bx (0..119) holds {odd row entry, even row entry},
 each {winner[7:0], best[11:0], next[11:0]}. Words 120..127 hold the coarse
 winners, winner ex in byte ex mod 8 of word 120 + ex / 8.
 
-========================= ====== ===========================================
-co_req, co_addr[6:0], co_wdata[63:0], co_gnt
-                                 coarse port, write only
-cc_req, cc_addr[6:0], cc_gnt, cc_rdata[63:0], cc_rvalid
-                                 consistency port, read only, latency three
-========================= ====== ===========================================
+=========================================================== ==========================================
+signals                                                     use
+=========================================================== ==========================================
+co_req, co_addr[6:0], co_wdata[63:0], co_gnt                coarse port, write only
+cc_req, cc_addr[6:0], cc_gnt, cc_rdata[63:0], cc_rvalid     consistency port, read only, latency three
+=========================================================== ==========================================
 
 The grant is combinational in the request cycle, and the request must be held
 until it is granted. The selected request is registered beside the macro, so a
@@ -478,6 +479,12 @@ Frame sequencing follows the specification:
 
 Render side
 -----------
+
+The render stream inputs sit at the west edge and the row writer in the lane
+channel, about 360 um east. Each render stream reaches the row writer through
+an mvi_stream_relay: two forward register stages, a four-entry FIFO beside the
+row writer and two stages that return one credit a popped entry. The stream
+input sends while it holds a credit, so no ready crosses the die in one cycle.
 
 mvi_row_writer takes the two render pixel streams and writes rows through
 mvi_row_crossbar into the eight row banks. mvi_vector_fetch reads the field
