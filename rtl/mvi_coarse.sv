@@ -293,7 +293,7 @@ module mvi_coarse (
   logic       half;
   logic [4:0] pmax;
   logic [7:0] ccol;
-  logic [1:0][63:0] wword;
+  logic [1:0][7:0][7:0] wword;
   logic [1:0]       wlast;
   word_t      wstate [2];
   logic [1:0][2:0]  windex;
@@ -602,9 +602,13 @@ module mvi_coarse (
       end
     end
 
+    // Each byte compares its own position, so no reader sees a computed
+    // part-select base.
     always_ff @(posedge gclk) begin
-      if (final_win && final_dir == 1'(d)) begin
-        wword[d][8*final_ex3 +: 8] <= {3'd0, final_v};
+      for (int b = 0; b < 8; b++) begin
+        if (final_win && final_dir == 1'(d) && final_ex3 == 3'(b)) begin
+          wword[d][b] <= {3'd0, final_v};
+        end
       end
     end
   end
