@@ -29,6 +29,7 @@ zero        0
 uniform112  112
 step        0 for y < 16, 112 from y = 16 on
 ramp        (x / 256) * 16, so 0 to 112 across the row
+ramp_edges  240 for x < 128 or x >= W - 128, otherwise as ramp
 =========== ====================================================
 
 Expected data
