@@ -63,8 +63,33 @@ module mvi_row_writer (
     assign word_addr = (px_row[side][0] ? 8'd120 : 8'd0) + {1'b0, word[8:2]};
     assign word_end  = word[8:2] == bank_words_last;
 
+    // The guard compares the writer's own row count, a register, with the
+    // limit, so that the relay's output does not reach px_ready through a
+    // comparator. The limit only grows, so a limit one cycle old is safe.
+    logic [10:0] row;
+    logic [10:0] row_next;
+    logic        row_allowed;
+    logic        next_row_allowed;
+    logic        same_row_allowed;
+
+    assign row_next         = row + 11'd1;
+    assign next_row_allowed = {1'b0, row_next, 1'b0} < row_limit;
+    assign same_row_allowed = {1'b0, row, 1'b0} < row_limit;
+
+    always_ff @(posedge clk) begin
+      if (rst || ren_frame_go) begin
+        row         <= '0;
+        row_allowed <= 1'b0;
+      end else if (take && px_row_last[side]) begin
+        row         <= row_next;
+        row_allowed <= next_row_allowed;
+      end else begin
+        row_allowed <= same_row_allowed;
+      end
+    end
+
     always_comb begin
-      px_ready[side] = {1'b0, px_row[side], 1'b0} < row_limit;
+      px_ready[side] = row_allowed;
       if (beat[0] && buffer_full[bank]) begin
         px_ready[side] = 1'b0;
       end
@@ -72,6 +97,8 @@ module mvi_row_writer (
 
     assign take = px_valid[side] && px_ready[side];
     assign push = take && beat[0];
+
+    a_row_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> px_row[side] == row);
 
     always_ff @(posedge clk) begin
       if (rst || ren_frame_go) begin
@@ -85,8 +112,10 @@ module mvi_row_writer (
       end
     end
 
+    // The low half loads in every cycle of an even beat, taken or not, so that
+    // take, which depends on the far end of the relay, does not drive it.
     always_ff @(posedge clk) begin
-      if (take && !beat[0]) begin
+      if (!beat[0]) begin
         low_half <= px_data[side];
       end
     end
@@ -115,13 +144,18 @@ module mvi_row_writer (
         end
       end
 
+      // An empty word register loads in every cycle, so that it holds the
+      // word of a push without push in its load enable. A push finds it
+      // empty, because a full bank holds px_ready low on odd beats.
       always_ff @(posedge clk) begin
-        if (bank_push) begin
+        if (!held) begin
           held_addr <= word_addr;
           held_data <= {px_data[side], low_half};
           held_end  <= word_end;
         end
       end
+
+      a_push_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) bank_push |-> !held);
 
       assign wr_req[side][b]          = held;
       assign wr_addr[side][b]         = held_addr;
