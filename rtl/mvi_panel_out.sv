@@ -62,10 +62,33 @@ module mvi_panel_out
     end
   end
 
+  // Every free entry loads the lane's data in every cycle, and the entry at
+  // the write pointer is marked full when it holds a subpixel. The lanes sit
+  // far from this strip, so sub_valid drives only the marks.
+  logic [LANES-1:0][DEPTH-1:0] entry_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_full <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          if (sub_valid[l] && write_ptr[l] == 4'(i)) begin
+            entry_full[l][i] <= 1'b1;
+          end else if (form && read_group[l] == 2'(i / 3)) begin
+            entry_full[l][i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (sub_valid[l]) begin
-        buffer[l][write_ptr[l]] <= sub_data[l];
+      for (int i = 0; i < DEPTH; i++) begin
+        if (!entry_full[l][i]) begin
+          buffer[l][i] <= sub_data[l];
+        end
       end
     end
   end
@@ -140,14 +163,17 @@ module mvi_panel_out
     end
   end
 
+  // The data register loads whenever it is empty, so form, which waits for
+  // every lane's count, does not drive its 128 enables.
   always_ff @(posedge clk) begin
-    if (form) begin
+    if (!pnl_tvalid) begin
       pnl_tdata <= beat;
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_check
     as_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) sub_valid[l] |-> count[l] < 4'(DEPTH));
+    as_write_free  : assert property (@(posedge clk) disable iff (rst !== 1'b0) sub_valid[l] |-> !entry_full[l][write_ptr[l]]);
   end
 
 endmodule
