@@ -466,21 +466,29 @@ module mvi_estimator
   end
 
   // Candidate values: U, T, C, U + 1, U - 1
+  // The bytes of the block are selected into registers in every cycle. The
+  // words and pf_bx are settled at least one cycle before PF_CLAMP, because
+  // PF_FETCH ends only in the cycle after the last word has arrived.
   logic [7:0]  value_t;
   logic [7:0]  value_c;
+  logic [7:0]  value_upper;
   logic [8:0]  value_u;
 
-  always_comb begin
+  always_ff @(posedge gclk) begin
     if (!in_field)
-      value_t = '0;
+      value_t <= '0;
     else
-      value_t = pf_bx[0] ? field_word[15:8] : field_word[7:0];
-    value_c = coarse_word[8 * pf_bx[3:1] +: 8];
-    if (row_by == 7'd0)
-      value_u = {value_c, 1'b0};
-    else
-      value_u = {1'b0, row_by[0] ? upper_word[31:24] : upper_word[63:56]};
+      value_t <= pf_bx[0] ? field_word[15:8] : field_word[7:0];
+    value_c <= coarse_word[8 * pf_bx[3:1] +: 8];
+    value_upper <= row_by[0] ? upper_word[31:24] : upper_word[63:56];
   end
+
+  assign value_u = (row_by == 7'd0) ? {value_c, 1'b0} : {1'b0, value_upper};
+
+  a_values_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pf_state == PF_CLAMP |-> value_c == coarse_word[8 * pf_bx[3:1] +: 8]
+      && value_upper == (row_by[0] ? upper_word[31:24] : upper_word[63:56])
+      && value_t == (in_field ? (pf_bx[0] ? field_word[15:8] : field_word[7:0]) : 8'd0));
 
   always_ff @(posedge gclk) begin
     if (pf_state == PF_CLAMP) begin
