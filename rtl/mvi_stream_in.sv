@@ -46,58 +46,83 @@ module mvi_stream_in (
   } state_t;
 
   // SKID BUFFER
-  logic        head_valid;
-  logic [59:0] head_data;
-  logic        head_last;
-  logic        head_user;
-  logic        skid_valid;
-  logic [59:0] skid_data;
-  logic        skid_last;
-  logic        skid_user;
-  logic        push;
-  logic        pop;
-  logic        kept_valid;
-  logic        head_valid_next;
-  logic        skid_valid_next;
+  // Two entries in a ring, the head at read_side. An empty entry takes every
+  // cycle's input, beat or not, so that neither tvalid nor pop drives the
+  // load of its 62 bits. The strip of pins spans about 90 um, so each colour
+  // field of the two pixels has its own copies of the entry flags and of
+  // read_side.
+  logic             head_valid;
+  logic [59:0]      head_data;
+  logic             head_last;
+  logic             head_user;
+  logic             push;
+  logic             pop;
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_valid_next;
+  logic [1:0][59:0] entry_data;
+  logic [1:0]       entry_last;
+  logic [1:0]       entry_user;
+  logic             write_side;
+  logic             read_side;
+  logic [1:0][5:0]  field_valid;      // copies of entry_valid
+  logic [5:0]       field_read_side;  // copies of read_side
+  logic [59:0]      beat_data;
 
   assign push = tvalid & tready;
-  assign kept_valid = pop ? skid_valid : head_valid;
-  assign head_valid_next = kept_valid | push;
-  assign skid_valid_next = (skid_valid & ~pop) | (push & kept_valid);
+  assign beat_data = {tdata[61:32], tdata[29:0]};
+
+  assign head_valid = entry_valid[read_side];
+  assign head_last = entry_last[read_side];
+  assign head_user = entry_user[read_side];
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (pop) begin
+      entry_valid_next[read_side] = 1'b0;
+    end
+    if (push) begin
+      entry_valid_next[write_side] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= '0;
+      field_valid <= '0;
+      write_side <= 1'b0;
+      read_side <= 1'b0;
+      field_read_side <= '0;
       tready <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      skid_valid <= skid_valid_next;
-      tready <= cfg_valid & ~skid_valid_next;
+      entry_valid <= entry_valid_next;
+      field_valid <= {{6{entry_valid_next[1]}}, {6{entry_valid_next[0]}}};
+      write_side <= write_side ^ push;
+      read_side <= read_side ^ pop;
+      field_read_side <= {6{read_side ^ pop}};
+      tready <= cfg_valid & ~&entry_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop | ~head_valid) begin
-      if (skid_valid) begin
-        head_data <= skid_data;
-        head_last <= skid_last;
-        head_user <= skid_user;
-      end else begin
-        head_data <= {tdata[61:32], tdata[29:0]};
-        head_last <= tlast;
-        head_user <= tuser;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (~entry_valid[e]) begin
+        entry_last[e] <= tlast;
+        entry_user[e] <= tuser;
       end
     end
-    // An empty skid register takes every cycle's input, beat or not, so that
-    // tvalid, which arrives late, does not drive the load of 62 bits. It holds
-    // a beat only while skid_valid is set.
-    if (~skid_valid) begin
-      skid_data <= {tdata[61:32], tdata[29:0]};
-      skid_last <= tlast;
-      skid_user <= tuser;
-    end
-  end
+
+    for (genvar f = 0; f < 6; f++) begin : g_field
+      always_ff @(posedge clk) begin
+        if (~field_valid[e][f]) begin
+          entry_data[e][10 * f +: 10] <= beat_data[10 * f +: 10];
+        end
+      end
+    end : g_field
+  end : g_entry
+
+  for (genvar f = 0; f < 6; f++) begin : g_head
+    assign head_data[10 * f +: 10] = field_read_side[f] ? entry_data[1][10 * f +: 10] : entry_data[0][10 * f +: 10];
+  end : g_head
 
   // FRAME POSITION
   state_t      state;
@@ -293,7 +318,10 @@ module mvi_stream_in (
 
   // RULES
   // The sequencer starts a pair only when both streams hold a tuser beat.
-  ready_skid_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) tready |-> ~skid_valid);
+  ready_entry_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) tready |-> ~entry_valid[write_side]);
+  pop_from_head : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
+  field_copies : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    field_valid == {{6{entry_valid[1]}}, {6{entry_valid[0]}}} && field_read_side == {6{read_side}});
   frame_go_at_start : assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_go |-> at_start);
   head_holds_tuser : assert property (@(posedge clk) disable iff (rst !== 1'b0) at_start |-> head_valid & head_user);
 
