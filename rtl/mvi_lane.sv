@@ -160,7 +160,8 @@ module mvi_lane #(
   logic [11:0] s1_x;
   logic [1:0]  s1_c;
   logic [2:0]  s1_v;
-  logic [7:0]  s1_dl;
+  logic [7:0]  s1_dl_left;              // dL, one copy a product pair
+  logic [7:0]  s1_dl_right;
   logic        s1_occ_l;
   logic        s1_occ_r;
   logic        s1_first;
@@ -181,7 +182,8 @@ module mvi_lane #(
       s1_x            <= x;
       s1_c            <= c;
       s1_v            <= v;
-      s1_dl           <= block_step == 5'd0 ? vec_dl : block_dl;
+      s1_dl_left      <= block_step == 5'd0 ? vec_dl : block_dl;
+      s1_dl_right     <= block_step == 5'd0 ? vec_dl : block_dl;
       s1_occ_l        <= block_step == 5'd0 ? vec_occ_l : block_occ_l;
       s1_occ_r        <= block_step == 5'd0 ? vec_occ_r : block_occ_r;
       s1_first        <= block_step == 5'd0 && bx == 7'd0;
@@ -191,7 +193,8 @@ module mvi_lane #(
     end
   end
 
-  // Stage 2: partial products of A dL and (256 - A) dL.
+  // Stage 2: partial products of A dL and (256 - A) dL. Each bit of dL feeds
+  // 18 product terms, so each side has its own copy.
   logic        s2_valid;
   logic [11:0] s2_x;
   logic [1:0]  s2_c;
@@ -222,10 +225,10 @@ module mvi_lane #(
       s2_occ_r      <= s1_occ_r;
       s2_first      <= s1_first;
       s2_half       <= s1_half;
-      s2_left_low   <= s1_weight * s1_dl[3:0];
-      s2_left_high  <= s1_weight * s1_dl[7:4];
-      s2_right_low  <= s1_weight_right * s1_dl[3:0];
-      s2_right_high <= s1_weight_right * s1_dl[7:4];
+      s2_left_low   <= s1_weight * s1_dl_left[3:0];
+      s2_left_high  <= s1_weight * s1_dl_left[7:4];
+      s2_right_low  <= s1_weight_right * s1_dl_right[3:0];
+      s2_right_high <= s1_weight_right * s1_dl_right[7:4];
     end
   end
 
@@ -295,6 +298,45 @@ module mvi_lane #(
     end
   end
 
+  // Stage 4 skid. The address stage stalls on its slot lookup, so the entry
+  // of stage 4 waits here and the earlier stages stall one cycle later on
+  // this register instead of on the lookup.
+  logic               s4_skid_valid;
+  logic [1:0]         s4_skid_c;
+  logic [2:0]         s4_skid_v;
+  logic               s4_skid_occ_l;
+  logic               s4_skid_occ_r;
+  logic               s4_skid_first;
+  logic               s4_skid_half;
+  logic [16:0]        s4_skid_left_raw;
+  logic signed [17:0] s4_skid_right_raw;
+  logic               take;             // address stage loads
+
+  assign advance = !s4_skid_valid;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      s4_skid_valid <= 1'b0;
+    end else if (!s4_skid_valid) begin
+      s4_skid_valid <= s4_valid && !take;
+    end else if (take) begin
+      s4_skid_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!s4_skid_valid) begin
+      s4_skid_c         <= s4_c;
+      s4_skid_v         <= s4_v;
+      s4_skid_occ_l     <= s4_occ_l;
+      s4_skid_occ_r     <= s4_occ_r;
+      s4_skid_first     <= s4_first;
+      s4_skid_half      <= s4_half;
+      s4_skid_left_raw  <= s4_left_raw;
+      s4_skid_right_raw <= s4_right_raw;
+    end
+  end
+
   // Stage 5: positions clamped into the row, held while words are allocated.
   logic               al_valid;
   logic [1:0]         al_c;
@@ -330,21 +372,40 @@ module mvi_lane #(
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       al_valid <= 1'b0;
-    end else if (advance) begin
-      al_valid <= s4_valid;
+    end else if (take) begin
+      al_valid <= s4_skid_valid || s4_valid;
     end
   end
 
+  // The skid entry is older than the one in stage 4.
+  logic [1:0]         next_c;
+  logic [2:0]         next_v;
+  logic               next_occ_l;
+  logic               next_occ_r;
+  logic               next_first;
+  logic               next_half;
+  logic [16:0]        next_left_raw;
+  logic signed [17:0] next_right_raw;
+
+  assign next_c         = s4_skid_valid ? s4_skid_c : s4_c;
+  assign next_v         = s4_skid_valid ? s4_skid_v : s4_v;
+  assign next_occ_l     = s4_skid_valid ? s4_skid_occ_l : s4_occ_l;
+  assign next_occ_r     = s4_skid_valid ? s4_skid_occ_r : s4_occ_r;
+  assign next_first     = s4_skid_valid ? s4_skid_first : s4_first;
+  assign next_half      = s4_skid_valid ? s4_skid_half : s4_half;
+  assign next_left_raw  = s4_skid_valid ? s4_skid_left_raw : s4_left_raw;
+  assign next_right_raw = s4_skid_valid ? s4_skid_right_raw : s4_right_raw;
+
   always_ff @(posedge lane_clk) begin
-    if (advance) begin
-      al_c      <= s4_c;
-      al_v      <= s4_v;
-      al_occ_l  <= s4_occ_l;
-      al_occ_r  <= s4_occ_r;
-      al_first  <= s4_first;
-      al_half   <= s4_half;
-      al_pos[0] <= clamp_high(s4_left_raw, position_limit);
-      al_pos[1] <= clamp(s4_right_raw, position_limit);
+    if (take) begin
+      al_c      <= next_c;
+      al_v      <= next_v;
+      al_occ_l  <= next_occ_l;
+      al_occ_r  <= next_occ_r;
+      al_first  <= next_first;
+      al_half   <= next_half;
+      al_pos[0] <= clamp_high(next_left_raw, position_limit);
+      al_pos[1] <= clamp(next_right_raw, position_limit);
     end
   end
 
@@ -426,8 +487,8 @@ module mvi_lane #(
     end
   end
 
-  assign push    = al_valid && !flush && side_ready == 2'b11 && !queue_full;
-  assign advance = !al_valid || push;
+  assign push = al_valid && !flush && side_ready == 2'b11 && !queue_full;
+  assign take = !al_valid || push;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -583,8 +644,10 @@ module mvi_lane #(
     end
   end
 
+  // The entry at the write pointer is free unless the queue is full, so it
+  // is written in every such cycle and push only moves the pointer.
   always_ff @(posedge lane_clk) begin
-    if (push) begin
+    if (!queue_full) begin
       queue[queue_write[2:0]].c      <= al_c;
       queue[queue_write[2:0]].v      <= al_v;
       queue[queue_write[2:0]].occ_l  <= al_occ_l;
@@ -597,8 +660,18 @@ module mvi_lane #(
   end
 
   // SLOT STATE
-  logic [7:0] use_push;
-  logic [7:0] use_retire;
+  logic [7:0]      use_push;
+  logic [7:0]      use_retire;
+  logic [7:0][3:0] slot_refs_up;
+  logic [7:0][3:0] slot_refs_down;
+
+  // Both counts are formed ahead of push and retire, which come late.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      slot_refs_up[g]   = slot_refs[g] + 4'd1;
+      slot_refs_down[g] = slot_refs[g] - 4'd1;
+    end
+  end
 
   always_comb begin
     use_push   = '0;
@@ -623,7 +696,11 @@ module mvi_lane #(
       slot_refs    <= '0;
     end else begin
       for (int g = 0; g < 8; g++) begin
-        slot_refs[g] <= slot_refs[g] + 4'(use_push[g]) - 4'(use_retire[g]);
+        if (use_push[g] && !use_retire[g]) begin
+          slot_refs[g] <= slot_refs_up[g];
+        end else if (use_retire[g] && !use_push[g]) begin
+          slot_refs[g] <= slot_refs_down[g];
+        end
         if (alloc_onehot[g]) begin
           slot_ok[g]      <= 1'b1;
           slot_pending[g] <= 1'b1;
@@ -661,7 +738,7 @@ module mvi_lane #(
   logic [1:0][2:0] b0_slot_b;
   logic [1:0][1:0] b0_pixel;
   logic [1:0][3:0] b0_frac;
-  logic [1:0]      b0_c;
+  logic [3:0][1:0] b0_c;                // colour, one copy a component select
   logic [2:0]      b0_v;
   logic            b0_occ_l;
   logic            b0_occ_r;
@@ -674,17 +751,16 @@ module mvi_lane #(
     end
   end
 
+  // Loaded in every cycle, so that retire drives only the valid flag.
   always_ff @(posedge lane_clk) begin
-    if (retire) begin
-      b0_slot_a <= head_slot_a;
-      b0_slot_b <= head_slot_b;
-      b0_pixel  <= head.pixel;
-      b0_frac   <= head.frac;
-      b0_c      <= head.c;
-      b0_v      <= head.v;
-      b0_occ_l  <= head.occ_l;
-      b0_occ_r  <= head.occ_r;
-    end
+    b0_slot_a <= head_slot_a;
+    b0_slot_b <= head_slot_b;
+    b0_pixel  <= head.pixel;
+    b0_frac   <= head.frac;
+    b0_c      <= {4{head.c}};
+    b0_v      <= head.v;
+    b0_occ_l  <= head.occ_l;
+    b0_occ_r  <= head.occ_r;
   end
 
   // Stage B1: the four source components.
@@ -707,8 +783,8 @@ module mvi_lane #(
   always_ff @(posedge lane_clk) begin
     if (b0_valid) begin
       for (int s = 0; s < 2; s++) begin
-        b1_first_px[s]  <= component(slot_data[b0_slot_a[s]], b0_pixel[s], b0_c);
-        b1_second_px[s] <= component(slot_data[b0_slot_b[s]], b0_pixel[s] + 2'd1, b0_c);
+        b1_first_px[s]  <= component(slot_data[b0_slot_a[s]], b0_pixel[s], b0_c[2 * s]);
+        b1_second_px[s] <= component(slot_data[b0_slot_b[s]], b0_pixel[s] + 2'd1, b0_c[2 * s + 1]);
       end
       b1_frac  <= b0_frac;
       b1_v     <= b0_v;
@@ -801,11 +877,16 @@ module mvi_lane #(
   end
 
   // OUTPUT CREDITS
+  // The returned credits are added ahead of retire, which comes late.
+  logic [3:0] credit_returned;
+
+  assign credit_returned = credit + (sub_credit ? 4'd3 : 4'd0);
+
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       credit <= 4'(OUT_BUFFER);
     end else begin
-      credit <= credit - 4'(retire) + (sub_credit ? 4'd3 : 4'd0);
+      credit <= retire ? credit_returned - 4'd1 : credit_returned;
     end
   end
 
@@ -813,7 +894,7 @@ module mvi_lane #(
   // ACTIVITY
   // ==========================================================================
   assign busy = active || line_start || ren_frame_go || sub_credit
-             || s1_valid || s2_valid || s3_valid || s4_valid || al_valid
+             || s1_valid || s2_valid || s3_valid || s4_valid || s4_skid_valid || al_valid
              || !queue_empty || b0_valid || b1_valid || b2_valid || b3_valid || sub_valid
              || rd_req != 2'b00 || skid_valid != 2'b00 || slot_pending != 8'd0;
 
