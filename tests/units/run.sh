@@ -12,6 +12,8 @@ icg=$(ls tb/models/ICGx1_ASAP7_75t_R.v tests/units/models/ICGx1_ASAP7_75t_R.v 2>
 
 files_access_bound="rtl/mvi_pkg.sv rtl/mvi_sram_256x128.sv rtl/mvi_row_crossbar.sv
   tb/models/fakeram_256x128.v tests/units/access_bound_tb.sv"
+files_return_collision="rtl/mvi_pkg.sv rtl/mvi_sram_256x128.sv rtl/mvi_row_crossbar.sv
+  tb/models/fakeram_256x128.v tests/units/return_collision_tb.sv"
 files_estimator_loop="rtl/mvi_pkg.sv rtl/mvi_clock_gate.sv rtl/mvi_sram_64x256.sv rtl/mvi_sram_128x64.sv
   rtl/mvi_cost_tree.sv rtl/mvi_estimator.sv rtl/mvi_quarter_banks.sv
   tb/models/fakeram7_64x256.v tb/models/fakeram7_128x64.v $icg tests/units/estimator_loop_tb.sv"
@@ -58,7 +60,7 @@ if [ $# -gt 0 ]; then
 fi
 
 failed=0
-for name in access_bound estimator_loop stream_in regs_cdc; do
+for name in access_bound return_collision estimator_loop stream_in regs_cdc; do
   run_bench "$name" || failed=1
 done
 exit $failed
