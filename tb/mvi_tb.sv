@@ -10,6 +10,7 @@ module mvi_tb;
   localparam int MAX_ROWS    = 1200;    // rows a frame, long frames included
   localparam int QUEUE_DEPTH = 16;
   localparam int SNAPSHOT_WAIT = 600;   // core cycles for a register write to show in the status snapshot
+  localparam real RESET_LEAD = 0.010;   // resets in traffic assert this long before a clock edge
 
   // CLOCKS AND RESETS
   real core_period = 1.0;
@@ -36,6 +37,20 @@ module mvi_tb;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  // Reset pins are written here and not in the runner's tasks, because the
+  // simulator wakes no logic on a variable that a class method writes, so a
+  // port gated by the reset pin would move only at the next clock edge.
+  logic core_reset_level = 1'b0;
+  logic cfg_reset_level = 1'b0;
+  event core_reset_drive;
+  event cfg_reset_drive;
+
+  always @(core_reset_drive)
+    core_rst_n = core_reset_level;
+
+  always @(cfg_reset_drive)
+    cfg_rst_n = cfg_reset_level;
 
   always @(posedge cfg_clk)
     cfg_cycle <= cfg_cycle + 1;
@@ -759,15 +774,19 @@ module mvi_tb;
 
     // RESETS
     task power_on();
-      core_rst_n = 1'b0;
-      cfg_rst_n = 1'b0;
+      core_reset_level = 1'b0;
+      -> core_reset_drive;
+      cfg_reset_level = 1'b0;
+      -> cfg_reset_drive;
       sink_hold = 1;
       repeat (8) @(posedge cfg_clk);
       #(cfg_period * 0.3);
-      cfg_rst_n = 1'b1;
+      cfg_reset_level = 1'b1;
+      -> cfg_reset_drive;
       @(posedge core_clk);
       #(core_period * 0.5);
-      core_rst_n = 1'b1;
+      core_reset_level = 1'b1;
+      -> core_reset_drive;
       wait_core(20);
       monitors_on = 1;
       sink_on = 1;
@@ -779,13 +798,15 @@ module mvi_tb;
       @(posedge core_clk);
       #(core_period * 0.3);
       count_checked = 0;
-      core_rst_n = 1'b0;
+      core_reset_level = 1'b0;
+      -> core_reset_drive;
       wait_core(30);
     endtask
 
-    // Asserts the core reset in the middle of a cycle in which est_l hands over
-    // a beat while a register read waits for its reg_ack.
-    task core_reset_in_traffic(int hold_cycles, bit abort_sources);
+    // Asserts the core reset RESET_LEAD before the edge at which est_l or ren_l
+    // hands over a beat, while a register read waits for its reg_ack, and with
+    // panel set also while a panel beat is on offer.
+    task core_reset_in_traffic(int hold_cycles, bit abort_sources, bit panel = 0);
       logic [31:0] data;
       bit done;
       done = 0;
@@ -800,10 +821,14 @@ module mvi_tb;
       count_checked = 0;
       do begin
         @(negedge core_clk);
-      end while (!(src_valid[EST_L] && est_l_tready) && !(src_valid[REN_L] && ren_l_tready));
-      core_rst_n = 1'b0;
-      $display("core reset asserted at cycle %0d, est_l beat %0d, ren_l beat %0d, register read under way %0d",
-               cycle, src_valid[EST_L] && est_l_tready, src_valid[REN_L] && ren_l_tready, reg_req && !done);
+      end while (!(src_valid[EST_L] && est_l_tready) && !(src_valid[REN_L] && ren_l_tready)
+                 || panel && pnl_tvalid !== 1'b1);
+      #(core_period / 2.0 - RESET_LEAD);
+      core_reset_level = 1'b0;
+      -> core_reset_drive;
+      $display("core reset asserted at %.3f ns, %.0f ps before the edge that ends cycle %0d, est_l beat %0d, ren_l beat %0d, panel beat on offer %0d, register read under way %0d",
+               $realtime, RESET_LEAD * 1000.0, cycle, src_valid[EST_L] && est_l_tready,
+               src_valid[REN_L] && ren_l_tready, pnl_tvalid, reg_req && !done);
       @(posedge core_clk);
       if (abort_sources)
         for (int s = 0; s < 4; s++) begin
@@ -824,7 +849,8 @@ module mvi_tb;
     task core_reset_release();
       @(posedge core_clk);
       #(core_period * 0.5);
-      core_rst_n = 1'b1;
+      core_reset_level = 1'b1;
+      -> core_reset_drive;
       for (int s = 0; s < 4; s++)
         src_hold[s] = 0;
       $display("core reset released at cycle %0d", cycle);
@@ -1063,7 +1089,7 @@ module mvi_tb;
       while (sink_line < 2)
         wait_core(100);
 
-      core_reset_in_traffic(30, 1);
+      core_reset_in_traffic(30, 1, 1);
       queue_pair(EST_L, 0);
       queue_pair(EST_L, 1);
       core_reset_release();
@@ -1154,22 +1180,36 @@ module mvi_tb;
         write_register(R_PAIR_WAIT, PAIR_WAIT_RESET);
       $display("%0d register writes before the configuration reset", register_writes);
 
-      // reset with a read under way and stream beats moving
+      // Reset with a read under way and stream beats moving, RESET_LEAD before
+      // a cfg_clk edge. The odd run asserts it in the cycle in which reg_ack
+      // is high, so that the read ends normally, and the even run while the
+      // read waits for its reg_ack.
       register_abandoned = 0;
+      data = 32'h0;
       fork
         read_register(R_ID, data);
       join_none
       while (!reg_req)
         @(posedge cfg_clk);
-      @(negedge cfg_clk);
-      cfg_rst_n = 1'b0;
-      $display("configuration reset asserted at cycle %0d with a register read under way", cycle);
+      do begin
+        @(negedge cfg_clk);
+      end while (odd && reg_ack !== 1'b1);
+      #(cfg_period / 2.0 - RESET_LEAD);
+      cfg_reset_level = 1'b0;
+      -> cfg_reset_drive;
+      $display("configuration reset asserted at %.3f ns, %.0f ps before a configuration clock edge, reg_ack %b, register read under way",
+               $realtime, RESET_LEAD * 1000.0, reg_ack);
       repeat (6) @(posedge cfg_clk);
-      expect_true(register_abandoned, "register read cut by the configuration reset got no reg_ack");
+      if (odd)
+        expect_true(!register_abandoned && data === ID_VALUE,
+                    "register read acknowledged in the cycle in which the configuration reset asserts reads ID");
+      else
+        expect_true(register_abandoned, "register read cut by the configuration reset got no reg_ack");
       expect_true(src_valid[EST_L] || src_valid[REN_L], "streams busy during configuration reset");
       @(posedge cfg_clk);
       #(cfg_period * 0.5);
-      cfg_rst_n = 1'b1;
+      cfg_reset_level = 1'b1;
+      -> cfg_reset_drive;
       write_register(R_FRAME_SIZE, size_word(2));
       check_register(R_FRAME_SIZE, size_word(2), "FRAME_SIZE written in the first cycle after configuration reset");
       check_register(R_CTRL, CTRL_RESET, "CTRL after configuration reset");
