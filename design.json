@@ -71,6 +71,7 @@
       "+test=coarse",
       "+test=core_reset_start",
       "+test=core_reset_mid",
+      "+test=pair_restart",
       "+test=cfg_reset_odd",
       "+test=cfg_reset_even",
       "+test=registers",

@@ -53,6 +53,7 @@ CASES = {case.name: case for case in (
     Case("coarse_rows", "ramp_edges", [(1920, 64)] * 2, 1, slant=3),
     Case("resize", "uniform112", [(1920, 16), (1920, 24), (1920, 16)], 2),
     Case("full_frame", "ramp_edges", [(1920, 1080)] * 2, 1),
+    Case("pair_restart", "uniform112", [(64, 16)] * 2, 1),
     Case("malformed", "ramp", [(1920, 32)] * 3, 2, malformations=[
         Malformation(0, SHORT_ROW, 0, 3, 100),
         Malformation(1, LONG_ROW, 0, 6, 7),

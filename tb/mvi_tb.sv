@@ -1152,6 +1152,71 @@ module mvi_tb;
       check_status("at the end");
     endtask
 
+    // est_l has taken the tuser beat of frame n and est_r has not when the core
+    // reset asserts. After release est_l offers the rest of frame n and then
+    // frame n + 1, and est_r frame n from its start. est_r waits PAIR_WAIT x 16
+    // cycles at tuser, discards frame n and sets the estimation pair timeout,
+    // so that the first frame estimated is the pair n + 1 (case frame 0).
+    task run_pair_restart();
+      logic [31:0] data;
+      longint start;
+      watchdog_cycles = 100000;
+      load_case("pair_restart");
+      configure_case();
+      write_register(R_PAIR_WAIT, 32'd8);                // 128 cycles, a quarter of a frame
+      wait_core(SNAPSHOT_WAIT);
+      src_hold[EST_R] = 1;
+      queue_frame(EST_L, -1, 9);
+      queue_frame(EST_R, -1, 9);
+      queue_frame(EST_L, 0, frame_texture[0]);
+      queue_frame(EST_R, 0, frame_texture[0]);
+      while (src_beat[EST_L] < 2)
+        wait_core(1);
+      wait_core(4);
+      expect_true(src_beat[EST_L] == 2 && src_beat[EST_R] == 0,
+                  "est_l holds the tuser beat of frame n and est_r has sent nothing");
+      @(negedge core_clk);
+      #(core_period / 2.0 - RESET_LEAD);
+      count_checked = 0;
+      core_reset_level = 1'b0;
+      -> core_reset_drive;
+      $display("core reset asserted at cycle %0d with est_l at the tuser of frame n", cycle);
+      wait_core(30);
+      core_reset_release();
+      clear_stamps();
+      status_expected = 32'h00010000;
+      start = cycle;
+      do begin
+        wait_core(200);
+        read_register(R_FRAME_COUNT, data);
+      end while (data[15:0] == 0 && cycle - start < 8000);
+      if (data[15:0] == 0) begin
+        fail($sformatf("no estimation frame within %0d cycles of the core reset release, est_l took frame n + 1 by cycle %0d and est_r by cycle %0d",
+                       cycle - start, src_done_at[EST_L][0], src_done_at[EST_R][0]));
+        check_status("with no frame estimated");
+        finish_run();
+      end
+      est_done = data[15:0];
+      record_pair(0);
+      check_register(R_FRAME_COUNT, 32'h00000001, "FRAME_COUNT after the first frame since core reset");
+      for (int bx = 0; bx < blocks_x(0); bx++)
+        check_entry(0, bx, 0);
+      check_status("after est_r discarded frame n");
+      clear_status();
+
+      // the next pair and a render frame of the restarted pair
+      queue_pair(EST_L, 1);
+      queue_pair(REN_L, 0);
+      wait_estimation(2, 20000);
+      record_pair(1);
+      for (int bx = 0; bx < blocks_x(1); bx++)
+        check_entry(1, bx, 0);
+      wait_renders(1, 20000);
+      check_renders(1);
+      check_register(R_FRAME_COUNT, 32'h00010002, "FRAME_COUNT at the end");
+      check_status("at the end");
+    endtask
+
     // Configuration reset in mid-traffic after an odd or even number of writes.
     // The register file returns to its defaults at once, the core keeps running
     // and takes the defaults at the next estimation frame start.
@@ -1409,6 +1474,7 @@ module mvi_tb;
       "core_reset_mid": runner.run_core_reset_mid();
       "cfg_reset_odd": runner.run_cfg_reset(1);
       "cfg_reset_even": runner.run_cfg_reset(0);
+      "pair_restart": runner.run_pair_restart();
       "registers": runner.run_registers();
       "malformed": runner.run_malformed();
       "backpressure": runner.run_backpressure();
