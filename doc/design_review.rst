@@ -8,11 +8,12 @@ its severity, the fix that is now part of the design, and the test or run that
 covers it.
 
 The runs named here are the top testbench (tb/mvi_tb.sv), the unit testbenches
-tests/units/access_bound_tb.sv and tests/units/estimator_loop_tb.sv, the
-four-state reset check in tests/reset_x/, the floorplan check, and hold at the
-fast corner after routing. None of them exists yet, and each is planned. The
-workload profiles (zero, uniform112, step, ramp) are defined in Beavertail-MVI
-verification plan, section Test pictures.
+tests/units/access_bound_tb.sv, tests/units/return_collision_tb.sv and
+tests/units/estimator_loop_tb.sv, the four-state reset check in
+tests/reset_x/, the floorplan check, and hold at the fast corner after
+routing. Hold after routing has not been run yet. The workload profiles (zero,
+uniform112, step, ramp) are defined in Beavertail-MVI verification plan,
+section Test pictures.
 
 First review
 ------------
@@ -218,8 +219,16 @@ Second review
      - One return register per bank, and a 4-to-1 bank select per word-buffer
        slot steered by the lane and slot tag that travels with the read. The
        bound stays at 5 cycles.
-     - tests/units/access_bound_tb.sv with this contention case added. SVA
-       that every read fills the slot that it was issued for.
+     - tests/units/return_collision_tb.sv drives the crossbar's lane ports
+       with this case and with random contention on both sides, and checks
+       that every granted read fills the slot that it was issued for, four
+       cycles after the grant, with the word of its bank and address. A lane
+       holds its request until granted, so lane 0's two words come back in
+       successive cycles. It passes, and it fails on copies of the crossbar
+       with the tag pipeline one stage short, with one return data register
+       a side, and with read combining that ignores the word. The lane's SVA
+       that every granted read fills its slot runs in every top testbench run
+       built with assertions.
    * - S2
      - An asynchronously asserted reset, ANDed into the handshake outputs,
        drops pnl_tvalid and every tready at any time, for example 10 ps
@@ -231,9 +240,19 @@ Second review
      - Reset assertion is synchronized as well as release. Every handshake
        output is a register cleared by that reset, so it changes only at a
        clock edge.
-     - Sign-off timing of the port budgets, which times every handshake
-       output from its register. Top testbench reset runs in mid-traffic, and
-       tests/reset_x/.
+     - Top testbench runs core_reset_start and core_reset_mid assert
+       core_rst_n 10 ps before a core_clk edge at which est_l hands over a
+       beat while a register read waits (core_reset_start also with a panel
+       beat on offer). cfg_reset_odd and cfg_reset_even assert cfg_rst_n
+       10 ps before a cfg_clk edge, the odd run in the cycle in which reg_ack
+       is high. The monitor that tready, pnl_tvalid and reg_ack change only at
+       clock edges is on in all four, and they pass. The bench writes the
+       reset pins from module processes, because the simulator did not wake a
+       gate on a pin written from a class task, which left the monitor blind.
+       On a copy of the RTL with the reset pins ANDed into the ports,
+       core_reset_start, core_reset_mid and cfg_reset_odd fail. Sign-off
+       timing of the port budgets and tests/reset_x/ were not run for this
+       entry.
    * - S3
      - After a core reset the left and right streams can restart on different
        frames. If est_l has passed the tuser of frame n and est_r has not,
@@ -244,9 +263,22 @@ Second review
      - The two streams of a pair start a frame together, and a stream whose
        partner does not reach tuser within the partner wait discards that
        frame (Beavertail-MVI specification, section Input streams).
-     - Top testbench core reset run with one stream of a pair past tuser and
-       the other not, and a run in which the partner never arrives and the
-       pair timeout bit is set.
+     - Top testbench run pair_restart (64x16 frames, PAIR_WAIT = 8, sources
+       at one beat a cycle) fails, so this case is still open. est_l holds
+       the tuser beat of frame n and est_r has sent nothing when core_rst_n
+       asserts. The run expects est_r to time out on frame n, the pair n + 1
+       to be estimated first (FRAME_COUNT and all four field entries through
+       DEBUG_DATA against the model), then the pair n + 2 and a render frame.
+       est_r times out as expected, but it is then PAIR_WAIT x 16 + 2 cycles
+       behind est_l. est_l gives up at the tuser of frame n + 1 two cycles
+       before est_r arrives, est_r then gives up there too, and no frame is
+       estimated. With the default PAIR_WAIT, which is longer than the rest
+       of frame n, the pair started with est_l on frame n + 1 and est_r on
+       frame n, and all four field entries differed from the model. On a copy
+       of the RTL in which a stream does not count its wait while its partner
+       discards a frame, the run passes. The registers run covers a stub
+       frame whose partner comes too late, with both pair timeout bits set,
+       and passes.
    * - S4
      - The render row limit of 10,080 cycles assumed every line at the peak of
        4 subpixels a cycle. With block row 0 at zero disparity, block row 1
@@ -256,5 +288,9 @@ Second review
      - The limit is derived from a slow line after two fast ones and is now
        9,120 cycles (Beavertail-MVI integration notes, section Render row
        delivery).
-     - Top testbench step run with rows delivered at the 9,120-cycle limit
-       and line_subpixels_per_cycle at least 1.6.
+     - Top testbench step run. Render rows are complete every 9,120 cycles,
+       and the field has d = 0 in block row 0 and d = 112 in 110 of the 120
+       blocks of block row 1. Every panel line is checked at 1.6 subpixels a
+       cycle or more. The run passes, and its slowest line is line 32, the
+       first of block row 1, at 1.680. With a row every 10,080 cycles the
+       same run fails at line 32 with 1.473.
