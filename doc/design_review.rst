@@ -262,23 +262,20 @@ Second review
      - serious
      - The two streams of a pair start a frame together, and a stream whose
        partner does not reach tuser within the partner wait discards that
-       frame (Beavertail-MVI specification, section Input streams).
+       frame. The wait does not count while the partner discards a frame
+       after its own timeout, and the wait must be shorter than a frame
+       (Beavertail-MVI specification, section Input streams).
      - Top testbench run pair_restart (64x16 frames, PAIR_WAIT = 8, sources
-       at one beat a cycle) fails, so this case is still open. est_l holds
-       the tuser beat of frame n and est_r has sent nothing when core_rst_n
-       asserts. The run expects est_r to time out on frame n, the pair n + 1
-       to be estimated first (FRAME_COUNT and all four field entries through
-       DEBUG_DATA against the model), then the pair n + 2 and a render frame.
-       est_r times out as expected, but it is then PAIR_WAIT x 16 + 2 cycles
-       behind est_l. est_l gives up at the tuser of frame n + 1 two cycles
-       before est_r arrives, est_r then gives up there too, and no frame is
-       estimated. With the default PAIR_WAIT, which is longer than the rest
-       of frame n, the pair started with est_l on frame n + 1 and est_r on
-       frame n, and all four field entries differed from the model. On a copy
-       of the RTL in which a stream does not count its wait while its partner
-       discards a frame, the run passes. The registers run covers a stub
-       frame whose partner comes too late, with both pair timeout bits set,
-       and passes.
+       at one beat a cycle): est_l holds the tuser beat of frame n and est_r
+       has sent nothing when core_rst_n asserts. est_r times out on frame n,
+       the pair n + 1 is estimated first (FRAME_COUNT and all four field
+       entries through DEBUG_DATA against the model), then the pair n + 2 and
+       a render frame. It passes. Without the pause of the wait, the first
+       version of the rule, the run failed: est_r ended PAIR_WAIT x 16 + 2
+       cycles behind est_l, both gave up in turn at every tuser, and no frame
+       was estimated. The registers run covers a stub frame whose partner
+       comes too late, with both pair timeout bits set. The render pair has
+       no directed run.
    * - S4
      - The render row limit of 10,080 cycles assumed every line at the peak of
        4 subpixels a cycle. With block row 0 at zero disparity, block row 1

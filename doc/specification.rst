@@ -72,10 +72,17 @@ The two streams of a pair (est_l with est_r, ren_l with ren_r) start their
 frames together. tready is a register output, so a stream input sees a tuser
 only in a beat that it has taken. It takes the tuser beat and at most one beat
 after it into its skid buffer, and then holds tready low until its partner is
-also at tuser and the frame is allowed to start (see Frame sequencing). If the partner has not reached tuser within PAIR_WAIT x 16 cycles,
-the waiting stream discards that frame (accepts and drops beats up to the next
-tuser) and sets the pair timeout error. This makes the two views resume on the
-same frame after a core reset, when one stream had already passed a tuser.
+also at tuser and the frame is allowed to start (see Frame sequencing). If the
+partner has not reached tuser within PAIR_WAIT x 16 cycles, the waiting stream
+discards that frame (accepts and drops beats up to the next tuser) and sets the
+pair timeout error. The wait does not count while the partner discards a frame
+after its own timeout, because the partner then reaches the next tuser late by
+the time that it waited. PAIR_WAIT x 16 must be shorter than the input time of
+one frame.
+
+This makes the two views resume on the same frame after a core reset, when one
+stream had already passed a tuser: the other stream times out at the tuser of
+that frame and discards it, and the first one waits for it at the next tuser.
 
 Pyramid
 -------

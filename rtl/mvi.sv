@@ -198,6 +198,10 @@ module mvi (
   logic        est_r_at_start;
   logic        ren_l_at_start;
   logic        ren_r_at_start;
+  logic        est_l_discarding;                // dropping a frame after a partner timeout
+  logic        est_r_discarding;
+  logic        ren_l_discarding;
+  logic        ren_r_discarding;
   logic        est_l_timeout;
   logic        est_r_timeout;
   logic        ren_l_timeout;
@@ -246,6 +250,8 @@ module mvi (
     .cfg_pair_wait    (cfg_pair_wait),
     .at_start         (est_l_at_start),
     .partner_at_start (est_r_at_start),
+    .discarding       (est_l_discarding),
+    .partner_discarding (est_r_discarding),
     .frame_go         (est_frame_go),
     .frame_w64        (est_w64),
     .frame_h8         (est_h8),
@@ -271,6 +277,8 @@ module mvi (
     .cfg_pair_wait    (cfg_pair_wait),
     .at_start         (est_r_at_start),
     .partner_at_start (est_l_at_start),
+    .discarding       (est_r_discarding),
+    .partner_discarding (est_l_discarding),
     .frame_go         (est_frame_go),
     .frame_w64        (est_w64),
     .frame_h8         (est_h8),
@@ -296,6 +304,8 @@ module mvi (
     .cfg_pair_wait    (cfg_pair_wait),
     .at_start         (ren_l_at_start),
     .partner_at_start (ren_r_at_start),
+    .discarding       (ren_l_discarding),
+    .partner_discarding (ren_r_discarding),
     .frame_go         (ren_frame_go),
     .frame_w64        (ren_w64),
     .frame_h8         (ren_h8),
@@ -321,6 +331,8 @@ module mvi (
     .cfg_pair_wait    (cfg_pair_wait),
     .at_start         (ren_r_at_start),
     .partner_at_start (ren_l_at_start),
+    .discarding       (ren_r_discarding),
+    .partner_discarding (ren_l_discarding),
     .frame_go         (ren_frame_go),
     .frame_w64        (ren_w64),
     .frame_h8         (ren_h8),

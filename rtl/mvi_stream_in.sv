@@ -17,6 +17,8 @@ module mvi_stream_in (
   // PAIR START
   output logic        at_start,
   input  logic        partner_at_start,
+  output logic        discarding,
+  input  logic        partner_discarding,
   input  logic        frame_go,
   input  logic [4:0]  frame_w64,
   input  logic [7:0]  frame_h8,
@@ -147,8 +149,9 @@ module mvi_stream_in (
   assign col_last = (col[9:5] == col_last_high) & (&col[4:0]);
   assign row_last = (row[10:3] == row_last_high) & (&row[2:0]);
   assign out_free = ~px_valid | px_ready;
-  assign wait_over = ~partner_at_start & (wait_count == {cfg_pair_wait, 4'b0000});
+  assign wait_over = ~partner_at_start & ~partner_discarding & (wait_count == {cfg_pair_wait, 4'b0000});
   assign at_start = (state == WAIT);
+  assign discarding = (state == DISCARD);
 
   // NEXT STATE
   always_comb begin
@@ -262,8 +265,12 @@ module mvi_stream_in (
       state <= state_next;
       error_event <= error_next;
       timeout <= timeout_next;
+      // The wait stops counting while the partner discards a frame after its
+      // own timeout, since the partner then reaches the next tuser late by
+      // exactly the time it waited.
       if ((state == WAIT) & ~partner_at_start) begin
-        wait_count <= wait_count + 20'd1;
+        if (~partner_discarding)
+          wait_count <= wait_count + 20'd1;
       end else begin
         wait_count <= '0;
       end

@@ -18,6 +18,7 @@ module stream_in_tb;
   logic        tlast [2];
   logic        tuser [2];
   logic        at_start [2];
+  logic        discarding [2];
   logic        timeout [2];
   logic        px_valid [2];
   logic        px_ready [2];
@@ -43,6 +44,8 @@ module stream_in_tb;
       .cfg_pair_wait    (pair_wait),
       .at_start         (at_start[s]),
       .partner_at_start (at_start[1 - s]),
+      .discarding       (discarding[s]),
+      .partner_discarding (discarding[1 - s]),
       .frame_go         (frame_go),
       .frame_w64        (frame_w64),
       .frame_h8         (frame_h8),
