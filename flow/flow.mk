@@ -16,7 +16,8 @@ RESULTS = $(BUILD)/orfs/results/asap7/mvi/base
 
 include tools/tools.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages of one call run in order, also when make itself runs with -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   MVI_ROOT=$(CURDIR) MVI_BUILD=$(CURDIR)/$(BUILD) MVI_MACROS="$(MACROS)" \
   MVI_PNR=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
