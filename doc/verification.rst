@@ -46,3 +46,74 @@ Sequencing in the bench
 The testbench sends estimation frame k and waits until FRAME_COUNT shows it
 complete. It then sends render frame k (the same pictures) together with
 estimation frame k+1, so render frame k uses the field of estimation frame k.
+
+Top testbench runs
+------------------
+
+The top testbench (tb/mvi_tb.sv) has twelve runs, chosen by ``+test=NAME``.
+The sign-off command runs them in Verilator without the RTL's assertions, and
+tests/bench_assert.sh runs them again with the assertions compiled in.
+
+==================== =====================================================================
+run                  what it checks
+==================== =====================================================================
+workload             full width, every input at full rate, zero and uniform 112 disparity
+                     compared with the model, a core reset between them, and the smallest
+                     line rate (FIGURE line_subpixels_per_cycle)
+step                 render rows delivered one every 9,120 cycles with the disparity step,
+                     1.6 subpixels a cycle on every line
+edges                ramp_edges: clamped candidates and samples at both row ends
+coarse               two coarse block rows, coarse winners that change from block to
+                     block, SLANT 3
+core_reset_start     core reset 10 ps before an edge with a beat and a register read in
+                     flight, a frame on offer in the first cycle after release
+core_reset_mid       core reset in mid-frame, then two frames and a render frame
+pair_restart         core reset with est_l past the tuser of frame n and est_r not: both
+                     views resume on frame n + 1
+cfg_reset_odd        configuration reset after an odd number of writes, with reg_ack high
+cfg_reset_even       configuration reset after an even number of writes, with a read waiting
+registers            register map, defaults, clamping, two errors close together, pair
+                     timeouts, frame counts read during updates, a frame size change
+malformed            every malformed row and frame on every stream, STATUS against the model
+backpressure         gaps on every input, panel ready 70%, a panel stall across the end of
+                     a render frame while the next estimation frame waits for its pair
+==================== =====================================================================
+
+Every run also checks that tready, pnl_tvalid and reg_ack change only at clock
+edges, that every port is closed during a reset, the register port protocol,
+the panel beat protocol and line lengths, and that FRAME_COUNT never goes
+backwards.
+
+Unit testbenches
+----------------
+
+====================================== ===============================================================
+bench                                  what it checks
+====================================== ===============================================================
+tests/units/access_bound_tb.sv         every lane against every row bank, request to data at most
+                                       5 cycles without contention (the hand-over check)
+tests/units/estimator_loop_tb.sv       at most 7 cycles from a block's last candidate read to the
+                                       first winner-based read, with pyramid accesses and reference
+                                       reads loading the banks
+tests/units/return_collision_tb.sv     two words returning to one lane from two banks, and random
+                                       contention: every granted read fills its own slot
+tests/units/stream_in_tb.sv            malformed input rules, pair start and partner timeout, resets
+tests/units/regs_cdc_tb.sv             register file and both crossings, each reset alone
+tests/units/render_tb.sv               render path against the rendering formulas and the model's
+                                       line CRCs, with a bank model that refuses grants at random
+tests/units/pyramid_tb.sv, coarse_tb,  pyramid, quarter banks and coarse search against their
+front_tb                               formulas and the model
+tests/units/estimator_tb.sv, estcore,  estimators, consistency check and field store against the
+field_store_tb                         model, with stolen bank cycles
+====================================== ===============================================================
+
+Other checks
+------------
+
+- tests/reset_x/: four-state simulation from X in which no control output is
+  unknown after reset. A second run that samples before reset must fail.
+- The mutation and coverage checks of the sign-off command, on the top
+  testbench.
+- The flow's checks after placement (constraints in both modes, floorplan and
+  scan targets), each run once against a damaged layout and constraints file
+  (``make test-checks``).
