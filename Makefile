@@ -20,8 +20,8 @@ check-bench-assert:
 check-units:
 	UNIT_BUILD=$(CURDIR)/$(TESTS)/units tests/units/run.sh
 	tests/units/run_render.sh $(CURDIR)/$(TESTS)/units/render
-	$(MAKE) --no-print-directory -f tests/units/estfront.mk UNIT_BUILD=$(TESTS)/units units-estfront
-	$(MAKE) --no-print-directory -f tests/units/estcore.mk UNIT_BUILD=$(TESTS)/units units-estcore
+	$(MAKE) -j1 --no-print-directory -f tests/units/estfront.mk UNIT_BUILD=$(TESTS)/units units-estfront
+	$(MAKE) -j1 --no-print-directory -f tests/units/estcore.mk UNIT_BUILD=$(TESTS)/units units-estcore
 
 check-reset-x:
 	BUILD_DIR=$(CURDIR)/$(TESTS) tests/reset_x/run.sh
