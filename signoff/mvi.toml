@@ -1,5 +1,7 @@
 include = "signoff/mvi.limits.toml"
 design = "design.json"
+# CI runs the bench, its mutants and the flow side by side on one machine.
+patience = 3
 
 [files]
 synth = "build/mvi/synth.v"
