@@ -458,12 +458,22 @@ module mvi_lane #(
       straddle[s]   = need_frac[s] != 4'd0 && need_pixel[s] == 2'd3;
       next_word[s]  = need_word[s] + 9'd1;
 
+      // Both views are looked up and the view bit selects the results, so
+      // that it does not drive the word compares.
       for (int j = 0; j < 2; j++) begin
-        int g;
-        g = s * 4 + int'(view_bit) * 2 + j;
-        has_first[j]  = slot_ok[g] && slot_word[g] == need_word[s];
-        has_second[j] = slot_ok[g] && slot_word[g] == next_word[s];
-        free[j]       = slot_refs[g] == 4'd0 && !slot_pending[g] && !has_first[j] && !(straddle[s] && has_second[j]);
+        logic [1:0] first_hit;
+        logic [1:0] second_hit;
+        logic [1:0] idle;
+        for (int w = 0; w < 2; w++) begin
+          int g;
+          g = s * 4 + w * 2 + j;
+          first_hit[w]  = slot_ok[g] && slot_word[g] == need_word[s];
+          second_hit[w] = slot_ok[g] && slot_word[g] == next_word[s];
+          idle[w]       = slot_refs[g] == 4'd0 && !slot_pending[g];
+        end
+        has_first[j]  = first_hit[view_bit];
+        has_second[j] = second_hit[view_bit];
+        free[j]       = idle[view_bit] && !has_first[j] && !(straddle[s] && has_second[j]);
       end
 
       miss_first  = has_first == 2'b00;
