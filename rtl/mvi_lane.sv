@@ -67,14 +67,14 @@ module mvi_lane #(
   endfunction
 
   // Subpixel colour c of pixel k of a row word.
-  function automatic logic [9:0] component(input logic [119:0] word, input logic [1:0] k, input logic [1:0] c);
+  // One component of the four words of a side, by one-hot pick and colour.
+  function automatic logic [9:0] component(input logic [3:0][119:0] words, input logic [15:0] pick, input logic [2:0] colour);
     logic [29:0] pixel;
-    pixel = word[30 * k +: 30];
-    case (c)
-      2'd0:    component = pixel[29:20];
-      2'd1:    component = pixel[19:10];
-      default: component = pixel[9:0];
-    endcase
+    pixel = '0;
+    for (int k = 0; k < 16; k++) begin
+      pixel = pixel | ({30{pick[k]}} & words[k / 4][30 * (k % 4) +: 30]);
+    end
+    component = ({10{colour[0]}} & pixel[29:20]) | ({10{colour[1]}} & pixel[19:10]) | ({10{colour[2]}} & pixel[9:0]);
   endfunction
 
   // ==========================================================================
@@ -743,12 +743,13 @@ module mvi_lane #(
   // The slots are read one cycle after the entry leaves the queue. A freed
   // slot can be allocated again in that cycle, but its new word arrives five
   // cycles later at the earliest.
-  logic            b0_valid;
-  logic [1:0][2:0] b0_slot_a;
-  logic [1:0][2:0] b0_slot_b;
-  logic [1:0][1:0] b0_pixel;
-  logic [1:0][3:0] b0_frac;
-  logic [3:0][1:0] b0_c;                // colour, one copy a component select
+  // The pixel picks are one-hot over {view bit, slot, pixel} of a side, and
+  // the colour one-hot, so that stage B1 selects without a decoder.
+  logic             b0_valid;
+  logic [1:0][15:0] b0_pick_a;
+  logic [1:0][15:0] b0_pick_b;
+  logic [1:0][3:0]  b0_frac;
+  logic [3:0][2:0]  b0_colour;          // one copy a component select
   logic [2:0]      b0_v;
   logic            b0_occ_l;
   logic            b0_occ_r;
@@ -763,11 +764,12 @@ module mvi_lane #(
 
   // Loaded in every cycle, so that retire drives only the valid flag.
   always_ff @(posedge lane_clk) begin
-    b0_slot_a <= head_slot_a;
-    b0_slot_b <= head_slot_b;
-    b0_pixel  <= head.pixel;
+    for (int side = 0; side < 2; side++) begin
+      b0_pick_a[side] <= 16'd1 << {head.v[2], head.slot_a[side], head.pixel[side]};
+      b0_pick_b[side] <= 16'd1 << {head.v[2], head.slot_b[side], 2'(head.pixel[side] + 2'd1)};
+    end
     b0_frac   <= head.frac;
-    b0_c      <= {4{head.c}};
+    b0_colour <= {4{head.c[1], head.c == 2'd1, head.c == 2'd0}};
     b0_v      <= head.v;
     b0_occ_l  <= head.occ_l;
     b0_occ_r  <= head.occ_r;
@@ -793,8 +795,8 @@ module mvi_lane #(
   always_ff @(posedge lane_clk) begin
     if (b0_valid) begin
       for (int s = 0; s < 2; s++) begin
-        b1_first_px[s]  <= component(slot_data[b0_slot_a[s]], b0_pixel[s], b0_c[2 * s]);
-        b1_second_px[s] <= component(slot_data[b0_slot_b[s]], b0_pixel[s] + 2'd1, b0_c[2 * s + 1]);
+        b1_first_px[s]  <= component(slot_data[4 * s +: 4], b0_pick_a[s], b0_colour[2 * s]);
+        b1_second_px[s] <= component(slot_data[4 * s +: 4], b0_pick_b[s], b0_colour[2 * s + 1]);
       end
       b1_frac  <= b0_frac;
       b1_v     <= b0_v;
