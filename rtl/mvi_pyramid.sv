@@ -59,8 +59,7 @@ module mvi_pyramid (
 
   // PIPELINE REGISTERS
   logic             v1;
-  logic [1:0][16:0] rb1;                // 77 R + 29 B
-  logic [1:0][17:0] g1;                 // 150 G
+  logic [59:0]      pix1;               // the beat as it arrived
   logic [10:0]      row1;
   logic             last1;
 
@@ -152,7 +151,10 @@ module mvi_pyramid (
 
   assign busy = px_valid | v1 | v2 | v3 | v4 | (|pend) | tail | (pstate != P_FULL) | ep_valid;
 
-  // LUMA PRODUCTS
+  // INPUT REGISTER
+  // The beat is registered as it arrives, because the stream input sits in
+  // the west strip beyond the quarter column, and the luma products follow
+  // in the next stage.
   always_ff @(posedge gclk) begin
     if (rst) begin
       v1 <= 1'b0;
@@ -161,12 +163,16 @@ module mvi_pyramid (
     end
   end
 
+  // pix1 loads whenever stage 1 takes, with or without a beat, to keep
+  // px_valid out of the load of its 60 bits.
+  always_ff @(posedge gclk) begin
+    if (px_ready) begin
+      pix1 <= px_data;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (px_valid && px_ready) begin
-      for (int i = 0; i < 2; i++) begin
-        rb1[i] <= 17'd77 * {7'd0, px_data[30*i+20 +: 10]} + 17'd29 * {7'd0, px_data[30*i +: 10]};
-        g1[i]  <= 18'd150 * {8'd0, px_data[30*i+10 +: 10]};
-      end
       row1  <= px_row;
       last1 <= px_row_last;
     end
@@ -192,7 +198,8 @@ module mvi_pyramid (
   always_ff @(posedge gclk) begin
     if (fire1) begin
       for (int i = 0; i < 2; i++) begin
-        y2[i] <= 8'(({1'b0, rb1[i]} + g1[i]) >> 10);
+        y2[i] <= 8'((18'd77 * {8'd0, pix1[30*i+20 +: 10]} + 18'd150 * {8'd0, pix1[30*i+10 +: 10]}
+                   + 18'd29 * {8'd0, pix1[30*i +: 10]}) >> 10);
       end
       row2  <= row1;
       last2 <= last1;
