@@ -137,17 +137,16 @@ module mvi_stream_in (
   logic        frame_done;
   logic [29:0] last_pixel;
   logic [19:0] wait_count;
+  logic        wait_hit;      // wait_count has reached the wait limit
   logic        wait_over;
+  logic [5:0]  padding;       // state is PAD_ROW or PAD_FRAME, one copy a colour field
   logic        out_free;
   logic        emit;
-  logic        emit_pad;
   logic [3:0]  error_next;
   logic        timeout_next;
 
-  assign col_last = (col[9:5] == col_last_high) & (&col[4:0]);
-  assign row_last = (row[10:3] == row_last_high) & (&row[2:0]);
   assign out_free = ~px_valid | px_ready;
-  assign wait_over = ~partner_at_start & (wait_count == {cfg_pair_wait, 4'b0000});
+  assign wait_over = ~partner_at_start & wait_hit;
   assign at_start = (state == WAIT);
 
   // NEXT STATE
@@ -155,7 +154,6 @@ module mvi_stream_in (
     state_next = state;
     pop = 1'b0;
     emit = 1'b0;
-    emit_pad = 1'b0;
     error_next = 4'b0000;
     timeout_next = 1'b0;
     case (state)
@@ -201,7 +199,6 @@ module mvi_stream_in (
       PAD_ROW: begin
         if (out_free) begin
           emit = 1'b1;
-          emit_pad = 1'b1;
           if (col_last) begin
             state_next = row_last ? DROP_FRAME : RUN;
           end
@@ -210,7 +207,6 @@ module mvi_stream_in (
       PAD_FRAME: begin
         if (out_free) begin
           emit = 1'b1;
-          emit_pad = 1'b1;
           if (col_last & row_last) begin
             state_next = WAIT;
           end
@@ -255,11 +251,13 @@ module mvi_stream_in (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SYNC;
+      padding <= '0;
       wait_count <= '0;
       error_event <= 4'b0000;
       timeout <= 1'b0;
     end else begin
       state <= state_next;
+      padding <= {6{(state_next == PAD_ROW) | (state_next == PAD_FRAME)}};
       error_event <= error_next;
       timeout <= timeout_next;
       if ((state == WAIT) & ~partner_at_start) begin
@@ -270,11 +268,32 @@ module mvi_stream_in (
     end
   end
 
+  // The wait limit is compared one cycle ahead, so a new PAIR_WAIT counts
+  // from the cycle after its capture. wait_hit needs no reset, because it is
+  // only used in WAIT, which is at least a cycle away from reset.
+  always_ff @(posedge clk) begin
+    if ((state == WAIT) & ~partner_at_start) begin
+      wait_hit <= (wait_count + 20'd1) == {cfg_pair_wait, 4'b0000};
+    end else begin
+      wait_hit <= cfg_pair_wait == 16'd0;
+    end
+  end
+
   // FRAME COUNTERS
+  // The last column and row flags are set from the incremented counters, so
+  // that no compare lies between a counter and the state.
+  logic [9:0]  col_up;
+  logic [10:0] row_up;
+
+  assign col_up = col + 10'd1;
+  assign row_up = row + 11'd1;
+
   always_ff @(posedge clk) begin
     if ((state == WAIT) & frame_go) begin
       col <= '0;
       row <= '0;
+      col_last <= 1'b0;
+      row_last <= 1'b0;
       col_last_high <= frame_w64 - 5'd1;
       row_last_high <= frame_h8 - 8'd1;
       frame_first <= 1'b1;
@@ -283,12 +302,15 @@ module mvi_stream_in (
       frame_first <= 1'b0;
       if (col_last) begin
         col <= '0;
-        row <= row + 11'd1;
+        col_last <= 1'b0;
+        row <= row_up;
+        row_last <= (row_up[10:3] == row_last_high) & (&row_up[2:0]);
         frame_done <= row_last;
       end else begin
-        col <= col + 10'd1;
+        col <= col_up;
+        col_last <= (col_up[9:5] == col_last_high) & (&col_up[4:0]);
       end
-      if (~emit_pad) begin
+      if (~padding[5]) begin
         last_pixel <= head_data[59:30];
       end
     end
@@ -309,7 +331,9 @@ module mvi_stream_in (
   // then, which keeps the state decode out of the load of its 73 bits.
   always_ff @(posedge clk) begin
     if (out_free) begin
-      px_data <= emit_pad ? {last_pixel, last_pixel} : head_data;
+      for (int f = 0; f < 6; f++) begin
+        px_data[10 * f +: 10] <= padding[f] ? last_pixel[10 * (f % 3) +: 10] : head_data[10 * f +: 10];
+      end
       px_frame_first <= frame_first;
       px_row_last <= col_last;
       px_row <= row;
@@ -322,6 +346,11 @@ module mvi_stream_in (
   pop_from_head : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
   field_copies : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     field_valid == {{6{entry_valid[1]}}, {6{entry_valid[0]}}} && field_read_side == {6{read_side}});
+  wait_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    state == WAIT && $past(cfg_pair_wait) == cfg_pair_wait |-> wait_hit == (wait_count == {cfg_pair_wait, 4'b0000}));
+  last_flags : assert property (@(posedge clk) disable iff (rst !== 1'b0) state inside {RUN, PAD_ROW, PAD_FRAME, DROP_ROW, DROP_FRAME} |->
+    col_last == ((col[9:5] == col_last_high) & (&col[4:0])) && row_last == ((row[10:3] == row_last_high) & (&row[2:0])));
+  padding_state : assert property (@(posedge clk) disable iff (rst !== 1'b0) padding == {6{state inside {PAD_ROW, PAD_FRAME}}});
   frame_go_at_start : assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_go |-> at_start);
   head_holds_tuser : assert property (@(posedge clk) disable iff (rst !== 1'b0) at_start |-> head_valid & head_user);
 
