@@ -5,8 +5,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 
-set_io_pin_constraint -region left:* -pin_names [get_ports {est_* ren_*}]
+# Each stream gets its own quarter of the west edge, south to north in the
+# order of its consumer: est_r and est_l toward the pyramids in the middle,
+# ren_l and ren_r toward the render relays in the north. Left to itself the
+# pin placer spread a stream over nearly the whole edge, and the stream
+# input's flags then had to cross the full height of the strip.
+set band [expr {$die_height / 4}]
+set band_start 0
+foreach stream {est_r est_l ren_l ren_r} {
+  set_io_pin_constraint -region left:$band_start-[expr {$band_start + $band}] -pin_names [get_ports ${stream}_*]
+  set band_start [expr {$band_start + $band}]
+}
 set_io_pin_constraint -region right:* -pin_names [get_ports pnl_*]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {core_rst_n scan_*}]
 
