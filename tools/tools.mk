@@ -34,3 +34,7 @@ check-equivalence: $(BUILD)/placed.checked
 	  echo "golden_x: dont_care" >> $(EQUIV)/job.yaml; else echo "golden_x: free" >> $(EQUIV)/job.yaml; fi
 	cd $(EQUIV) && eqcheck --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
 	tail -5 $(EQUIV)/run.log
+
+# The router's tree builder trades skew for slack unless bounded; half of the
+# 80 ps skew budget is left to the SRAM clock offset.
+PNR_CTS_OPTIONS = -max_skew 40
