@@ -1,9 +1,13 @@
 # UNIT REGIONS
-# The stream inputs sit in the strip west of the first macro column, next to
-# their pins, and the panel output in the strip east of the last one. Other
-# cells may share the strips, such as port and repair buffers. Units in the
-# inner channels are left to global placement: regions there for the stages
-# of the render relays lost slack.
+# The stream input registers sit in the strip west of the first macro column,
+# next to their pins, and the panel output registers in the strip east of the
+# last one: the cells on the ports' nets and the registers right behind them.
+# Other cells may share the strips, such as port and repair buffers. The rest
+# of each unit is left to global placement. Holding whole units there, named
+# registers without their unnamed logic, split them across the macro column:
+# 2,955 nets then crossed the left quarter column, against 2,375 tracks.
+# Units in the inner channels are left to global placement too: regions there
+# for the stages of the render relays lost slack.
 set row_halo $::env(MACRO_ROWS_HALO_X)
 
 set block [ord::get_db_block]
@@ -43,27 +47,50 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-proc unit_region {name x0 x1 patterns} {
+# Cells with a pin on the ports' nets, and the registers that these drive
+proc port_cells {ports} {
+  upvar block block
+  set cells {}
+  foreach pattern $ports {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        dict set cells [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  foreach inst [dict values $cells] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set register [$load getInst]
+        if {[[$register getMaster] isSequential]} {
+          dict set cells [$register getName] $register
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+proc unit_region {name x0 x1 cells} {
   upvar block block core core
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
   set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
+  foreach inst $cells {
+    $group addInst $inst
   }
-  if {$count == 0} {
+  if {[llength $cells] == 0} {
     utl::error FLW 40 "No instances for the region $name."
   }
-  puts "Region $name: $count instances"
+  puts "Region $name: [llength $cells] instances"
 }
 
-unit_region west_strip [$core xMin] $west_end {u_est_l.* u_est_r.* u_ren_l.* u_ren_r.*}
-unit_region east_strip $east_start [$core xMax] {u_panel_out.*}
+unit_region west_strip [$core xMin] $west_end [port_cells {est_* ren_*}]
+unit_region east_strip $east_start [$core xMax] [port_cells {pnl_*}]
