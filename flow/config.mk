@@ -39,3 +39,7 @@ export PRE_IO_PLACEMENT_TCL = $(MVI_ROOT)/flow/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+
+# Settings of the clock tree, routing and finish stages stand in a file of
+# their own, so that a change there redoes none of the stages above.
+include $(MVI_ROOT)/flow/config_route.mk

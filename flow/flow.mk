@@ -19,7 +19,7 @@ include tools/tools.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   MVI_ROOT=$(CURDIR) MVI_BUILD=$(CURDIR)/$(BUILD) MVI_MACROS="$(MACROS)" \
-  MVI_PNR=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+  MVI_PNR=$(PNR_EXE) MVI_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # A stage is redone only when the content of its inputs changes: each stamp
 # holds the checksums of its stage's inputs and is rewritten only when they
@@ -34,7 +34,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan place check-place check-floorplan check-equivalence check-early test-checks power-sources
+.PHONY: synth floorplan place cts grt route final check-clock test-clock-report check-final layout-image check-place check-floorplan check-equivalence check-early test-checks power-sources
 
 # SYNTHESIS
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(DONT_USE)))
@@ -82,6 +82,98 @@ $(BUILD)/placed.checked: $(STAMPS)/checks.sha
 	touch $@
 
 place: $(BUILD)/placed.checked
+
+# CLOCK TREE
+CTS_INPUTS = $(BUILD)/placed.odb $(SDC_FILES) flow/config.mk flow/config_route.mk flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(DONT_USE) $(PNR_CTS_OPTIONS)))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	LAYOUT_DB=$@ LAYOUT_DEF=$(BUILD)/cts.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
+
+cts: $(BUILD)/cts.odb
+
+# GLOBAL ROUTE
+GRT_INPUTS = $(BUILD)/cts.odb flow/config.mk flow/config_route.mk
+$(eval $(call stamp,grt,$(GRT_INPUTS),$(DONT_USE)))
+
+$(BUILD)/grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-grt
+	cp $(RESULTS)/5_1_grt.odb $@
+	LAYOUT_DB=$@ LAYOUT_DEF=$(BUILD)/grt.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
+
+grt: $(BUILD)/grt.odb
+
+# DETAILED ROUTE AND FILL
+ROUTE_INPUTS = $(BUILD)/grt.odb flow/config.mk flow/config_route.mk
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(DONT_USE)))
+
+$(BUILD)/routed.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+	LAYOUT_DB=$@ LAYOUT_DEF=$(BUILD)/routed.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
+
+route: $(BUILD)/routed.odb
+
+# FINAL DATABASE, NETLIST AND GDS
+FINAL_INPUTS = $(BUILD)/routed.odb flow/config.mk flow/config_route.mk
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(DONT_USE)))
+
+$(BUILD)/final.gds: $(STAMPS)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.gds $@
+
+final: $(BUILD)/final.gds
+
+# CLOCK REPORT
+# Insertion, skew and the SRAM clock offset at SS and FF, one corner a session,
+# on the final layout with extracted wires.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+CLOCK_REPORT = CLOCK_SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CELL_PATTERN='hold*' \
+  $(PNR_EXE) -exit -no_init flow/clock_report.tcl
+
+check-clock: $(BUILD)/final.gds
+	status=0; \
+	LAYOUT_DB=$(BUILD)/final.odb CLOCK_PARASITICS=extract CLOCK_CORNER=SS \
+	  CLOCK_LIBS="$(call corner_libs,SS)" $(CLOCK_REPORT) > $(BUILD)/clock_SS.log 2>&1 || status=1; \
+	LAYOUT_DB=$(BUILD)/final.odb CLOCK_PARASITICS=extract CLOCK_CORNER=FF \
+	  CLOCK_LIBS="$(call corner_libs,FF)" $(CLOCK_REPORT) > $(BUILD)/clock_FF.log 2>&1 || status=1; \
+	grep -h "^SS \|^FF \|^FAIL\|^Clock report" $(BUILD)/clock_SS.log $(BUILD)/clock_FF.log | grep -v ": clock pin"; \
+	exit $$status
+
+# The report must fail on a tree whose SRAM clock pin hangs on the trunk.
+test-clock-report: $(BUILD)/cts.odb
+	LAYOUT_DB=$(BUILD)/cts.odb FAULTY_DB=$(BUILD)/cts_faulty.odb $(PNR_EXE) -exit -no_init tests/cases/clock_damage.tcl
+	! LAYOUT_DB=$(BUILD)/cts_faulty.odb CLOCK_PARASITICS=placement CLOCK_CORNER=FF \
+	  CLOCK_LIBS="$(call corner_libs,FF)" $(CLOCK_REPORT) > $(BUILD)/test_clock_report.log 2>&1
+	grep "^FAIL.*offset" $(BUILD)/test_clock_report.log
+
+# CHECKS ON THE FINAL LAYOUT
+# The floorplan, scan chains and utilization, and the Vt mix, held again after
+# the tree, repair and routing.
+check-final: $(BUILD)/final.gds
+	LAYOUT_DB=$(BUILD)/final.odb SYNTH_NETLIST=$(BUILD)/synth.v FLOW_CONFIG=flow/config.mk \
+	  $(PNR_EXE) -exit -no_init flow/check_floorplan.tcl > $(BUILD)/check_final_floorplan.log 2>&1 \
+	  || (grep -v "^read \|ORD-2011" $(BUILD)/check_final_floorplan.log; exit 1)
+	grep -v "^read \|ORD-2011\|generated-by" $(BUILD)/check_final_floorplan.log
+	python3 flow/count_cells.py $(BUILD)/final.v --out $(BUILD)/final_counts.txt
+
+# A small picture of the routed layout, supplies hidden.
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+layout-image: $(BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" LAYOUT_DEF=$(BUILD)/final.def \
+	  IMAGE_FILE=$(BUILD)/final.png openroad -exit -no_init flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 
 # CHECKS AFTER PLACEMENT
 check-floorplan: $(BUILD)/placed.checked

@@ -1,0 +1,187 @@
+# Arrival of a clock's rising edge at a pin, midway between early and late,
+# in one corner.
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Mean arrival at FF at the given register clock pins
+proc launch_mean {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival [$pin getName] core_clk fast]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Nets of the tree below a net, through buffers only, so that a branch never
+# crosses a clock gate.
+proc tree_nets {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# MACRO CLOCK PINS
+# Every SRAM input is launched from a register at the macro's pin edge, and at
+# FF the macro's hold exceeds that register's clock-to-output. Each SRAM clock
+# pin therefore gets a buffer of its own beside the pin, tapped from its own
+# clock's tree where that brings it about 40 ps ahead of its launch registers
+# at FF. A tap is any pin of the tree, so that the new branch is short and
+# loads the tree little; of the taps near the wanted arrival the nearest wins.
+# The tree is never followed through a clock gate, so a gated SRAM stays gated
+# and an ungated one ungated.
+set offset_target 40.0
+set buffer_delay 12.0
+set microns_per_ps 4.0
+set macro_buffer $::env(MACRO_CLOCK_CELL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set taps {}
+dict for {name source} $::sram_clock_nets {
+  if {[dict exists $taps $source]} {
+    continue
+  }
+  set found {}
+  foreach net [tree_nets [$block findNet $source]] {
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] placed x y
+      set arrival [clock_arrival [$iterm getName] core_clk fast]
+      if {$placed && $arrival ne ""} {
+        lappend found [list $net $x $y $arrival]
+      }
+    }
+  }
+  dict set taps $source $found
+}
+
+# The tap that best trades distance from the pin against arrival error
+proc pick_tap {taps wanted pin_x pin_y} {
+  upvar dbu dbu microns_per_ps microns_per_ps
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set cost [expr {$distance + $microns_per_ps * abs($arrival - $wanted)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set macros {}
+dict for {name source} $::sram_clock_nets {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm clk]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set launch {}
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set register [$block findInst [get_full_name $cell]]
+    set register_clock [$register findITerm CLK]
+    if {$register_clock ne "NULL" && [$register_clock getNet] ne "NULL"} {
+      lappend launch $register_clock
+    }
+  }
+  if {[llength $launch] == 0} {
+    utl::error FLW 40 "$name has no launch registers on core_clk."
+  }
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set wanted [expr {[launch_mean $launch] - $offset_target - $buffer_delay}]
+  lassign [pick_tap [dict get $taps $source] $wanted $pin_x $pin_y] net arrival
+  if {$net eq ""} {
+    utl::error FLW 41 "$name finds no tap on the tree below $source."
+  }
+
+  $clock_pin connect $net
+  set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name/clk] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name macro_clock -net_name macro_clock]
+  dict set macros $name [list $source $launch $buffer $net $pin_x $pin_y $wanted]
+}
+
+# Wires and loads shift the arrivals from the estimate: each SRAM whose
+# offset misses the target by more than a few picoseconds moves to another
+# tap, by that error, three times at most.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {name entry} $macros {
+    lassign $entry source launch buffer net pin_x pin_y wanted
+    set offset [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
+    set error [expr {$offset - $offset_target}]
+    if {abs($error) <= 5.0} {
+      continue
+    }
+    set wanted [expr {$wanted + $error}]
+    lassign [pick_tap [dict get $taps $source] $wanted $pin_x $pin_y] better
+    dict set macros $name [list $source $launch $buffer $net $pin_x $pin_y $wanted]
+    if {$better eq "" || $better eq $net} {
+      continue
+    }
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    $input disconnect
+    $input connect $better
+    dict set macros $name [list $source $launch $buffer $better $pin_x $pin_y $wanted]
+    incr moved
+  }
+  puts "Macro clock round $round: $moved SRAM clock buffers moved"
+}
+
+# Repair keeps the SRAM clock buffers where they are.
+estimate_parasitics -placement
+dict for {name entry} $macros {
+  lassign $entry source launch buffer net
+  set_dont_touch $buffer
+  set mean [launch_mean $launch]
+  puts [format "Macro clock: %s on %s, launch mean %.1f ps, offset %.1f ps at FF over %d registers" \
+    $name [$net getName] $mean [expr {$mean - [clock_arrival $name/clk core_clk fast]}] [llength $launch]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now.
+set ::clock_tree_built 1
+source $::env(MVI_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup at SS and hold at FF, both corners loaded.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
