@@ -149,12 +149,15 @@ check-clock: $(BUILD)/final.gds
 	grep -h "^SS \|^FF \|^FAIL\|^Clock report" $(BUILD)/clock_SS.log $(BUILD)/clock_FF.log | grep -v ": clock pin"; \
 	exit $$status
 
-# The report must fail on a tree whose SRAM clock pin hangs on the trunk.
+# The report must fail on a tree whose SRAM clock pin hangs on the trunk, and
+# name that SRAM.
 test-clock-report: $(BUILD)/cts.odb
-	LAYOUT_DB=$(BUILD)/cts.odb FAULTY_DB=$(BUILD)/cts_faulty.odb $(PNR_EXE) -exit -no_init tests/cases/clock_damage.tcl
+	LAYOUT_DB=$(BUILD)/cts.odb FAULTY_DB=$(BUILD)/cts_faulty.odb $(PNR_EXE) -exit -no_init \
+	  tests/cases/clock_damage.tcl > $(BUILD)/clock_damage.log 2>&1
 	! LAYOUT_DB=$(BUILD)/cts_faulty.odb CLOCK_PARASITICS=placement CLOCK_CORNER=FF \
 	  CLOCK_LIBS="$(call corner_libs,FF)" $(CLOCK_REPORT) > $(BUILD)/test_clock_report.log 2>&1
-	grep "^FAIL.*offset" $(BUILD)/test_clock_report.log
+	macro=$$(sed -n 's/^moved \(.*\)\/clk onto .*/\1/p' $(BUILD)/clock_damage.log | tr -d '\\'); \
+	  grep -F "FAIL FF $$macro offset" $(BUILD)/test_clock_report.log
 
 # CHECKS ON THE FINAL LAYOUT
 # The floorplan, scan chains and utilization, and the Vt mix, held again after
