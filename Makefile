@@ -5,7 +5,7 @@ TESTS = build/tests
 
 include flow/flow.mk
 
-.PHONY: test check-model check-bench check-bench-assert check-units check-reset-x cases
+.PHONY: test signoff check-model check-bench check-bench-assert check-units check-reset-x cases
 
 # FUNCTION
 check-model:
@@ -31,3 +31,15 @@ cases:
 
 # EVERYTHING THAT CI RUNS
 test: check-model check-bench check-bench-assert check-units check-reset-x check-place test-checks
+
+# SIGN-OFF
+# The layout is rebuilt from the committed files where its inputs changed,
+# then every check runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -60 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-units || status=1; \
+	exit $$status
