@@ -17,15 +17,17 @@ foreach name {VDD VSS} {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y0 [expr {double([$box yMin]) / $dbu}]
       set y1 [expr {double([$box yMax]) / $dbu}]
+      set strap {}
       for {set y [expr {$y0 + $pitch / 2}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        lappend strap [format {["M9", %.3f, %.3f]} $x $y]
       }
+      lappend points [join $strap {, }]
     }
   }
   if {[llength $points] == 0} {
     utl::error FLW 30 "$name has no M9 straps."
   }
-  lappend lines "sources.$name = \[[join $points {, }]\]"
+  lappend lines "sources.$name = \[\n  [join [lsort -dictionary $points] ",\n  "],\n\]"
 }
 
 set out [open $::env(SOURCES_TOML) w]

@@ -79,3 +79,62 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# POWER
+# Feed points every 40 um along each M9 strap, where the SoC feeds the block.
+# Written by make power-sources from the placed grid.
+[power]
+sources.VDD = [
+  ["M9", 17.960, 22.151], ["M9", 17.960, 62.151], ["M9", 17.960, 102.151], ["M9", 17.960, 142.151], ["M9", 17.960, 182.151],
+  ["M9", 39.560, 22.151], ["M9", 39.560, 62.151], ["M9", 39.560, 102.151], ["M9", 39.560, 142.151], ["M9", 39.560, 182.151],
+  ["M9", 61.160, 22.151], ["M9", 61.160, 62.151], ["M9", 61.160, 102.151], ["M9", 61.160, 142.151], ["M9", 61.160, 182.151],
+  ["M9", 82.760, 22.151], ["M9", 82.760, 62.151], ["M9", 82.760, 102.151], ["M9", 82.760, 142.151], ["M9", 82.760, 182.151],
+  ["M9", 104.360, 22.151], ["M9", 104.360, 62.151], ["M9", 104.360, 102.151], ["M9", 104.360, 142.151], ["M9", 104.360, 182.151],
+  ["M9", 125.960, 22.151], ["M9", 125.960, 62.151], ["M9", 125.960, 102.151], ["M9", 125.960, 142.151], ["M9", 125.960, 182.151],
+  ["M9", 147.560, 22.151], ["M9", 147.560, 62.151], ["M9", 147.560, 102.151], ["M9", 147.560, 142.151], ["M9", 147.560, 182.151],
+  ["M9", 169.160, 22.151], ["M9", 169.160, 62.151], ["M9", 169.160, 102.151], ["M9", 169.160, 142.151], ["M9", 169.160, 182.151],
+  ["M9", 190.760, 22.151], ["M9", 190.760, 62.151], ["M9", 190.760, 102.151], ["M9", 190.760, 142.151], ["M9", 190.760, 182.151],
+  ["M9", 212.360, 22.151], ["M9", 212.360, 62.151], ["M9", 212.360, 102.151], ["M9", 212.360, 142.151], ["M9", 212.360, 182.151],
+  ["M9", 233.960, 22.151], ["M9", 233.960, 62.151], ["M9", 233.960, 102.151], ["M9", 233.960, 142.151], ["M9", 233.960, 182.151],
+  ["M9", 255.560, 22.151], ["M9", 255.560, 62.151], ["M9", 255.560, 102.151], ["M9", 255.560, 142.151], ["M9", 255.560, 182.151],
+  ["M9", 277.160, 22.151], ["M9", 277.160, 62.151], ["M9", 277.160, 102.151], ["M9", 277.160, 142.151], ["M9", 277.160, 182.151],
+  ["M9", 298.760, 22.151], ["M9", 298.760, 62.151], ["M9", 298.760, 102.151], ["M9", 298.760, 142.151], ["M9", 298.760, 182.151],
+  ["M9", 320.360, 22.151], ["M9", 320.360, 62.151], ["M9", 320.360, 102.151], ["M9", 320.360, 142.151], ["M9", 320.360, 182.151],
+  ["M9", 341.960, 22.151], ["M9", 341.960, 62.151], ["M9", 341.960, 102.151], ["M9", 341.960, 142.151], ["M9", 341.960, 182.151],
+  ["M9", 363.560, 22.151], ["M9", 363.560, 62.151], ["M9", 363.560, 102.151], ["M9", 363.560, 142.151], ["M9", 363.560, 182.151],
+  ["M9", 385.160, 22.151], ["M9", 385.160, 62.151], ["M9", 385.160, 102.151], ["M9", 385.160, 142.151], ["M9", 385.160, 182.151],
+  ["M9", 406.760, 22.151], ["M9", 406.760, 62.151], ["M9", 406.760, 102.151], ["M9", 406.760, 142.151], ["M9", 406.760, 182.151],
+  ["M9", 428.360, 22.151], ["M9", 428.360, 62.151], ["M9", 428.360, 102.151], ["M9", 428.360, 142.151], ["M9", 428.360, 182.151],
+  ["M9", 449.960, 22.151], ["M9", 449.960, 62.151], ["M9", 449.960, 102.151], ["M9", 449.960, 142.151], ["M9", 449.960, 182.151],
+  ["M9", 471.560, 22.151], ["M9", 471.560, 62.151], ["M9", 471.560, 102.151], ["M9", 471.560, 142.151], ["M9", 471.560, 182.151],
+  ["M9", 493.160, 22.151], ["M9", 493.160, 62.151], ["M9", 493.160, 102.151], ["M9", 493.160, 142.151], ["M9", 493.160, 182.151],
+  ["M9", 514.760, 22.151], ["M9", 514.760, 62.151], ["M9", 514.760, 102.151], ["M9", 514.760, 142.151], ["M9", 514.760, 182.151],
+  ["M9", 536.360, 22.151], ["M9", 536.360, 62.151], ["M9", 536.360, 102.151], ["M9", 536.360, 142.151], ["M9", 536.360, 182.151],
+]
+sources.VSS = [
+  ["M9", 7.160, 22.151], ["M9", 7.160, 62.151], ["M9", 7.160, 102.151], ["M9", 7.160, 142.151], ["M9", 7.160, 182.151],
+  ["M9", 28.760, 22.151], ["M9", 28.760, 62.151], ["M9", 28.760, 102.151], ["M9", 28.760, 142.151], ["M9", 28.760, 182.151],
+  ["M9", 50.360, 22.151], ["M9", 50.360, 62.151], ["M9", 50.360, 102.151], ["M9", 50.360, 142.151], ["M9", 50.360, 182.151],
+  ["M9", 71.960, 22.151], ["M9", 71.960, 62.151], ["M9", 71.960, 102.151], ["M9", 71.960, 142.151], ["M9", 71.960, 182.151],
+  ["M9", 93.560, 22.151], ["M9", 93.560, 62.151], ["M9", 93.560, 102.151], ["M9", 93.560, 142.151], ["M9", 93.560, 182.151],
+  ["M9", 115.160, 22.151], ["M9", 115.160, 62.151], ["M9", 115.160, 102.151], ["M9", 115.160, 142.151], ["M9", 115.160, 182.151],
+  ["M9", 136.760, 22.151], ["M9", 136.760, 62.151], ["M9", 136.760, 102.151], ["M9", 136.760, 142.151], ["M9", 136.760, 182.151],
+  ["M9", 158.360, 22.151], ["M9", 158.360, 62.151], ["M9", 158.360, 102.151], ["M9", 158.360, 142.151], ["M9", 158.360, 182.151],
+  ["M9", 179.960, 22.151], ["M9", 179.960, 62.151], ["M9", 179.960, 102.151], ["M9", 179.960, 142.151], ["M9", 179.960, 182.151],
+  ["M9", 201.560, 22.151], ["M9", 201.560, 62.151], ["M9", 201.560, 102.151], ["M9", 201.560, 142.151], ["M9", 201.560, 182.151],
+  ["M9", 223.160, 22.151], ["M9", 223.160, 62.151], ["M9", 223.160, 102.151], ["M9", 223.160, 142.151], ["M9", 223.160, 182.151],
+  ["M9", 244.760, 22.151], ["M9", 244.760, 62.151], ["M9", 244.760, 102.151], ["M9", 244.760, 142.151], ["M9", 244.760, 182.151],
+  ["M9", 266.360, 22.151], ["M9", 266.360, 62.151], ["M9", 266.360, 102.151], ["M9", 266.360, 142.151], ["M9", 266.360, 182.151],
+  ["M9", 287.960, 22.151], ["M9", 287.960, 62.151], ["M9", 287.960, 102.151], ["M9", 287.960, 142.151], ["M9", 287.960, 182.151],
+  ["M9", 309.560, 22.151], ["M9", 309.560, 62.151], ["M9", 309.560, 102.151], ["M9", 309.560, 142.151], ["M9", 309.560, 182.151],
+  ["M9", 331.160, 22.151], ["M9", 331.160, 62.151], ["M9", 331.160, 102.151], ["M9", 331.160, 142.151], ["M9", 331.160, 182.151],
+  ["M9", 352.760, 22.151], ["M9", 352.760, 62.151], ["M9", 352.760, 102.151], ["M9", 352.760, 142.151], ["M9", 352.760, 182.151],
+  ["M9", 374.360, 22.151], ["M9", 374.360, 62.151], ["M9", 374.360, 102.151], ["M9", 374.360, 142.151], ["M9", 374.360, 182.151],
+  ["M9", 395.960, 22.151], ["M9", 395.960, 62.151], ["M9", 395.960, 102.151], ["M9", 395.960, 142.151], ["M9", 395.960, 182.151],
+  ["M9", 417.560, 22.151], ["M9", 417.560, 62.151], ["M9", 417.560, 102.151], ["M9", 417.560, 142.151], ["M9", 417.560, 182.151],
+  ["M9", 439.160, 22.151], ["M9", 439.160, 62.151], ["M9", 439.160, 102.151], ["M9", 439.160, 142.151], ["M9", 439.160, 182.151],
+  ["M9", 460.760, 22.151], ["M9", 460.760, 62.151], ["M9", 460.760, 102.151], ["M9", 460.760, 142.151], ["M9", 460.760, 182.151],
+  ["M9", 482.360, 22.151], ["M9", 482.360, 62.151], ["M9", 482.360, 102.151], ["M9", 482.360, 142.151], ["M9", 482.360, 182.151],
+  ["M9", 503.960, 22.151], ["M9", 503.960, 62.151], ["M9", 503.960, 102.151], ["M9", 503.960, 142.151], ["M9", 503.960, 182.151],
+  ["M9", 525.560, 22.151], ["M9", 525.560, 62.151], ["M9", 525.560, 102.151], ["M9", 525.560, 142.151], ["M9", 525.560, 182.151],
+]
