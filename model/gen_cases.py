@@ -49,13 +49,14 @@ CASES = {case.name: case for case in (
     Case("workload_uniform112", "uniform112", [(1920, 32)] * 3, 2),
     Case("step", "step", [(1920, 32)] * 3, 2),
     Case("ramp_edges", "ramp_edges", [(1920, 16)] * 2, 1, cons_thr=1, amb_thr=64),
-    Case("pad_rows", "ramp", [(1920, 24)] * 2, 1),
-    Case("coarse_rows", "ramp_edges", [(1920, 64)] * 2, 1, slant=3),
-    Case("resize", "uniform112", [(1920, 16), (1920, 24), (1920, 16)], 2),
+    Case("pad_rows", "ramp", [(512, 24)] * 2, 1),
+    Case("coarse_rows", "ramp_edges", [(1920, 16), (1920, 64)], 1, slant=3),
+    Case("resize", "uniform112", [(512, 16), (512, 24), (512, 16)], 2),
     Case("full_frame", "ramp_edges", [(1920, 1080)] * 2, 1),
     Case("pair_restart", "uniform112", [(64, 16)] * 2, 1),
-    Case("malformed", "ramp", [(1920, 32)] * 3, 2, malformations=[
+    Case("malformed", "ramp", [(512, 32)] * 3, 2, malformations=[
         Malformation(0, SHORT_ROW, 0, 3, 100),
+        Malformation(0, SHORT_FRAME, 0, 30, 40),
         Malformation(1, LONG_ROW, 0, 6, 7),
         Malformation(0, LONG_FRAME, 1, 0, 2),
         Malformation(1, SHORT_FRAME, 1, 29, 17),

@@ -1114,6 +1114,7 @@ module mvi_tb;
       end
       wait_renders(1, 600000);
       check_renders(1);
+      wait_core(SNAPSHOT_WAIT);
       check_register(R_FIELD_STATE, 32'h00000013, "FIELD_STATE after two frames");
       check_status("at the end");
     endtask
@@ -1148,6 +1149,7 @@ module mvi_tb;
       check_register(R_FIELD_STATE, FIELD_STATE_RESET, "FIELD_STATE after core reset in mid-frame");
       run_case(2, 1);
       check_renders(1);
+      wait_core(SNAPSHOT_WAIT);
       check_register(R_FIELD_STATE, 32'h00000013, "FIELD_STATE after two frames");
       check_status("at the end");
     endtask
@@ -1227,7 +1229,7 @@ module mvi_tb;
       watchdog_cycles = 900000;
       load_case("resize");
       configure_case();
-      write_register(R_DEBUG_ADDR, 32'h0001_0164);        // pair 1, block (100, 1)
+      write_register(R_DEBUG_ADDR, 32'h0001_0114);        // pair 1, block (20, 1)
       wait_core(1000);
       fields_checked = 0;
       queue_pair(EST_L, 0);
@@ -1292,7 +1294,7 @@ module mvi_tb;
       wait_core(SNAPSHOT_WAIT);
       read_register(R_DEBUG_DATA, data);
       expected = field_expected[2 * MAX_BLOCKS];
-      stale = field_expected[1 * MAX_BLOCKS + 1 * blocks_x(1) + 100];
+      stale = field_expected[1 * MAX_BLOCKS + 1 * blocks_x(1) + 20];
       if (expected == stale)
         $display("note: the stale debug entry equals the expected one, so this check is weak");
       expect_true(data === expected && est_pair[2] == 0,
