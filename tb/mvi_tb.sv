@@ -511,6 +511,7 @@ module mvi_tb;
   bit sink_hold = 0;
   bit sink_measure = 0;
   real rate_limit = 0.0;
+  int tail_limit = 0;                   // cycles from an estimation frame's last beat to FRAME_COUNT
   real rate_min = 1.0e9;
   real frame_rate_min = 1.0e9;
   bit sink_waiting = 0;
@@ -947,6 +948,22 @@ module mvi_tb;
       end
     endtask
 
+    // The last coarse row cannot start before a frame's last beat, and the
+    // specification puts a coarse row of both directions at full width at
+    // about 31,000 cycles, so the rest of a full-width frame must fit in that
+    // time. The time seen here also holds the snapshot's age and the polling
+    // interval.
+    task check_tail(int k);
+      longint last;
+      longint tail;
+      last = src_done_at[EST_L][k];
+      if (src_done_at[EST_R][k] > last)
+        last = src_done_at[EST_R][k];
+      tail = cycle - last;
+      expect_true(src_done_at[EST_L][k] > 0 && src_done_at[EST_R][k] > 0 && tail <= tail_limit,
+                  $sformatf("estimation frame %0d complete %0d cycles after its last beat, limit %0d", k, tail, tail_limit));
+    endtask
+
     // After a frame completes, the latest pair is the one that it wrote.
     task record_pair(int k);
       logic [31:0] state;
@@ -970,6 +987,8 @@ module mvi_tb;
           write_register(R_FRAME_SIZE, size_word(k + 1));
         end
         wait_estimation(first_done + k + 1, 3000000);
+        if (tail_limit > 0)
+          check_tail(k);
         record_pair(k);
         if (k < ren_frames)
           queue_pair(REN_L, k);
@@ -1008,6 +1027,7 @@ module mvi_tb;
       watchdog_cycles = 1500000;
       $display("line 0 of a render frame counts from the cycle in which both render streams completed source row 0");
       sink_measure = 1;
+      tail_limit = 31000;
       load_case("workload_zero");
       configure_case();
       wait_core(1000);
@@ -1065,6 +1085,7 @@ module mvi_tb;
 
     task run_coarse();
       watchdog_cycles = 1200000;
+      tail_limit = 31000;
       load_case("coarse_rows");
       configure_case();
       wait_core(1000);
@@ -1215,6 +1236,7 @@ module mvi_tb;
         check_entry(1, bx, 0);
       wait_renders(1, 20000);
       check_renders(1);
+      wait_core(SNAPSHOT_WAIT);
       check_register(R_FRAME_COUNT, 32'h00010002, "FRAME_COUNT at the end");
       check_status("at the end");
     endtask
@@ -1348,6 +1370,13 @@ module mvi_tb;
       check_register(R_FRAME_SIZE, 32'h002000C0, "FRAME_SIZE low bits dropped");
       write_register(R_STATUS, 32'hFFFFFFFF);
       check_register(R_STATUS, 32'h0, "STATUS after writing ones");
+
+      // each register kept while the others were written
+      check_register(R_CTRL, 32'h00000070, "CTRL after the other writes");
+      check_register(R_EST_PARAM, 32'h000FFF3F, "EST_PARAM after the other writes");
+      check_register(R_PAIR_WAIT, 32'h0000FFFF, "PAIR_WAIT after the other writes");
+      check_register(R_DEBUG_ADDR, 32'h00017F7F, "DEBUG_ADDR after the other writes");
+      check_register(R_FRAME_SIZE, 32'h002000C0, "FRAME_SIZE after the other writes");
       write_register(R_PAIR_WAIT, 32'h20);               // 512 cycles
       write_register(R_DEBUG_ADDR, 32'h0);
 
@@ -1398,6 +1427,7 @@ module mvi_tb;
       check_fields(2);
       wait_renders(2, 600000);
       check_renders(2);
+      wait_core(SNAPSHOT_WAIT);
       check_register(R_FRAME_COUNT, 32'h00020003, "FRAME_COUNT at the end");
       check_status("at the end");
     endtask
