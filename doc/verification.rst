@@ -46,3 +46,65 @@ Sequencing in the bench
 The testbench sends estimation frame k and waits until FRAME_COUNT shows it
 complete. It then sends render frame k (the same pictures) together with
 estimation frame k+1, so render frame k uses the field of estimation frame k.
+
+Mutants that the runs do not catch
+----------------------------------
+
+The sign-off mutation check has left the survivors below at one time or
+another. Each either got a check that fails with it, or it changes no output
+that the specification fixes, for the reason given. "By hand" means that the
+change was written into a copy of the RTL and all twelve runs were repeated
+on it.
+
+======================================== ==================================================
+survivor                                 test or reason
+======================================== ==================================================
+Field store: a debug-window read         Not caught. The debug read is dropped and made
+granted in the same cycle as a           again at the next 64-cycle slot, so DEBUG_DATA
+previous-frame read of the same pair     follows DEBUG_ADDR 64 cycles later. The
+(``lr_hit[1]`` ignored in                specification only says that the snapshot is at
+``debug_hit``)                           most a few hundred cycles old, and the meeting is
+                                         rare (one in about 1,400 debug reads of the
+                                         registers run).
+Register file: the DEBUG_ADDR pair bit   Registers run: every writable register is read
+cleared by a write to another register   back after all the others have been written.
+Lane 0: clock gate test enable stuck     No output changes. Every lane register either
+at 1, so the gate is always open         loads under a condition that also opens the gate
+                                         (``busy``), or holds data that is used only under
+                                         a valid flag loaded in the same cycle.
+est_l input: an early tuser inside a     Malformed run: est_l frame 0 now also ends early
+frame not seen (``frame_first`` stuck    (30 rows and 40 beats), which the fields, the
+at 1 in the RUN state)                   panel lines and STATUS 0xA56D show. Seen to fail
+                                         by hand.
+Pyramid L: the tail word base loaded on  No output changes. The base is used only by the
+every pixel that does not end a word     extra word after a row whose last pixel ends a
+(``emit`` inverted for ``abase``)        word, and the pixel before it, in the same quarter
+                                         row, loads the same base. All runs pass by hand.
+Configuration crossing: status_ack       No output changes at the specified clocks. The
+falls one cycle after it rises instead   configuration side then takes the held snapshot
+of when the request falls                again every other cycle while it still sees the
+                                         request. The core, at five times its clock, loads
+                                         the next snapshot within one configuration cycle
+                                         of an acknowledge, so every snapshot is taken
+                                         before it is replaced and the repeats carry the
+                                         same values. All runs pass by hand. This rests on
+                                         reasoning and the runs, not on a proof.
+Coarse estimator: every candidate read   Workload and coarse runs: a full-width estimation
+as two words (``strad`` stuck at 1)      frame must be complete within 31,000 cycles of its
+                                         last beat, the coarse row time of the
+                                         specification. The frames take about 20,000
+                                         cycles, and 31,800 to 33,100 with the mutant.
+Lane 0: the slot flush at a line start   Not caught, listed as a weakness. A slot keeps a
+lost (``s3_first`` stuck at 0)           word of the previous source row only when lane
+                                         0's right samples of view 0 end a line in words 0
+                                         to 3, which needs W of 256 or less, SLANT 0 or 4
+                                         and the largest disparity in the last block. Such
+                                         a word is then read only for view 0, whose right
+                                         sample counts only in a block with occ_l set and
+                                         occ_r clear. Block 0 cannot have that, block 1
+                                         can, but no profile of this plan gives such a
+                                         field. With the mutant by hand, all runs pass, and
+                                         so do 36 variants of a 32-row case (W of 64, 128
+                                         and 256, SLANT 0, 1, 2 and 4, profiles zero,
+                                         uniform112 and ramp_edges).
+======================================== ==================================================
