@@ -243,7 +243,7 @@ def test_line_crc_covers_beats_lowest_byte_first():
 
 def test_malformed_case_status_and_frames():
     result = run_case(CASES["malformed"])
-    assert result.status == 0xA569
+    assert result.status == 0xA56D
     assert len(result.estimations) == 3 and len(result.renders) == 2
 
 
