@@ -64,8 +64,7 @@ granted in the same cycle as a           again at the next 64-cycle slot, so DEB
 previous-frame read of the same pair     follows DEBUG_ADDR 64 cycles later. The
 (``lr_hit[1]`` ignored in                specification only says that the snapshot is at
 ``debug_hit``)                           most a few hundred cycles old, and the meeting is
-                                         rare (one in about 1,400 debug reads of the
-                                         registers run).
+                                         rare (once in the 1,430 debug reads of one run).
 Register file: the DEBUG_ADDR pair bit   Registers run: every writable register is read
 cleared by a write to another register   back after all the others have been written.
 Lane 0: clock gate test enable stuck     No output changes. Every lane register either
