@@ -76,4 +76,4 @@ estimation pair timeout and bit 17 the render pair timeout. Writing one clears
 a bit, unless the same snapshot sets it again.
 
 FRAME_COUNT, FIELD_STATE and DEBUG_DATA show the latest status snapshot, which
-is at most a few hundred core cycles old.
+is at most 600 core cycles old.

@@ -136,10 +136,11 @@ Disparities are whole eighth pixels. The allowed range of block ex is
 ``0 .. min(31, 4 ex)`` for LR and ``0 .. min(31, We - 4 - 4 ex)`` for RL. The
 coarse level searches the whole range, every disparity from 0 up to the top of
 the block's range in increasing order, because a recursive search from the
-neighbours' winners cannot climb to large disparities in fine texture. At 32
-candidates of eight bank reads each, a coarse row of both directions takes
-about 31,000 cycles at full width, against about 490,000 cycles of input for
-the 32 source rows that it covers at 1080p60.
+neighbours' winners cannot climb to large disparities in fine texture. At up
+to 32 candidates of eight bank reads each, a coarse row of both directions
+takes about 29,000 bank cycles at full width (1,784 candidates and 60
+reference blocks a direction), against about 490,000 cycles of input for the
+32 source rows that it covers at 1080p60.
 
 The cost is the sum of absolute differences (SAD) of the 16 pixels. A candidate
 replaces the winner only when its cost is strictly lower, so the earliest
