@@ -11,4 +11,7 @@ this file.
 run         commit     stage reached WNS (ps)  TNS (ns)   hold   overflow DRC   cell area    record
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
 trial-1     7ff7869    placement     -200.9    -567.8     n/a    n/a      n/a   13,600 um2   trial_synthesis.rst
+place-2     aff4dab    placement     -276.1    -52.5      n/a    n/a      n/a   n/a          placement_timing.rst
+place-3     6f3b829    placement     -114.7    -6.5       n/a    n/a      n/a   n/a          placement_timing.rst
+place-4     4de939b    placement     -152.6    -2.5       n/a    n/a      n/a   n/a          placement_timing.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
