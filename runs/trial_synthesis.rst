@@ -50,8 +50,8 @@ synthesis estimate (worst slack -137 ps):
 - the coarse unit's read tag, with a fan-out of 109, into the byte rotator of
   the eighth-bank word
 
-Both are fixed in the RTL next, by registering the decoded tag and splitting
-the fan-out, so that placed slack is within 50 ps of the period.
+The crossbar tag was then decoded into one-hot slot selects before its return
+register (c42b060). The rounds that followed are in placement_timing.rst.
 
 Equivalence of the placed netlist with the RTL (scan_en held at 0) passed.
 The early sign-off run failed its sdc check, because the scan ports and the
