@@ -141,7 +141,7 @@ module mvi_stream_in (
   logic [19:0] wait_count;
   logic        wait_hit;      // wait_count has reached the wait limit
   logic        wait_over;
-  logic [5:0]  padding;       // state is PAD_ROW or PAD_FRAME, one copy a colour field
+  logic        padding;
   logic        out_free;
   logic        emit;
   logic [3:0]  error_next;
@@ -151,6 +151,10 @@ module mvi_stream_in (
   assign wait_over = ~partner_at_start & ~partner_discarding & wait_hit;
   assign at_start = (state == WAIT);
   assign discarding = (state == DISCARD);
+
+  // The pad select is decoded from the state register, so that the next state
+  // logic, which starts at the read side, ends at one register.
+  assign padding = (state == PAD_ROW) | (state == PAD_FRAME);
 
   // NEXT STATE
   always_comb begin
@@ -254,13 +258,11 @@ module mvi_stream_in (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SYNC;
-      padding <= '0;
       wait_count <= '0;
       error_event <= 4'b0000;
       timeout <= 1'b0;
     end else begin
       state <= state_next;
-      padding <= {6{(state_next == PAD_ROW) | (state_next == PAD_FRAME)}};
       error_event <= error_next;
       timeout <= timeout_next;
       // The wait stops counting while the partner discards a frame after its
@@ -319,11 +321,24 @@ module mvi_stream_in (
         col <= col_up;
         col_last <= (col_up[9:5] == col_last_high) & (&col_up[4:0]);
       end
-      if (~padding[5]) begin
-        last_pixel <= head_data[59:30];
-      end
     end
   end
+
+  // LAST PIXEL
+  // The second pixel of a held output beat is the last pixel sent, also in a
+  // pad beat. It is copied while the beat is held, so that the copy loads
+  // under px_valid and not under emit, which comes from the head flags and the
+  // consumer's ready. While the beat is still held, the pad pixel is taken
+  // from it directly.
+  logic [29:0] pad_pixel;
+
+  always_ff @(posedge clk) begin
+    if (px_valid) begin
+      last_pixel <= px_data[59:30];
+    end
+  end
+
+  assign pad_pixel = px_valid ? px_data[59:30] : last_pixel;
 
   // PIXEL OUTPUT
   always_ff @(posedge clk) begin
@@ -341,7 +356,7 @@ module mvi_stream_in (
   always_ff @(posedge clk) begin
     if (out_free) begin
       for (int f = 0; f < 6; f++) begin
-        px_data[10 * f +: 10] <= padding[f] ? last_pixel[10 * (f % 3) +: 10] : head_data[10 * f +: 10];
+        px_data[10 * f +: 10] <= padding ? pad_pixel[10 * (f % 3) +: 10] : head_data[10 * f +: 10];
       end
       px_frame_first <= frame_first;
       px_row_last <= col_last;
@@ -359,7 +374,6 @@ module mvi_stream_in (
     state == WAIT && $past(cfg_pair_wait) == cfg_pair_wait |-> wait_hit == (wait_count == {cfg_pair_wait, 4'b0000}));
   last_flags : assert property (@(posedge clk) disable iff (rst !== 1'b0) state inside {RUN, PAD_ROW, PAD_FRAME, DROP_ROW, DROP_FRAME} |->
     col_last == ((col[9:5] == col_last_high) & (&col[4:0])) && row_last == ((row[10:3] == row_last_high) & (&row[2:0])));
-  padding_state : assert property (@(posedge clk) disable iff (rst !== 1'b0) padding == {6{state inside {PAD_ROW, PAD_FRAME}}});
   frame_go_at_start : assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_go |-> at_start);
   head_holds_tuser : assert property (@(posedge clk) disable iff (rst !== 1'b0) at_start |-> head_valid & head_user);
 
