@@ -98,13 +98,24 @@ module mvi_lane #(
   logic        last_in_block;
   logic        last_in_line;
   logic [2:0]  start_view;
+  logic [6:0]  bx_last;                 // 4 W64 - 1
+  logic [11:0] line_last;               // 16 H8 - 1
+
+  // FRAME SIZE COPIES
+  // The field store sets the size at the edge that raises ren_frame_go, and
+  // the lane reaches it across the die. Each lane keeps registered copies of
+  // the limits, loaded in the ren_frame_go cycle, before their first use.
+  always_ff @(posedge lane_clk) begin
+    bx_last   <= {ren_w64, 2'b00} - 7'd1;
+    line_last <= {ren_h8, 4'b0000} - 12'd1;
+  end
 
   assign row_ready     = rows_complete > line[11:1];
   assign line_start    = frame_run && !active && row_ready;
   assign emit          = active && advance && (block_step != 5'd0 || vec_valid);
   assign vec_take      = emit && block_step == 5'd0;
   assign last_in_block = block_step == 5'd23;
-  assign last_in_line  = last_in_block && bx == {ren_w64, 2'b00} - 7'd1;
+  assign last_in_line  = last_in_block && bx == bx_last;
   assign start_view    = 3'(LANE) + 3'(ren_slant * line[2:0]);
 
   always_ff @(posedge lane_clk) begin
@@ -121,7 +132,7 @@ module mvi_lane #(
     end else if (emit && last_in_line) begin
       active <= 1'b0;
       line   <= line + 1'b1;
-      if (line == {ren_h8, 4'b0000} - 12'd1) begin
+      if (line == line_last) begin
         frame_run <= 1'b0;
       end
     end
@@ -348,7 +359,9 @@ module mvi_lane #(
   logic [1:0][14:0]   al_pos;
   logic [16:0]        position_limit;   // 16 (W - 1)
 
-  assign position_limit = {2'b00, ren_w64, 10'd0} - 17'd16;
+  always_ff @(posedge lane_clk) begin
+    position_limit <= {2'b00, ren_w64, 10'd0} - 17'd16;
+  end
 
   function automatic logic [14:0] clamp(input logic signed [17:0] raw, input logic [16:0] limit);
     if (raw < 0) begin
@@ -934,6 +947,8 @@ module mvi_lane #(
   as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) (alloc_onehot & queued_slots(queue, queue_read, queue_write)) == 8'd0);
   as_fill_copy     : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) fill_word == fill);
   as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) (fill & ~slot_pending) == 8'd0);
+  as_size_copies   : assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_run && !ren_frame_go |->
+    bx_last == {ren_w64, 2'b00} - 7'd1 && line_last == {ren_h8, 4'b0000} - 12'd1 && position_limit == {2'b00, ren_w64, 10'd0} - 17'd16);
 
   // Slots whose request is granted in its first cycle at the port.
   function automatic logic [7:0] granted_at_once(input logic [1:0] request, input logic [1:0] first,

@@ -120,9 +120,18 @@ module mvi_panel_out
   logic [11:0] line;
   logic        line_end;
   logic        frame_end;
+  logic [9:0]  beats_last;
+  logic [11:0] lines_last;
 
-  assign line_end  = beat_index == {ren_w64, 5'd0} - 10'd1;
-  assign frame_end = line == {ren_h8, 4'd0} - 12'd1;
+  // The limits are registered copies of the size, which the field store sets
+  // at the edge that raises ren_frame_go, so they are new from the cycle after.
+  always_ff @(posedge clk) begin
+    beats_last <= {ren_w64, 5'd0} - 10'd1;
+    lines_last <= {ren_h8, 4'd0} - 12'd1;
+  end
+
+  assign line_end  = beat_index == beats_last;
+  assign frame_end = line == lines_last;
 
   always_ff @(posedge clk) begin
     if (rst || ren_frame_go) begin
@@ -175,5 +184,8 @@ module mvi_panel_out
     as_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) sub_valid[l] |-> count[l] < 4'(DEPTH));
     as_write_free  : assert property (@(posedge clk) disable iff (rst !== 1'b0) sub_valid[l] |-> !entry_full[l][write_ptr[l]]);
   end
+
+  as_size_copies : assert property (@(posedge clk) disable iff (rst !== 1'b0) form |->
+    beats_last == {ren_w64, 5'd0} - 10'd1 && lines_last == {ren_h8, 4'd0} - 12'd1);
 
 endmodule

@@ -106,8 +106,13 @@ module mvi_vector_fetch
   logic [7:0]  words_last;
   logic [11:0] lines_last;
 
-  assign words_last = {2'b00, ren_w64, 1'b0} - 8'd1;
-  assign lines_last = {ren_h8, 4'b0000} - 12'd1;
+  // The limits are registered copies of the size, which the field store sets
+  // at the edge that raises ren_frame_go, so they are new from the cycle after.
+  always_ff @(posedge clk) begin
+    words_last <= {2'b00, ren_w64, 1'b0} - 8'd1;
+    lines_last <= {ren_h8, 4'b0000} - 12'd1;
+  end
+
   assign last_word  = word == words_last;
   assign last_line  = line == lines_last;
 
@@ -206,5 +211,7 @@ module mvi_vector_fetch
   end
 
   as_rvalid_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0) vf_rvalid |-> waiting);
+  as_size_copies : assert property (@(posedge clk) disable iff (rst !== 1'b0) running && !ren_frame_go |->
+    words_last == {2'b00, ren_w64, 1'b0} - 8'd1 && lines_last == {ren_h8, 4'b0000} - 12'd1);
 
 endmodule
