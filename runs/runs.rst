@@ -11,4 +11,5 @@ this file.
 run         commit     stage reached WNS (ps)  TNS (ns)   hold   overflow DRC   cell area    record
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
 trial-1     7ff7869    placement     -200.9    -567.8     n/a    n/a      n/a   13,600 um2   trial_synthesis.rst
+place-4     d3d910f    placement     -1.0      -0.001     n/a    n/a      n/a   54,415 um2   stream_input_limits.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
