@@ -14,4 +14,5 @@ trial-1     7ff7869    placement     -200.9    -567.8     n/a    n/a      n/a   
 place-2     aff4dab    placement     -276.1    -52.5      n/a    n/a      n/a   n/a          placement_timing.rst
 place-3     6f3b829    placement     -114.7    -6.5       n/a    n/a      n/a   n/a          placement_timing.rst
 place-4     4de939b    placement     -152.6    -2.5       n/a    n/a      n/a   n/a          placement_timing.rst
+place-5     d3d910f    placement     -1.0      -0.001     n/a    n/a      n/a   n/a          stream_input_limits.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
