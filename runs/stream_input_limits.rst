@@ -33,7 +33,7 @@ placement                           WNS (ps)  TNS (ps)  endpoints worst path
 main                                -49.1     -278.4    22        lane frame_run
 pad select decoded                  -42.0     -795.0    33        u_ren_r last_pixel
 with the last pixel copy            -23.4     -156.2    15        lane s4_right_raw
-with the limit copies (place-4)     -1.0      -1.0      1         lane credit
+with the limit copies (place-5)     -1.0      -1.0      1         lane credit
 =================================== ========= ========= ========= =========
 
 The remaining endpoint runs from a return slot of the row crossbar to a lane's
