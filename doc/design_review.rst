@@ -153,8 +153,9 @@ First review
        ring row (x = 3839, a = 1, d = 8 gives word 481 of a 480-word row).
      - minor
      - Positions are clamped to the row before addressing.
-     - Top testbench workload (uniform112), which reaches both row ends with a
-       large disparity.
+     - Top testbench edges run (ramp_edges profile, 240 pixels of disparity in
+       the outer 128 pixels of each row end) and workload (uniform112), both
+       compared with the model.
    * - R15
      - Long rows, and rows or frames without tlast or tuser, aliased writes
        into live halves and ring rows.
@@ -168,8 +169,9 @@ First review
      - minor
      - Padded with the frame's last row, as the specification and the model
        state.
-     - Top testbench, model comparison on a 1080-row frame or a short height
-       that is not a multiple of 32.
+     - Top testbench runs on the pad_rows case (24 rows, not a multiple of 16
+       or 32) compared with the model. The 1080-row case full_frame is
+       generated but too long for the bench.
    * - R17
      - Panel line 2y+2 waits for source row y+1, so each render row needs a
        delivery limit.
@@ -195,6 +197,13 @@ First review
      - minor
      - The outline width is derived from the trial synthesis.
      - Utilization in the floorplan check.
+
+On the commit that lands these runs, every top testbench run and unit
+testbench named above passes, with the RTL's assertions compiled in
+(tests/bench_assert.sh) and without them (the sign-off command's bench check).
+R9 and R20 are held by the floorplan check after placement. R10 and R11 rest
+on routing, whose first full run is in runs/ once it exists: until then they
+are open.
 
 Second review
 -------------
