@@ -140,3 +140,31 @@ sources.VSS = [
   ["M9", 503.960, 22.151], ["M9", 503.960, 62.151], ["M9", 503.960, 102.151], ["M9", 503.960, 142.151], ["M9", 503.960, 182.151],
   ["M9", 525.560, 22.151], ["M9", 525.560, 62.151], ["M9", 525.560, 102.151], ["M9", 525.560, 142.151], ["M9", 525.560, 182.151],
 ]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_core.stage1", "u_reset_core_in_cfg.stage1"]
+reason = "the core reset pin, synchronized in both domains, assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset_cfg.stage1", "u_reset_cfg_in_core.stage1"]
+reason = "the configuration reset pin, synchronized in both domains, assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_req", "u_config_sync.config_ack", "u_config_sync.status_req", "u_config_sync.status_ack"]
+reason = "request and acknowledge levels of the two four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.config_held"]
+reason = "configuration bus held stable from its request until the acknowledge; the core captures it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_held"]
+reason = "status snapshot held stable from its request until the acknowledge; the register file takes it only after the synchronized request"
