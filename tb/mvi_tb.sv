@@ -74,6 +74,22 @@ module mvi_tb;
   logic         reg_write = 1'b0;
   logic [7:0]   reg_addr = 8'h0;
   logic [31:0]  reg_wdata = 32'h0;
+
+  // The register port is driven here from the master's staged values, for the
+  // same reason as the reset pins: a netlist reads reg_addr through gates,
+  // which a class method's write would not wake.
+  logic         master_req = 1'b0;
+  logic         master_write = 1'b0;
+  logic [7:0]   master_addr = 8'h0;
+  logic [31:0]  master_wdata = 32'h0;
+  event         register_drive;
+
+  always @(register_drive) begin
+    reg_req = master_req;
+    reg_write = master_write;
+    reg_addr = master_addr;
+    reg_wdata = master_wdata;
+  end
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic [16:0]  scan_out;
@@ -657,12 +673,14 @@ module mvi_tb;
       if (cfg_reset_edges > 4 && reg_ack !== 1'b0)
         fail("reg_ack during configuration reset");
       // An access cut by cfg_rst_n may still be acknowledged in the two cycles
-      // that the synchronized reset takes (specification, Resets).
-      if (reg_ack === 1'b1 && !reg_req && !(cfg_reset_edges >= 1 && cfg_reset_edges <= 2))
+      // that the synchronized reset takes (specification, Resets). An
+      // acknowledge raised at the second of those edges is seen here at the
+      // third, after the master has dropped reg_req.
+      if (reg_ack === 1'b1 && !reg_req && !(cfg_reset_edges >= 1 && cfg_reset_edges <= 3))
         fail("reg_ack without reg_req");
       if (reg_ack === 1'b1 && ack_before === 1'b1)
         fail("reg_ack longer than one cycle");
-      if (reg_ack === 1'b1 && request_age < 2)
+      if (reg_ack === 1'b1 && request_age < 2 && !(cfg_reset_edges >= 1 && cfg_reset_edges <= 3))
         fail("reg_ack less than two cycles after reg_req");
     end
     ack_before = reg_ack;
@@ -717,10 +735,11 @@ module mvi_tb;
         @(negedge cfg_clk);
       register_lock = 1;
       @(negedge cfg_clk);
-      reg_req = 1'b1;
-      reg_write = write;
-      reg_addr = address;
-      reg_wdata = data;
+      master_req = 1'b1;
+      master_write = write;
+      master_addr = address;
+      master_wdata = data;
+      -> register_drive;
       waited = 0;
       do begin
         @(negedge cfg_clk);
@@ -728,7 +747,8 @@ module mvi_tb;
       end while (reg_ack !== 1'b1 && waited < 2000 && cfg_rst_n);
       if (!cfg_rst_n) begin
         // the master is reset with the configuration side and gives up
-        reg_req = 1'b0;
+        master_req = 1'b0;
+        -> register_drive;
         register_abandoned = 1;
         read_data = 32'h0;
         register_lock = 0;
@@ -738,7 +758,8 @@ module mvi_tb;
         fail($sformatf("register access to %h got no reg_ack", address));
       read_data = reg_rdata;
       @(negedge cfg_clk);
-      reg_req = 1'b0;
+      master_req = 1'b0;
+      -> register_drive;
       if (write)
         register_writes++;
       register_lock = 0;
