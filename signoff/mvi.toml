@@ -141,6 +141,12 @@ sources.VSS = [
   ["M9", 525.560, 22.151], ["M9", 525.560, 62.151], ["M9", 525.560, 102.151], ["M9", 525.560, 142.151], ["M9", 525.560, 182.151],
 ]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["est_l_tdata[30]", "est_l_tdata[31]", "est_l_tdata[62]", "est_l_tdata[63]", "est_r_tdata[30]", "est_r_tdata[31]", "est_r_tdata[62]", "est_r_tdata[63]", "ren_l_tdata[30]", "ren_l_tdata[31]", "ren_l_tdata[62]", "ren_l_tdata[63]", "ren_r_tdata[30]", "ren_r_tdata[31]", "ren_r_tdata[62]", "ren_r_tdata[63]", "reg_addr[0]", "reg_addr[1]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits that the interface defines as ignored: tdata[31:30] and [63:62] of each input beat, reg_addr[1:0] of the byte address, and reg_wdata[31:27], which no register holds"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
