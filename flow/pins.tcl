@@ -5,8 +5,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 
-set_io_pin_constraint -region left:* -pin_names [get_ports {est_* ren_*}]
+# The four streams take equal bands of the west edge, the estimation streams
+# in the middle next to the pyramid builders. Left free, the placer put 211 of
+# the 272 pins in the top 60 um, and the crossing of the left quarter column
+# on M6 above them did not route clean.
+set band [expr {$die_height / 4}]
+foreach {index streams} {0 ren_l_* 1 est_l_* 2 est_r_* 3 ren_r_*} {
+  set low [expr {$index * $band}]
+  set high [expr {($index + 1) * $band}]
+  set_io_pin_constraint -region left:$low-$high -pin_names [get_ports $streams]
+}
 set_io_pin_constraint -region right:* -pin_names [get_ports pnl_*]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {core_rst_n scan_*}]
 

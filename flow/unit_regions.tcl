@@ -1,13 +1,15 @@
 # UNIT REGIONS
-# The stream input registers sit in the strip west of the first macro column,
-# next to their pins, and the panel output registers in the strip east of the
-# last one: the cells on the ports' nets and the registers right behind them.
-# Other cells may share the strips, such as port and repair buffers. The rest
-# of each unit is left to global placement. Holding whole units there, named
-# registers without their unnamed logic, split them across the macro column:
-# 2,955 nets then crossed the left quarter column, against 2,375 tracks.
-# Units in the inner channels are left to global placement too: regions there
-# for the stages of the render relays lost slack.
+# The panel output registers sit in the strip east of the last macro column,
+# next to their pins: the cells on the ports' nets and the registers right
+# behind them. Other cells may share the strip, such as port and repair
+# buffers. The stream inputs are left to global placement, east of the left
+# quarter column. Held in the west strip, whole units split across that
+# column, since only their named registers joined the region: 2,955 nets then
+# crossed it and global routing failed. Held there as port cells and the
+# registers behind them, 1,166 nets crossed it, and the router left 46 to 105
+# shorts on M6 at the column's east edge, beside its pins. Units in the inner
+# channels are left to global placement too: regions there for the stages of
+# the render relays lost slack.
 set row_halo $::env(MACRO_ROWS_HALO_X)
 
 set block [ord::get_db_block]
@@ -92,5 +94,4 @@ proc unit_region {name x0 x1 cells} {
   puts "Region $name: [llength $cells] instances"
 }
 
-unit_region west_strip [$core xMin] $west_end [port_cells {est_* ren_*}]
 unit_region east_strip $east_start [$core xMax] [port_cells {pnl_*}]
