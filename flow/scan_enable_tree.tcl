@@ -30,7 +30,7 @@ while {[llength $nets]} {
     if {[string match BUF* $master]} {
       lappend repeaters $inst
       lappend nets [list [[$inst findITerm Y] getNet] $inverted]
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(CK)?INV} $master]} {
       lappend repeaters $inst
       lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
     } elseif {[[$iterm getMTerm] getName] ne "SE"} {
@@ -77,11 +77,13 @@ proc split_groups {items size} {
 }
 
 # A buffer of the tree at x y (database units), driving the given input pins.
+# Its net takes another name, since a netlist may not name a cell and a wire
+# alike.
 proc tree_buffer {name master x y loads} {
   set block [ord::get_db_block]
   set enable [$block findNet scan_en]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
