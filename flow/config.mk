@@ -40,6 +40,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 
-# Settings of the clock tree, routing and finish stages stand in a file of
+# Settings of the clock tree, and of routing and finish, stand in files of
 # their own, so that a change there redoes none of the stages above.
+include $(MVI_ROOT)/flow/config_cts.mk
 include $(MVI_ROOT)/flow/config_route.mk

@@ -84,7 +84,7 @@ $(BUILD)/placed.checked: $(STAMPS)/checks.sha
 place: $(BUILD)/placed.checked
 
 # CLOCK TREE
-CTS_INPUTS = $(BUILD)/placed.odb $(SDC_FILES) flow/config.mk flow/config_route.mk flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl
+CTS_INPUTS = $(BUILD)/placed.odb $(SDC_FILES) flow/config.mk flow/config_cts.mk flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(DONT_USE) $(PNR_CTS_OPTIONS)))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
@@ -120,8 +120,10 @@ route: $(BUILD)/routed.odb
 FINAL_INPUTS = $(BUILD)/routed.odb flow/config.mk flow/config_route.mk
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(DONT_USE)))
 
+# Extraction refuses a layout with router shorts. The final report then falls
+# back to estimated wires, so that the GDS and sign-off still show every fault.
 $(BUILD)/final.gds: $(STAMPS)/final.sha
-	$(ORFS) do-finish
+	$(ORFS) do-finish || $(ORFS) RCX_RULES= do-finish
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
