@@ -4,6 +4,6 @@ foreach lef $::env(IMAGE_LEFS) {
 read_def $::env(LAYOUT_DEF)
 
 # The supply mesh would hide everything under it.
-save_image -width 900 \
+save_image -width 560 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
