@@ -15,9 +15,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Extracted wires reach the timer only through a SPEF, as in the final report.
 if {$::env(CLOCK_PARASITICS) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(LAYOUT_DB)]_clock_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -71,6 +75,8 @@ foreach clock {core_clk cfg_clk} {
   set skew [expr {$latest - $earliest}]
   puts [format "%s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $corner $clock [dict size $times] $earliest $latest $mean $skew]
+  set ranked [lsort -real -stride 2 -index 1 $times]
+  puts [format "%s %s: earliest %s, latest %s" $corner $clock [lindex $ranked 0] [lindex $ranked end-1]]
   if {$latest > $max_insertion} {
     fail [format "%s %s insertion %.1f ps exceeds %.0f ps" $corner $clock $latest $max_insertion]
   }
