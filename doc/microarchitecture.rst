@@ -17,6 +17,7 @@ Hierarchy
     u_regs            : mvi_regs          (cfg_clk)
     u_config_sync     : mvi_config_sync   (both clocks)
     u_est_l, u_est_r, u_ren_l, u_ren_r : mvi_stream_in
+    g_ren_relay[0..1].u_relay : mvi_stream_relay   (render streams to the row writer)
     u_pyramid_l, u_pyramid_r : mvi_pyramid
     u_quarter_l, u_quarter_r : mvi_quarter_banks   (4 x mvi_sram_64x256 each)
     u_coarse          : mvi_coarse        (2 x mvi_sram_64x256, estimation row sequencer)
@@ -341,12 +342,12 @@ the consistency port. Word bx (0..119) holds {odd row entry, even row entry},
 each {winner[7:0], best[11:0], next[11:0]}. Words 120..127 hold the coarse
 winners, winner ex in byte ex mod 8 of word 120 + ex / 8.
 
-========================= ====== ===========================================
-co_req, co_addr[6:0], co_wdata[63:0], co_gnt
-                                 coarse port, write only
-cc_req, cc_addr[6:0], cc_gnt, cc_rdata[63:0], cc_rvalid
-                                 consistency port, read only, latency three
-========================= ====== ===========================================
+=========================================================== ==========================================
+signals                                                     use
+=========================================================== ==========================================
+co_req, co_addr[6:0], co_wdata[63:0], co_gnt                coarse port, write only
+cc_req, cc_addr[6:0], cc_gnt, cc_rdata[63:0], cc_rvalid     consistency port, read only, latency three
+=========================================================== ==========================================
 
 The grant is combinational in the request cycle, and the request must be held
 until it is granted. The selected request is registered beside the macro, so a
@@ -479,6 +480,12 @@ Frame sequencing follows the specification:
 Render side
 -----------
 
+The render stream inputs sit at the west edge and the row writer in the lane
+channel, about 360 um east. Each render stream reaches the row writer through
+an mvi_stream_relay: two forward register stages, a four-entry FIFO beside the
+row writer and two stages that return one credit a popped entry. The stream
+input sends while it holds a credit, so no ready crosses the die in one cycle.
+
 mvi_row_writer takes the two render pixel streams and writes rows through
 mvi_row_crossbar into the eight row banks. mvi_vector_fetch reads the field
 entries of each panel line ahead of the lanes. Each lane sends word requests
@@ -546,6 +553,12 @@ return register of its bank beside the lanes at the end of t + 3. The lane
 writes the word into the slot named by the tag at the end of t + 4, five
 cycles after its request register was loaded.
 
+The crossbar decodes the tag into a one-hot slot before the return register,
+so that the lane's slots select their words without a decoder. It keeps two
+registers of that decode: ret_fill selects the 120 data bits of a slot, and
+ret_slot drives only the slot state and the start of the blend stage, which
+have to settle in the same cycle. The lane asserts that both are equal.
+
 =================== ================ ====== ==================================
 signal              width            dir    meaning
 =================== ================ ====== ==================================
@@ -554,9 +567,11 @@ rd_bank             [1:0][3:0][1:0]  in     w mod 4
 rd_addr             [1:0][3:0][7:0]  in     half * 120 + w / 4
 rd_tag              [1:0][3:0][1:0]  in     {view bit, slot}
 rd_gnt              [1:0][3:0]       out    combinational in the request cycle
-ret_valid           [1:0][3:0][3:0]  out    side, bank, lane; registered
-ret_tag             [1:0][3:0][3:0]  out    tag of each lane served, registered
-                    [1:0]
+ret_slot            [1:0][3:0][3:0]  out    side, bank, lane; the tag of each
+                    [3:0]                   lane served as a one-hot slot,
+                                            zero for a lane not served,
+                                            registered
+ret_fill            as ret_slot      out    a second register of ret_slot
 ret_data            [1:0][3:0]       out    word of the bank, registered
                     [119:0]
 wr_req, wr_addr,    as the row       in,
@@ -604,9 +619,10 @@ vec_take            1             out    vector taken, first subpixel of a
 rd_req, rd_bank,    [1:0] a side  out    this lane's row of the crossbar
 rd_addr, rd_tag                          request ports, registered
 rd_gnt              [1:0]         in
-ret_valid           [1:0][3:0]    in     this lane's bit of each bank
-ret_tag             [1:0][3:0]    in
-                    [1:0]
+ret_slot            [1:0][3:0]    in     this lane's slot bits of each bank
+                    [3:0]
+ret_fill            [1:0][3:0]    in     copy of ret_slot, selects the word
+                    [3:0]
 ret_data            [1:0][3:0]    in     all return registers
                     [119:0]
 sub_valid           1             out    one subpixel, registered

@@ -29,6 +29,7 @@ zero        0
 uniform112  112
 step        0 for y < 16, 112 from y = 16 on
 ramp        (x / 256) * 16, so 0 to 112 across the row
+ramp_edges  240 for x < 128 or x >= W - 128, otherwise as ramp
 =========== ====================================================
 
 Expected data
@@ -45,3 +46,135 @@ Sequencing in the bench
 The testbench sends estimation frame k and waits until FRAME_COUNT shows it
 complete. It then sends render frame k (the same pictures) together with
 estimation frame k+1, so render frame k uses the field of estimation frame k.
+
+Top testbench runs
+------------------
+
+The top testbench (tb/mvi_tb.sv) has twelve runs, chosen by ``+test=NAME``.
+The sign-off command runs them in Verilator without the RTL's assertions, and
+tests/bench_assert.sh runs them again with the assertions compiled in.
+
+==================== =====================================================================
+run                  what it checks
+==================== =====================================================================
+workload             full width, every input at full rate, zero and uniform 112 disparity
+                     compared with the model, a core reset between them, and the smallest
+                     line rate (FIGURE line_subpixels_per_cycle)
+step                 render rows delivered one every 9,120 cycles with the disparity step,
+                     1.6 subpixels a cycle on every line
+edges                ramp_edges: clamped candidates and samples at both row ends
+coarse               two coarse block rows, coarse winners that change from block to
+                     block, SLANT 3
+core_reset_start     core reset 10 ps before an edge with a beat and a register read in
+                     flight, a frame on offer in the first cycle after release
+core_reset_mid       core reset in mid-frame, then two frames and a render frame
+pair_restart         core reset with est_l past the tuser of frame n and est_r not: both
+                     views resume on frame n + 1
+cfg_reset_odd        configuration reset after an odd number of writes, with reg_ack high
+cfg_reset_even       configuration reset after an even number of writes, with a read waiting
+registers            register map, defaults, clamping, two errors close together, pair
+                     timeouts, frame counts read during updates, a frame size change
+malformed            every malformed row and frame on every stream, STATUS against the model
+backpressure         gaps on every input, panel ready 70%, a panel stall across the end of
+                     a render frame while the next estimation frame waits for its pair
+==================== =====================================================================
+
+Every run also checks that tready, pnl_tvalid and reg_ack change only at clock
+edges, that every port is closed during a reset, the register port protocol,
+the panel beat protocol and line lengths, and that FRAME_COUNT never goes
+backwards.
+
+Unit testbenches
+----------------
+
+====================================== ===============================================================
+bench                                  what it checks
+====================================== ===============================================================
+tests/units/access_bound_tb.sv         every lane against every row bank, request to data at most
+                                       5 cycles without contention (the hand-over check)
+tests/units/estimator_loop_tb.sv       at most 7 cycles from a block's last candidate read to the
+                                       first winner-based read, with pyramid accesses and reference
+                                       reads loading the banks
+tests/units/return_collision_tb.sv     two words returning to one lane from two banks, and random
+                                       contention: every granted read fills its own slot
+tests/units/stream_in_tb.sv            malformed input rules, pair start and partner timeout, resets
+tests/units/regs_cdc_tb.sv             register file and both crossings, each reset alone
+tests/units/render_tb.sv               render path against the rendering formulas and the model's
+                                       line CRCs, with a bank model that refuses grants at random
+tests/units/pyramid_tb.sv, coarse_tb,  pyramid, quarter banks and coarse search against their
+front_tb                               formulas and the model
+tests/units/estimator_tb.sv, estcore,  estimators, consistency check and field store against the
+field_store_tb                         model, with stolen bank cycles
+====================================== ===============================================================
+
+Other checks
+------------
+
+- tests/reset_x/: four-state simulation from X in which no control output is
+  unknown after reset. A second run that samples before reset must fail.
+- The mutation and coverage checks of the sign-off command, on the top
+  testbench.
+- The flow's checks after placement (constraints in both modes, floorplan and
+  scan targets), each run once against a damaged layout and constraints file
+  (``make test-checks``).
+
+Mutants that the runs do not catch
+----------------------------------
+
+The sign-off mutation check has left the survivors below at one time or
+another. Each either got a check that fails with it, or it changes no output
+that the specification fixes, for the reason given. "By hand" means that the
+change was written into a copy of the RTL and all twelve runs were repeated
+on it.
+
+======================================== ==================================================
+survivor                                 test or reason
+======================================== ==================================================
+Field store: a debug-window read         Not caught. The debug read is dropped and made
+granted in the same cycle as a           again at the next 64-cycle slot, so DEBUG_DATA
+previous-frame read of the same pair     follows DEBUG_ADDR 64 cycles later. That stays
+(``lr_hit[1]`` ignored in                within the snapshot age of 600 cycles that the
+``debug_hit``)                           interface allows, and the meeting is rare (once
+                                         in the 1,430 debug reads of one run).
+Register file: the DEBUG_ADDR pair bit   Registers run: every writable register is read
+cleared by a write to another register   back after all the others have been written.
+Lane 0: clock gate test enable stuck     No output changes. Every lane register either
+at 1, so the gate is always open         loads under a condition that also opens the gate
+                                         (``busy``), or holds data that is used only under
+                                         a valid flag loaded in the same cycle.
+est_l input: an early tuser inside a     Malformed run: est_l frame 0 now also ends early
+frame not seen (``frame_first`` stuck    (30 rows and 40 beats), which the fields, the
+at 1 in the RUN state)                   panel lines and STATUS 0xA56D show. Seen to fail
+                                         by hand.
+Pyramid L: the tail word base loaded on  No output changes. The base is used only by the
+every pixel that does not end a word     extra word after a row whose last pixel ends a
+(``emit`` inverted for ``abase``)        word, and the pixel before it, in the same quarter
+                                         row, loads the same base. All runs pass by hand.
+Configuration crossing: status_ack       No output changes at the specified clocks. The
+falls one cycle after it rises instead   configuration side then takes the held snapshot
+of when the request falls                again every other cycle while it still sees the
+                                         request. The core, at five times its clock, loads
+                                         the next snapshot within one configuration cycle
+                                         of an acknowledge, so every snapshot is taken
+                                         before it is replaced and the repeats carry the
+                                         same values. All runs pass by hand. This rests on
+                                         reasoning and the runs, not on a proof.
+Coarse estimator: every candidate read   Workload and coarse runs: a full-width estimation
+as two words (``strad`` stuck at 1)      frame must be complete within 31,000 cycles of its
+                                         last beat, the coarse row time of the
+                                         specification. The frames take about 20,000
+                                         cycles, and 31,800 to 33,100 with the mutant.
+Lane 0: the slot flush at a line start   Not caught, listed as a weakness. A slot keeps a
+lost (``s3_first`` stuck at 0)           word of the previous source row only when lane
+                                         0's right samples of view 0 end a line in words 0
+                                         to 3, which needs W of 256 or less, SLANT 0 or 4
+                                         and the largest disparity in the last block. Such
+                                         a word is then read only for view 0, whose right
+                                         sample counts only in a block with occ_l set and
+                                         occ_r clear. Block 0 cannot have that, block 1
+                                         can, but no profile of this plan gives such a
+                                         field. With the mutant by hand, all runs pass, and
+                                         so do 36 variants of a 32-row case (W of 64, 128
+                                         and 256, SLANT 0, 1, 2 and 4, profiles zero,
+                                         uniform112 and ramp_edges).
+======================================== ==================================================

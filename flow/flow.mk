@@ -16,7 +16,8 @@ RESULTS = $(BUILD)/orfs/results/asap7/mvi/base
 
 include tools/tools.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages of one call run in order, also when make itself runs with -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   MVI_ROOT=$(CURDIR) MVI_BUILD=$(CURDIR)/$(BUILD) MVI_MACROS="$(MACROS)" \
   MVI_PNR=$(PNR_EXE) MVI_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
@@ -215,3 +216,13 @@ power-sources: $(BUILD)/placed.checked
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
 
 .DEFAULT_GOAL := $(flow_default_goal)
+
+# PICTURE
+# A small placement density picture of the placed design, for the README.
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
+
+picture: $(BUILD)/placed.checked
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  LEFS="$(PICTURE_LEFS)" LAYOUT_DEF=$(BUILD)/placed.def PICTURE=$(BUILD)/placed.png \
+	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)

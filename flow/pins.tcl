@@ -7,15 +7,16 @@ set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
-# The four streams take equal bands of the west edge, the estimation streams
-# in the middle next to the pyramid builders. Left free, the placer put 211 of
-# the 272 pins in the top 60 um, and the crossing of the left quarter column
-# on M6 above them did not route clean.
+# Each stream gets its own quarter of the west edge, south to north in the
+# order of its consumer: est_r and est_l toward the pyramids in the middle,
+# ren_l and ren_r toward the render relays in the north. Left to itself the
+# pin placer spread a stream over nearly the whole edge, and the stream
+# input's flags then had to cross the full height of the strip.
 set band [expr {$die_height / 4}]
-foreach {index streams} {0 ren_l_* 1 est_l_* 2 est_r_* 3 ren_r_*} {
-  set low [expr {$index * $band}]
-  set high [expr {($index + 1) * $band}]
-  set_io_pin_constraint -region left:$low-$high -pin_names [get_ports $streams]
+set band_start 0
+foreach stream {est_r est_l ren_l ren_r} {
+  set_io_pin_constraint -region left:$band_start-[expr {$band_start + $band}] -pin_names [get_ports ${stream}_*]
+  set band_start [expr {$band_start + $band}]
 }
 set_io_pin_constraint -region right:* -pin_names [get_ports pnl_*]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {core_rst_n scan_*}]

@@ -251,6 +251,7 @@ module mvi_estimator
   logic        s4_last;
   logic [5:0]  s4_left;
   read_t       s4_read;
+  logic        s4_done;                 // s4_valid and s4_last, a register of its own for its load
   logic        sad_valid;
   logic [11:0] sad;
 
@@ -465,21 +466,29 @@ module mvi_estimator
   end
 
   // Candidate values: U, T, C, U + 1, U - 1
+  // The bytes of the block are selected into registers in every cycle. The
+  // words and pf_bx are settled at least one cycle before PF_CLAMP, because
+  // PF_FETCH ends only in the cycle after the last word has arrived.
   logic [7:0]  value_t;
   logic [7:0]  value_c;
+  logic [7:0]  value_upper;
   logic [8:0]  value_u;
 
-  always_comb begin
+  always_ff @(posedge gclk) begin
     if (!in_field)
-      value_t = '0;
+      value_t <= '0;
     else
-      value_t = pf_bx[0] ? field_word[15:8] : field_word[7:0];
-    value_c = coarse_word[8 * pf_bx[3:1] +: 8];
-    if (row_by == 7'd0)
-      value_u = {value_c, 1'b0};
-    else
-      value_u = {1'b0, row_by[0] ? upper_word[31:24] : upper_word[63:56]};
+      value_t <= pf_bx[0] ? field_word[15:8] : field_word[7:0];
+    value_c <= coarse_word[8 * pf_bx[3:1] +: 8];
+    value_upper <= row_by[0] ? upper_word[31:24] : upper_word[63:56];
   end
+
+  assign value_u = (row_by == 7'd0) ? {value_c, 1'b0} : {1'b0, value_upper};
+
+  a_values_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pf_state == PF_CLAMP |-> value_c == coarse_word[8 * pf_bx[3:1] +: 8]
+      && value_upper == (row_by[0] ? upper_word[31:24] : upper_word[63:56])
+      && value_t == (in_field ? (pf_bx[0] ? field_word[15:8] : field_word[7:0]) : 8'd0));
 
   always_ff @(posedge gclk) begin
     if (pf_state == PF_CLAMP) begin
@@ -630,11 +639,13 @@ module mvi_estimator
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
+      s4_done <= 1'b0;
     end else begin
       s1_valid <= granted;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
+      s4_done <= s3_valid & s3_last;
     end
   end
 
@@ -717,7 +728,7 @@ module mvi_estimator
     end
   end
 
-  assign block_done = s4_valid & s4_last;
+  assign block_done = s4_done;
 
   always_ff @(posedge gclk) begin
     if (s4_valid) begin
@@ -793,12 +804,16 @@ module mvi_estimator
       wb_bx <= cur_bx;
       wb_held <= cur_held;
     end
-    if (block_done) begin
-      if (row_by[0])
-        wb_data <= {2'b00, new_disp, new_best, new_next, wb_held};
-      else
-        wb_data <= {wb_held, 2'b00, new_disp, new_best, new_next};
-    end
+  end
+
+  // The bank takes the entry in the cycle after block_done, from the search
+  // registers, which hold the block's result until the next block's first
+  // cost arrives.
+  always_comb begin
+    if (row_by[0])
+      wb_data = {2'b00, run_disp, run_best, run_next, wb_held};
+    else
+      wb_data = {wb_held, 2'b00, run_disp, run_best, run_next};
   end
 
   always_ff @(posedge gclk) begin
@@ -919,6 +934,9 @@ module mvi_estimator
 
   a_window_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     c_pix_valid == s2_valid);
+
+  a_block_done: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    s4_done == (s4_valid & s4_last));
 
   a_cost_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sad_valid == s4_valid);

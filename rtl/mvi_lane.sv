@@ -28,8 +28,8 @@ module mvi_lane #(
   input  logic [1:0]                 rd_gnt,
 
   // WORD RETURNS, ONE A BANK
-  input  logic [1:0][3:0]            ret_valid,
-  input  logic [1:0][3:0][1:0]       ret_tag,
+  input  logic [1:0][3:0][3:0]       ret_slot,
+  input  logic [1:0][3:0][3:0]       ret_fill,         // copy of ret_slot for the word select
   input  logic [1:0][3:0][119:0]     ret_data,
 
   // SUBPIXELS
@@ -67,14 +67,14 @@ module mvi_lane #(
   endfunction
 
   // Subpixel colour c of pixel k of a row word.
-  function automatic logic [9:0] component(input logic [119:0] word, input logic [1:0] k, input logic [1:0] c);
+  // One component of the four words of a side, by one-hot pick and colour.
+  function automatic logic [9:0] component(input logic [3:0][119:0] words, input logic [15:0] pick, input logic [2:0] colour);
     logic [29:0] pixel;
-    pixel = word[30 * k +: 30];
-    case (c)
-      2'd0:    component = pixel[29:20];
-      2'd1:    component = pixel[19:10];
-      default: component = pixel[9:0];
-    endcase
+    pixel = '0;
+    for (int k = 0; k < 16; k++) begin
+      pixel = pixel | ({30{pick[k]}} & words[k / 4][30 * (k % 4) +: 30]);
+    end
+    component = ({10{colour[0]}} & pixel[29:20]) | ({10{colour[1]}} & pixel[19:10]) | ({10{colour[2]}} & pixel[9:0]);
   endfunction
 
   // ==========================================================================
@@ -98,13 +98,24 @@ module mvi_lane #(
   logic        last_in_block;
   logic        last_in_line;
   logic [2:0]  start_view;
+  logic [6:0]  bx_last;                 // 4 W64 - 1
+  logic [11:0] line_last;               // 16 H8 - 1
+
+  // FRAME SIZE COPIES
+  // The field store sets the size at the edge that raises ren_frame_go, and
+  // the lane reaches it across the die. Each lane keeps registered copies of
+  // the limits, loaded in the ren_frame_go cycle, before their first use.
+  always_ff @(posedge lane_clk) begin
+    bx_last   <= {ren_w64, 2'b00} - 7'd1;
+    line_last <= {ren_h8, 4'b0000} - 12'd1;
+  end
 
   assign row_ready     = rows_complete > line[11:1];
   assign line_start    = frame_run && !active && row_ready;
   assign emit          = active && advance && (block_step != 5'd0 || vec_valid);
   assign vec_take      = emit && block_step == 5'd0;
   assign last_in_block = block_step == 5'd23;
-  assign last_in_line  = last_in_block && bx == {ren_w64, 2'b00} - 7'd1;
+  assign last_in_line  = last_in_block && bx == bx_last;
   assign start_view    = 3'(LANE) + 3'(ren_slant * line[2:0]);
 
   always_ff @(posedge lane_clk) begin
@@ -121,7 +132,7 @@ module mvi_lane #(
     end else if (emit && last_in_line) begin
       active <= 1'b0;
       line   <= line + 1'b1;
-      if (line == {ren_h8, 4'b0000} - 12'd1) begin
+      if (line == line_last) begin
         frame_run <= 1'b0;
       end
     end
@@ -160,7 +171,8 @@ module mvi_lane #(
   logic [11:0] s1_x;
   logic [1:0]  s1_c;
   logic [2:0]  s1_v;
-  logic [7:0]  s1_dl;
+  logic [7:0]  s1_dl_left;              // dL, one copy a product pair
+  logic [7:0]  s1_dl_right;
   logic        s1_occ_l;
   logic        s1_occ_r;
   logic        s1_first;
@@ -181,7 +193,8 @@ module mvi_lane #(
       s1_x            <= x;
       s1_c            <= c;
       s1_v            <= v;
-      s1_dl           <= block_step == 5'd0 ? vec_dl : block_dl;
+      s1_dl_left      <= block_step == 5'd0 ? vec_dl : block_dl;
+      s1_dl_right     <= block_step == 5'd0 ? vec_dl : block_dl;
       s1_occ_l        <= block_step == 5'd0 ? vec_occ_l : block_occ_l;
       s1_occ_r        <= block_step == 5'd0 ? vec_occ_r : block_occ_r;
       s1_first        <= block_step == 5'd0 && bx == 7'd0;
@@ -191,7 +204,8 @@ module mvi_lane #(
     end
   end
 
-  // Stage 2: partial products of A dL and (256 - A) dL.
+  // Stage 2: partial products of A dL and (256 - A) dL. Each bit of dL feeds
+  // 18 product terms, so each side has its own copy.
   logic        s2_valid;
   logic [11:0] s2_x;
   logic [1:0]  s2_c;
@@ -222,10 +236,10 @@ module mvi_lane #(
       s2_occ_r      <= s1_occ_r;
       s2_first      <= s1_first;
       s2_half       <= s1_half;
-      s2_left_low   <= s1_weight * s1_dl[3:0];
-      s2_left_high  <= s1_weight * s1_dl[7:4];
-      s2_right_low  <= s1_weight_right * s1_dl[3:0];
-      s2_right_high <= s1_weight_right * s1_dl[7:4];
+      s2_left_low   <= s1_weight * s1_dl_left[3:0];
+      s2_left_high  <= s1_weight * s1_dl_left[7:4];
+      s2_right_low  <= s1_weight_right * s1_dl_right[3:0];
+      s2_right_high <= s1_weight_right * s1_dl_right[7:4];
     end
   end
 
@@ -295,6 +309,45 @@ module mvi_lane #(
     end
   end
 
+  // Stage 4 skid. The address stage stalls on its slot lookup, so the entry
+  // of stage 4 waits here and the earlier stages stall one cycle later on
+  // this register instead of on the lookup.
+  logic               s4_skid_valid;
+  logic [1:0]         s4_skid_c;
+  logic [2:0]         s4_skid_v;
+  logic               s4_skid_occ_l;
+  logic               s4_skid_occ_r;
+  logic               s4_skid_first;
+  logic               s4_skid_half;
+  logic [16:0]        s4_skid_left_raw;
+  logic signed [17:0] s4_skid_right_raw;
+  logic               take;             // address stage loads
+
+  assign advance = !s4_skid_valid;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      s4_skid_valid <= 1'b0;
+    end else if (!s4_skid_valid) begin
+      s4_skid_valid <= s4_valid && !take;
+    end else if (take) begin
+      s4_skid_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!s4_skid_valid) begin
+      s4_skid_c         <= s4_c;
+      s4_skid_v         <= s4_v;
+      s4_skid_occ_l     <= s4_occ_l;
+      s4_skid_occ_r     <= s4_occ_r;
+      s4_skid_first     <= s4_first;
+      s4_skid_half      <= s4_half;
+      s4_skid_left_raw  <= s4_left_raw;
+      s4_skid_right_raw <= s4_right_raw;
+    end
+  end
+
   // Stage 5: positions clamped into the row, held while words are allocated.
   logic               al_valid;
   logic [1:0]         al_c;
@@ -306,7 +359,9 @@ module mvi_lane #(
   logic [1:0][14:0]   al_pos;
   logic [16:0]        position_limit;   // 16 (W - 1)
 
-  assign position_limit = {2'b00, ren_w64, 10'd0} - 17'd16;
+  always_ff @(posedge lane_clk) begin
+    position_limit <= {2'b00, ren_w64, 10'd0} - 17'd16;
+  end
 
   function automatic logic [14:0] clamp(input logic signed [17:0] raw, input logic [16:0] limit);
     if (raw < 0) begin
@@ -330,21 +385,40 @@ module mvi_lane #(
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       al_valid <= 1'b0;
-    end else if (advance) begin
-      al_valid <= s4_valid;
+    end else if (take) begin
+      al_valid <= s4_skid_valid || s4_valid;
     end
   end
 
+  // The skid entry is older than the one in stage 4.
+  logic [1:0]         next_c;
+  logic [2:0]         next_v;
+  logic               next_occ_l;
+  logic               next_occ_r;
+  logic               next_first;
+  logic               next_half;
+  logic [16:0]        next_left_raw;
+  logic signed [17:0] next_right_raw;
+
+  assign next_c         = s4_skid_valid ? s4_skid_c : s4_c;
+  assign next_v         = s4_skid_valid ? s4_skid_v : s4_v;
+  assign next_occ_l     = s4_skid_valid ? s4_skid_occ_l : s4_occ_l;
+  assign next_occ_r     = s4_skid_valid ? s4_skid_occ_r : s4_occ_r;
+  assign next_first     = s4_skid_valid ? s4_skid_first : s4_first;
+  assign next_half      = s4_skid_valid ? s4_skid_half : s4_half;
+  assign next_left_raw  = s4_skid_valid ? s4_skid_left_raw : s4_left_raw;
+  assign next_right_raw = s4_skid_valid ? s4_skid_right_raw : s4_right_raw;
+
   always_ff @(posedge lane_clk) begin
-    if (advance) begin
-      al_c      <= s4_c;
-      al_v      <= s4_v;
-      al_occ_l  <= s4_occ_l;
-      al_occ_r  <= s4_occ_r;
-      al_first  <= s4_first;
-      al_half   <= s4_half;
-      al_pos[0] <= clamp_high(s4_left_raw, position_limit);
-      al_pos[1] <= clamp(s4_right_raw, position_limit);
+    if (take) begin
+      al_c      <= next_c;
+      al_v      <= next_v;
+      al_occ_l  <= next_occ_l;
+      al_occ_r  <= next_occ_r;
+      al_first  <= next_first;
+      al_half   <= next_half;
+      al_pos[0] <= clamp_high(next_left_raw, position_limit);
+      al_pos[1] <= clamp(next_right_raw, position_limit);
     end
   end
 
@@ -397,12 +471,22 @@ module mvi_lane #(
       straddle[s]   = need_frac[s] != 4'd0 && need_pixel[s] == 2'd3;
       next_word[s]  = need_word[s] + 9'd1;
 
+      // Both views are looked up and the view bit selects the results, so
+      // that it does not drive the word compares.
       for (int j = 0; j < 2; j++) begin
-        int g;
-        g = s * 4 + int'(view_bit) * 2 + j;
-        has_first[j]  = slot_ok[g] && slot_word[g] == need_word[s];
-        has_second[j] = slot_ok[g] && slot_word[g] == next_word[s];
-        free[j]       = slot_refs[g] == 4'd0 && !slot_pending[g] && !has_first[j] && !(straddle[s] && has_second[j]);
+        logic [1:0] first_hit;
+        logic [1:0] second_hit;
+        logic [1:0] idle;
+        for (int w = 0; w < 2; w++) begin
+          int g;
+          g = s * 4 + w * 2 + j;
+          first_hit[w]  = slot_ok[g] && slot_word[g] == need_word[s];
+          second_hit[w] = slot_ok[g] && slot_word[g] == next_word[s];
+          idle[w]       = slot_refs[g] == 4'd0 && !slot_pending[g];
+        end
+        has_first[j]  = first_hit[view_bit];
+        has_second[j] = second_hit[view_bit];
+        free[j]       = idle[view_bit] && !has_first[j] && !(straddle[s] && has_second[j]);
       end
 
       miss_first  = has_first == 2'b00;
@@ -426,8 +510,8 @@ module mvi_lane #(
     end
   end
 
-  assign push    = al_valid && !flush && side_ready == 2'b11 && !queue_full;
-  assign advance = !al_valid || push;
+  assign push = al_valid && !flush && side_ready == 2'b11 && !queue_full;
+  assign take = !al_valid || push;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -499,18 +583,21 @@ module mvi_lane #(
   // ==========================================================================
   // WORD RETURNS
   // ==========================================================================
-  // Each slot selects among the four banks of its side by the returning tag,
-  // because two banks can return to one lane in the same cycle.
+  // Each slot selects among the four banks of its side, because two banks
+  // can return to one lane in the same cycle.
   logic [7:0]        fill;
+  logic [7:0]        fill_word;
   logic [7:0][119:0] fill_data;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       fill[g]      = 1'b0;
+      fill_word[g] = 1'b0;
       fill_data[g] = '0;
       for (int b = 0; b < 4; b++) begin
-        if (ret_valid[g / 4][b] && ret_tag[g / 4][b] == 2'(g % 4)) begin
-          fill[g]      = 1'b1;
+        fill[g] = fill[g] | ret_slot[g / 4][b][g % 4];
+        if (ret_fill[g / 4][b][g % 4]) begin
+          fill_word[g] = 1'b1;
           fill_data[g] = fill_data[g] | ret_data[g / 4][b];
         end
       end
@@ -519,7 +606,7 @@ module mvi_lane #(
 
   always_ff @(posedge lane_clk) begin
     for (int g = 0; g < 8; g++) begin
-      if (fill[g]) begin
+      if (fill_word[g]) begin
         slot_data[g] <= fill_data[g];
       end
     end
@@ -580,8 +667,10 @@ module mvi_lane #(
     end
   end
 
+  // The entry at the write pointer is free unless the queue is full, so it
+  // is written in every such cycle and push only moves the pointer.
   always_ff @(posedge lane_clk) begin
-    if (push) begin
+    if (!queue_full) begin
       queue[queue_write[2:0]].c      <= al_c;
       queue[queue_write[2:0]].v      <= al_v;
       queue[queue_write[2:0]].occ_l  <= al_occ_l;
@@ -594,8 +683,18 @@ module mvi_lane #(
   end
 
   // SLOT STATE
-  logic [7:0] use_push;
-  logic [7:0] use_retire;
+  logic [7:0]      use_push;
+  logic [7:0]      use_retire;
+  logic [7:0][3:0] slot_refs_up;
+  logic [7:0][3:0] slot_refs_down;
+
+  // Both counts are formed ahead of push and retire, which come late.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      slot_refs_up[g]   = slot_refs[g] + 4'd1;
+      slot_refs_down[g] = slot_refs[g] - 4'd1;
+    end
+  end
 
   always_comb begin
     use_push   = '0;
@@ -620,7 +719,11 @@ module mvi_lane #(
       slot_refs    <= '0;
     end else begin
       for (int g = 0; g < 8; g++) begin
-        slot_refs[g] <= slot_refs[g] + 4'(use_push[g]) - 4'(use_retire[g]);
+        if (use_push[g] && !use_retire[g]) begin
+          slot_refs[g] <= slot_refs_up[g];
+        end else if (use_retire[g] && !use_push[g]) begin
+          slot_refs[g] <= slot_refs_down[g];
+        end
         if (alloc_onehot[g]) begin
           slot_ok[g]      <= 1'b1;
           slot_pending[g] <= 1'b1;
@@ -653,12 +756,13 @@ module mvi_lane #(
   // The slots are read one cycle after the entry leaves the queue. A freed
   // slot can be allocated again in that cycle, but its new word arrives five
   // cycles later at the earliest.
-  logic            b0_valid;
-  logic [1:0][2:0] b0_slot_a;
-  logic [1:0][2:0] b0_slot_b;
-  logic [1:0][1:0] b0_pixel;
-  logic [1:0][3:0] b0_frac;
-  logic [1:0]      b0_c;
+  // The pixel picks are one-hot over {view bit, slot, pixel} of a side, and
+  // the colour one-hot, so that stage B1 selects without a decoder.
+  logic             b0_valid;
+  logic [1:0][15:0] b0_pick_a;
+  logic [1:0][15:0] b0_pick_b;
+  logic [1:0][3:0]  b0_frac;
+  logic [3:0][2:0]  b0_colour;          // one copy a component select
   logic [2:0]      b0_v;
   logic            b0_occ_l;
   logic            b0_occ_r;
@@ -671,17 +775,17 @@ module mvi_lane #(
     end
   end
 
+  // Loaded in every cycle, so that retire drives only the valid flag.
   always_ff @(posedge lane_clk) begin
-    if (retire) begin
-      b0_slot_a <= head_slot_a;
-      b0_slot_b <= head_slot_b;
-      b0_pixel  <= head.pixel;
-      b0_frac   <= head.frac;
-      b0_c      <= head.c;
-      b0_v      <= head.v;
-      b0_occ_l  <= head.occ_l;
-      b0_occ_r  <= head.occ_r;
+    for (int side = 0; side < 2; side++) begin
+      b0_pick_a[side] <= 16'd1 << {head.v[2], head.slot_a[side], head.pixel[side]};
+      b0_pick_b[side] <= 16'd1 << {head.v[2], head.slot_b[side], 2'(head.pixel[side] + 2'd1)};
     end
+    b0_frac   <= head.frac;
+    b0_colour <= {4{head.c[1], head.c == 2'd1, head.c == 2'd0}};
+    b0_v      <= head.v;
+    b0_occ_l  <= head.occ_l;
+    b0_occ_r  <= head.occ_r;
   end
 
   // Stage B1: the four source components.
@@ -704,8 +808,8 @@ module mvi_lane #(
   always_ff @(posedge lane_clk) begin
     if (b0_valid) begin
       for (int s = 0; s < 2; s++) begin
-        b1_first_px[s]  <= component(slot_data[b0_slot_a[s]], b0_pixel[s], b0_c);
-        b1_second_px[s] <= component(slot_data[b0_slot_b[s]], b0_pixel[s] + 2'd1, b0_c);
+        b1_first_px[s]  <= component(slot_data[4 * s +: 4], b0_pick_a[s], b0_colour[2 * s]);
+        b1_second_px[s] <= component(slot_data[4 * s +: 4], b0_pick_b[s], b0_colour[2 * s + 1]);
       end
       b1_frac  <= b0_frac;
       b1_v     <= b0_v;
@@ -798,11 +902,16 @@ module mvi_lane #(
   end
 
   // OUTPUT CREDITS
+  // The returned credits are added ahead of retire, which comes late.
+  logic [3:0] credit_returned;
+
+  assign credit_returned = credit + (sub_credit ? 4'd3 : 4'd0);
+
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       credit <= 4'(OUT_BUFFER);
     end else begin
-      credit <= credit - 4'(retire) + (sub_credit ? 4'd3 : 4'd0);
+      credit <= retire ? credit_returned - 4'd1 : credit_returned;
     end
   end
 
@@ -810,7 +919,7 @@ module mvi_lane #(
   // ACTIVITY
   // ==========================================================================
   assign busy = active || line_start || ren_frame_go || sub_credit
-             || s1_valid || s2_valid || s3_valid || s4_valid || al_valid
+             || s1_valid || s2_valid || s3_valid || s4_valid || s4_skid_valid || al_valid
              || !queue_empty || b0_valid || b1_valid || b2_valid || b3_valid || sub_valid
              || rd_req != 2'b00 || skid_valid != 2'b00 || slot_pending != 8'd0;
 
@@ -836,7 +945,10 @@ module mvi_lane #(
 
   // No slot is refilled while a queued subpixel still uses its word.
   as_refill_unused : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) (alloc_onehot & queued_slots(queue, queue_read, queue_write)) == 8'd0);
+  as_fill_copy     : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) fill_word == fill);
   as_fill_pending  : assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) (fill & ~slot_pending) == 8'd0);
+  as_size_copies   : assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_run && !ren_frame_go |->
+    bx_last == {ren_w64, 2'b00} - 7'd1 && line_last == {ren_h8, 4'b0000} - 12'd1 && position_limit == {2'b00, ren_w64, 10'd0} - 17'd16);
 
   // Slots whose request is granted in its first cycle at the port.
   function automatic logic [7:0] granted_at_once(input logic [1:0] request, input logic [1:0] first,

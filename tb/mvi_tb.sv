@@ -10,6 +10,7 @@ module mvi_tb;
   localparam int MAX_ROWS    = 1200;    // rows a frame, long frames included
   localparam int QUEUE_DEPTH = 16;
   localparam int SNAPSHOT_WAIT = 600;   // core cycles for a register write to show in the status snapshot
+  localparam real RESET_LEAD = 0.010;   // resets in traffic assert this long before a clock edge
 
   // CLOCKS AND RESETS
   real core_period = 1.0;
@@ -36,6 +37,20 @@ module mvi_tb;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  // Reset pins are written here and not in the runner's tasks, because the
+  // simulator wakes no logic on a variable that a class method writes, so a
+  // port gated by the reset pin would move only at the next clock edge.
+  logic core_reset_level = 1'b0;
+  logic cfg_reset_level = 1'b0;
+  event core_reset_drive;
+  event cfg_reset_drive;
+
+  always @(core_reset_drive)
+    core_rst_n = core_reset_level;
+
+  always @(cfg_reset_drive)
+    cfg_rst_n = cfg_reset_level;
 
   always @(posedge cfg_clk)
     cfg_cycle <= cfg_cycle + 1;
@@ -496,6 +511,7 @@ module mvi_tb;
   bit sink_hold = 0;
   bit sink_measure = 0;
   real rate_limit = 0.0;
+  int tail_limit = 0;                   // cycles from an estimation frame's last beat to FRAME_COUNT
   real rate_min = 1.0e9;
   real frame_rate_min = 1.0e9;
   bit sink_waiting = 0;
@@ -759,15 +775,19 @@ module mvi_tb;
 
     // RESETS
     task power_on();
-      core_rst_n = 1'b0;
-      cfg_rst_n = 1'b0;
+      core_reset_level = 1'b0;
+      -> core_reset_drive;
+      cfg_reset_level = 1'b0;
+      -> cfg_reset_drive;
       sink_hold = 1;
       repeat (8) @(posedge cfg_clk);
       #(cfg_period * 0.3);
-      cfg_rst_n = 1'b1;
+      cfg_reset_level = 1'b1;
+      -> cfg_reset_drive;
       @(posedge core_clk);
       #(core_period * 0.5);
-      core_rst_n = 1'b1;
+      core_reset_level = 1'b1;
+      -> core_reset_drive;
       wait_core(20);
       monitors_on = 1;
       sink_on = 1;
@@ -779,13 +799,15 @@ module mvi_tb;
       @(posedge core_clk);
       #(core_period * 0.3);
       count_checked = 0;
-      core_rst_n = 1'b0;
+      core_reset_level = 1'b0;
+      -> core_reset_drive;
       wait_core(30);
     endtask
 
-    // Asserts the core reset in the middle of a cycle in which est_l hands over
-    // a beat while a register read waits for its reg_ack.
-    task core_reset_in_traffic(int hold_cycles, bit abort_sources);
+    // Asserts the core reset RESET_LEAD before the edge at which est_l or ren_l
+    // hands over a beat, while a register read waits for its reg_ack, and with
+    // panel set also while a panel beat is on offer.
+    task core_reset_in_traffic(int hold_cycles, bit abort_sources, bit panel = 0);
       logic [31:0] data;
       bit done;
       done = 0;
@@ -800,10 +822,14 @@ module mvi_tb;
       count_checked = 0;
       do begin
         @(negedge core_clk);
-      end while (!(src_valid[EST_L] && est_l_tready) && !(src_valid[REN_L] && ren_l_tready));
-      core_rst_n = 1'b0;
-      $display("core reset asserted at cycle %0d, est_l beat %0d, ren_l beat %0d, register read under way %0d",
-               cycle, src_valid[EST_L] && est_l_tready, src_valid[REN_L] && ren_l_tready, reg_req && !done);
+      end while (!(src_valid[EST_L] && est_l_tready) && !(src_valid[REN_L] && ren_l_tready)
+                 || panel && pnl_tvalid !== 1'b1);
+      #(core_period / 2.0 - RESET_LEAD);
+      core_reset_level = 1'b0;
+      -> core_reset_drive;
+      $display("core reset asserted at %.3f ns, %.0f ps before the edge that ends cycle %0d, est_l beat %0d, ren_l beat %0d, panel beat on offer %0d, register read under way %0d",
+               $realtime, RESET_LEAD * 1000.0, cycle, src_valid[EST_L] && est_l_tready,
+               src_valid[REN_L] && ren_l_tready, pnl_tvalid, reg_req && !done);
       @(posedge core_clk);
       if (abort_sources)
         for (int s = 0; s < 4; s++) begin
@@ -824,7 +850,8 @@ module mvi_tb;
     task core_reset_release();
       @(posedge core_clk);
       #(core_period * 0.5);
-      core_rst_n = 1'b1;
+      core_reset_level = 1'b1;
+      -> core_reset_drive;
       for (int s = 0; s < 4; s++)
         src_hold[s] = 0;
       $display("core reset released at cycle %0d", cycle);
@@ -921,6 +948,22 @@ module mvi_tb;
       end
     endtask
 
+    // The last coarse row cannot start before a frame's last beat, and the
+    // specification puts a coarse row of both directions at full width at
+    // about 31,000 cycles, so the rest of a full-width frame must fit in that
+    // time. The time seen here also holds the snapshot's age and the polling
+    // interval.
+    task check_tail(int k);
+      longint last;
+      longint tail;
+      last = src_done_at[EST_L][k];
+      if (src_done_at[EST_R][k] > last)
+        last = src_done_at[EST_R][k];
+      tail = cycle - last;
+      expect_true(src_done_at[EST_L][k] > 0 && src_done_at[EST_R][k] > 0 && tail <= tail_limit,
+                  $sformatf("estimation frame %0d complete %0d cycles after its last beat, limit %0d", k, tail, tail_limit));
+    endtask
+
     // After a frame completes, the latest pair is the one that it wrote.
     task record_pair(int k);
       logic [31:0] state;
@@ -944,6 +987,8 @@ module mvi_tb;
           write_register(R_FRAME_SIZE, size_word(k + 1));
         end
         wait_estimation(first_done + k + 1, 3000000);
+        if (tail_limit > 0)
+          check_tail(k);
         record_pair(k);
         if (k < ren_frames)
           queue_pair(REN_L, k);
@@ -982,6 +1027,7 @@ module mvi_tb;
       watchdog_cycles = 1500000;
       $display("line 0 of a render frame counts from the cycle in which both render streams completed source row 0");
       sink_measure = 1;
+      tail_limit = 31000;
       load_case("workload_zero");
       configure_case();
       wait_core(1000);
@@ -1039,6 +1085,7 @@ module mvi_tb;
 
     task run_coarse();
       watchdog_cycles = 1200000;
+      tail_limit = 31000;
       load_case("coarse_rows");
       configure_case();
       wait_core(1000);
@@ -1063,7 +1110,7 @@ module mvi_tb;
       while (sink_line < 2)
         wait_core(100);
 
-      core_reset_in_traffic(30, 1);
+      core_reset_in_traffic(30, 1, 1);
       queue_pair(EST_L, 0);
       queue_pair(EST_L, 1);
       core_reset_release();
@@ -1088,6 +1135,7 @@ module mvi_tb;
       end
       wait_renders(1, 600000);
       check_renders(1);
+      wait_core(SNAPSHOT_WAIT);
       check_register(R_FIELD_STATE, 32'h00000013, "FIELD_STATE after two frames");
       check_status("at the end");
     endtask
@@ -1122,7 +1170,74 @@ module mvi_tb;
       check_register(R_FIELD_STATE, FIELD_STATE_RESET, "FIELD_STATE after core reset in mid-frame");
       run_case(2, 1);
       check_renders(1);
+      wait_core(SNAPSHOT_WAIT);
       check_register(R_FIELD_STATE, 32'h00000013, "FIELD_STATE after two frames");
+      check_status("at the end");
+    endtask
+
+    // est_l has taken the tuser beat of frame n and est_r has not when the core
+    // reset asserts. After release est_l offers the rest of frame n and then
+    // frame n + 1, and est_r frame n from its start. est_r waits PAIR_WAIT x 16
+    // cycles at tuser, discards frame n and sets the estimation pair timeout,
+    // so that the first frame estimated is the pair n + 1 (case frame 0).
+    task run_pair_restart();
+      logic [31:0] data;
+      longint start;
+      watchdog_cycles = 100000;
+      load_case("pair_restart");
+      configure_case();
+      write_register(R_PAIR_WAIT, 32'd8);                // 128 cycles, a quarter of a frame
+      wait_core(SNAPSHOT_WAIT);
+      src_hold[EST_R] = 1;
+      queue_frame(EST_L, -1, 9);
+      queue_frame(EST_R, -1, 9);
+      queue_frame(EST_L, 0, frame_texture[0]);
+      queue_frame(EST_R, 0, frame_texture[0]);
+      while (src_beat[EST_L] < 2)
+        wait_core(1);
+      wait_core(4);
+      expect_true(src_beat[EST_L] == 2 && src_beat[EST_R] == 0,
+                  "est_l holds the tuser beat of frame n and est_r has sent nothing");
+      @(negedge core_clk);
+      #(core_period / 2.0 - RESET_LEAD);
+      count_checked = 0;
+      core_reset_level = 1'b0;
+      -> core_reset_drive;
+      $display("core reset asserted at cycle %0d with est_l at the tuser of frame n", cycle);
+      wait_core(30);
+      core_reset_release();
+      clear_stamps();
+      status_expected = 32'h00010000;
+      start = cycle;
+      do begin
+        wait_core(200);
+        read_register(R_FRAME_COUNT, data);
+      end while (data[15:0] == 0 && cycle - start < 8000);
+      if (data[15:0] == 0) begin
+        fail($sformatf("no estimation frame within %0d cycles of the core reset release, est_l took frame n + 1 by cycle %0d and est_r by cycle %0d",
+                       cycle - start, src_done_at[EST_L][0], src_done_at[EST_R][0]));
+        check_status("with no frame estimated");
+        finish_run();
+      end
+      est_done = data[15:0];
+      record_pair(0);
+      check_register(R_FRAME_COUNT, 32'h00000001, "FRAME_COUNT after the first frame since core reset");
+      for (int bx = 0; bx < blocks_x(0); bx++)
+        check_entry(0, bx, 0);
+      check_status("after est_r discarded frame n");
+      clear_status();
+
+      // the next pair and a render frame of the restarted pair
+      queue_pair(EST_L, 1);
+      queue_pair(REN_L, 0);
+      wait_estimation(2, 20000);
+      record_pair(1);
+      for (int bx = 0; bx < blocks_x(1); bx++)
+        check_entry(1, bx, 0);
+      wait_renders(1, 20000);
+      check_renders(1);
+      wait_core(SNAPSHOT_WAIT);
+      check_register(R_FRAME_COUNT, 32'h00010002, "FRAME_COUNT at the end");
       check_status("at the end");
     endtask
 
@@ -1136,7 +1251,7 @@ module mvi_tb;
       watchdog_cycles = 900000;
       load_case("resize");
       configure_case();
-      write_register(R_DEBUG_ADDR, 32'h0001_0164);        // pair 1, block (100, 1)
+      write_register(R_DEBUG_ADDR, 32'h0001_0114);        // pair 1, block (20, 1)
       wait_core(1000);
       fields_checked = 0;
       queue_pair(EST_L, 0);
@@ -1154,22 +1269,36 @@ module mvi_tb;
         write_register(R_PAIR_WAIT, PAIR_WAIT_RESET);
       $display("%0d register writes before the configuration reset", register_writes);
 
-      // reset with a read under way and stream beats moving
+      // Reset with a read under way and stream beats moving, RESET_LEAD before
+      // a cfg_clk edge. The odd run asserts it in the cycle in which reg_ack
+      // is high, so that the read ends normally, and the even run while the
+      // read waits for its reg_ack.
       register_abandoned = 0;
+      data = 32'h0;
       fork
         read_register(R_ID, data);
       join_none
       while (!reg_req)
         @(posedge cfg_clk);
-      @(negedge cfg_clk);
-      cfg_rst_n = 1'b0;
-      $display("configuration reset asserted at cycle %0d with a register read under way", cycle);
+      do begin
+        @(negedge cfg_clk);
+      end while (odd && reg_ack !== 1'b1);
+      #(cfg_period / 2.0 - RESET_LEAD);
+      cfg_reset_level = 1'b0;
+      -> cfg_reset_drive;
+      $display("configuration reset asserted at %.3f ns, %.0f ps before a configuration clock edge, reg_ack %b, register read under way",
+               $realtime, RESET_LEAD * 1000.0, reg_ack);
       repeat (6) @(posedge cfg_clk);
-      expect_true(register_abandoned, "register read cut by the configuration reset got no reg_ack");
+      if (odd)
+        expect_true(!register_abandoned && data === ID_VALUE,
+                    "register read acknowledged in the cycle in which the configuration reset asserts reads ID");
+      else
+        expect_true(register_abandoned, "register read cut by the configuration reset got no reg_ack");
       expect_true(src_valid[EST_L] || src_valid[REN_L], "streams busy during configuration reset");
       @(posedge cfg_clk);
       #(cfg_period * 0.5);
-      cfg_rst_n = 1'b1;
+      cfg_reset_level = 1'b1;
+      -> cfg_reset_drive;
       write_register(R_FRAME_SIZE, size_word(2));
       check_register(R_FRAME_SIZE, size_word(2), "FRAME_SIZE written in the first cycle after configuration reset");
       check_register(R_CTRL, CTRL_RESET, "CTRL after configuration reset");
@@ -1187,7 +1316,7 @@ module mvi_tb;
       wait_core(SNAPSHOT_WAIT);
       read_register(R_DEBUG_DATA, data);
       expected = field_expected[2 * MAX_BLOCKS];
-      stale = field_expected[1 * MAX_BLOCKS + 1 * blocks_x(1) + 100];
+      stale = field_expected[1 * MAX_BLOCKS + 1 * blocks_x(1) + 20];
       if (expected == stale)
         $display("note: the stale debug entry equals the expected one, so this check is weak");
       expect_true(data === expected && est_pair[2] == 0,
@@ -1241,6 +1370,13 @@ module mvi_tb;
       check_register(R_FRAME_SIZE, 32'h002000C0, "FRAME_SIZE low bits dropped");
       write_register(R_STATUS, 32'hFFFFFFFF);
       check_register(R_STATUS, 32'h0, "STATUS after writing ones");
+
+      // each register kept while the others were written
+      check_register(R_CTRL, 32'h00000070, "CTRL after the other writes");
+      check_register(R_EST_PARAM, 32'h000FFF3F, "EST_PARAM after the other writes");
+      check_register(R_PAIR_WAIT, 32'h0000FFFF, "PAIR_WAIT after the other writes");
+      check_register(R_DEBUG_ADDR, 32'h00017F7F, "DEBUG_ADDR after the other writes");
+      check_register(R_FRAME_SIZE, 32'h002000C0, "FRAME_SIZE after the other writes");
       write_register(R_PAIR_WAIT, 32'h20);               // 512 cycles
       write_register(R_DEBUG_ADDR, 32'h0);
 
@@ -1291,6 +1427,7 @@ module mvi_tb;
       check_fields(2);
       wait_renders(2, 600000);
       check_renders(2);
+      wait_core(SNAPSHOT_WAIT);
       check_register(R_FRAME_COUNT, 32'h00020003, "FRAME_COUNT at the end");
       check_status("at the end");
     endtask
@@ -1369,6 +1506,7 @@ module mvi_tb;
       "core_reset_mid": runner.run_core_reset_mid();
       "cfg_reset_odd": runner.run_cfg_reset(1);
       "cfg_reset_even": runner.run_cfg_reset(0);
+      "pair_restart": runner.run_pair_restart();
       "registers": runner.run_registers();
       "malformed": runner.run_malformed();
       "backpressure": runner.run_backpressure();
