@@ -174,6 +174,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(MVI_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# The functional constraints hold scan_en low, which would leave the shift
+# paths into the scan inputs without hold repair. The flow times them too;
+# sign-off holds scan_en in each mode.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # TIMING REPAIR
