@@ -303,6 +303,14 @@ x (um)           column                    contents
 467.2 to 478     east strip                panel output registers
 ================ ========================= ======================================================
 
+The first layouts changed two rows of this table. At 52% utilization of the
+synthesized netlist the core is about 534 um wide, not 478, and the channels
+that hold logic take the extra width. The stream inputs no longer sit in the
+west strip: held there, 1,166 to 2,955 of their nets had to cross the left
+quarter column against 2,375 tracks, and routing did not converge, so they
+are placed east of that column with the pyramids. Their pins stay on the west
+edge, each stream in its own quarter of it.
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 

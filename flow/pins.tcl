@@ -11,7 +11,7 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # order of its consumer: est_r and est_l toward the pyramids in the middle,
 # ren_l and ren_r toward the render relays in the north. Left to itself the
 # pin placer spread a stream over nearly the whole edge, and the stream
-# input's flags then had to cross the full height of the strip.
+# input's flags then had to cross the full height of the die.
 set band [expr {$die_height / 4}]
 set band_start 0
 foreach stream {est_r est_l ren_l ren_r} {

@@ -4,7 +4,8 @@ Runs
 One line a run that decided something. Slack is at SS with scan flip-flops,
 clock gates, 5% OCV and 30 ps setup uncertainty, from the flow's own timer at
 the stage reached (placement: ideal clocks, wire estimates, no repair). Area is
-standard-cell area from synthesis, macros aside. Each run has its record beside
+standard-cell area, macros aside: from synthesis for trial-1 and from the
+layout for the routed runs. Each run has its record beside
 this file.
 
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
@@ -15,4 +16,7 @@ place-2     aff4dab    placement     -276.1    -52.5      n/a    n/a      n/a   
 place-3     6f3b829    placement     -114.7    -6.5       n/a    n/a      n/a   n/a          placement_timing.rst
 place-4     4de939b    placement     -152.6    -2.5       n/a    n/a      n/a   n/a          placement_timing.rst
 place-5     d3d910f    placement     -1.0      -0.001     n/a    n/a      n/a   n/a          stream_input_limits.rst
+route-6     trial      GDS           -172      -80        >= 0   492      46    18,122 um2   first_full_pass.rst
+route-7     badb09c    GDS, sign-off -262.5    -439       +2.1   152      0     18,483 um2   first_full_pass.rst
+route-8     a90a539    GDS           -227.2    -8.5       +1.3   281      0     18,431 um2   first_full_pass.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
