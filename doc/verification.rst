@@ -164,6 +164,14 @@ as two words (``strad`` stuck at 1)      frame must be complete within 31,000 cy
                                          last beat, the coarse row time of the
                                          specification. The frames take about 20,000
                                          cycles, and 31,800 to 33,100 with the mutant.
+Quarter banks L: the partial-sum read    No output changes. The pyramid asks for a partial
+valid stuck at 1 (``ps_read``)           sum only in its read state, moves to its load
+                                         state on the grant, and the read valid follows the
+                                         grant by one register, so it is high in every
+                                         cycle of the load state, which lasts one cycle.
+                                         The pyramid reads the valid only there. This rests
+                                         on reading the RTL and on the pyramid's assertion
+                                         that the valid comes only in the load state.
 Lane 0: the slot flush at a line start   Not caught, listed as a weakness. A slot keeps a
 lost (``s3_first`` stuck at 0)           word of the previous source row only when lane
                                          0's right samples of view 0 end a line in words 0
