@@ -1,7 +1,7 @@
 UNIT_BUILD ?= build/units
 UNIT_VERILATOR ?= verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
 
-UNIT_MODELS = tb/models/fakeram7_64x256.v tests/units/models/ICGx1_ASAP7_75t_R.v
+UNIT_MODELS = tb/models/fakeram7_64x256.v tb/models/ICGx1_ASAP7_75t_R.v
 
 PYRAMID_RTL = rtl/mvi_clock_gate.sv rtl/mvi_sram_64x256.sv rtl/mvi_pyramid.sv rtl/mvi_quarter_banks.sv
 COARSE_RTL = rtl/mvi_clock_gate.sv rtl/mvi_sram_64x256.sv rtl/mvi_coarse.sv

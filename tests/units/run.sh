@@ -7,8 +7,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD:-$root/build/units}
 cd "$root" || exit 1
 
-# Clock gate cell model, wherever the macro models keep it
-icg=$(ls tb/models/ICGx1_ASAP7_75t_R.v tests/units/models/ICGx1_ASAP7_75t_R.v 2>/dev/null | head -n 1)
+# Clock gate cell model
+icg=tb/models/ICGx1_ASAP7_75t_R.v
 
 files_access_bound="rtl/mvi_pkg.sv rtl/mvi_sram_256x128.sv rtl/mvi_row_crossbar.sv
   tb/models/fakeram_256x128.v tests/units/access_bound_tb.sv"
