@@ -11,7 +11,7 @@ The runs named here are the top testbench (tb/mvi_tb.sv), the unit testbenches
 tests/units/access_bound_tb.sv, tests/units/return_collision_tb.sv and
 tests/units/estimator_loop_tb.sv, the four-state reset check in
 tests/reset_x/, the floorplan check, and hold at the fast corner after
-routing. Hold after routing has not been run yet. The workload profiles (zero,
+routing. The workload profiles (zero,
 uniform112, step, ramp) are defined in Beavertail-MVI verification plan,
 section Test pictures.
 
@@ -202,8 +202,13 @@ On the commit that lands these runs, every top testbench run and unit
 testbench named above passes, with the RTL's assertions compiled in
 (tests/bench_assert.sh) and without them (the sign-off command's bench check).
 R9 and R20 are held by the floorplan check after placement. R10 and R11 rest
-on routing, whose first full run is in runs/ once it exists: until then they
-are open.
+on the first pass through routing (runs/first_full_pass.rst). For R10, hold
+at FF after routing is +1.3 ps in run route-8 with 11,931 hold cells, but the
+SRAM clock offsets spread from 3.9 to 84.8 ps at FF instead of about 40 ps, so
+R10 stays open. For R11, the eighth banks' wires did not show in the
+congestion of the routed runs; the overflow came from the stream inputs'
+nets across the left quarter column, which moved the stream inputs out of the
+west strip.
 
 Second review
 -------------
