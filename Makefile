@@ -5,7 +5,7 @@ TESTS = build/tests
 
 include flow/flow.mk
 
-.PHONY: test signoff check-model check-bench check-bench-assert check-units check-reset-x cases
+.PHONY: test signoff check-model check-bench check-bench-assert check-units check-reset-x check-scan cases
 
 # FUNCTION
 check-model:
@@ -26,6 +26,13 @@ check-units:
 check-reset-x:
 	BUILD_DIR=$(CURDIR)/$(TESTS) tests/reset_x/run.sh
 
+# SCAN
+# The placed netlist shifts a pattern through every chain, which sign-off
+# does not trace.
+check-scan: $(BUILD)/placed.checked
+	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(BUILD)/placed.odb \
+	  LAYOUT_NETLIST=$(CURDIR)/$(BUILD)/placed.v SCAN_BUILD=$(CURDIR)/$(TESTS)/scan_shift tests/scan_shift/run.sh
+
 cases:
 	$(PYTHON) -m model.gen_cases
 
@@ -42,4 +49,5 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-units || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
 	exit $$status
