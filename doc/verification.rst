@@ -114,6 +114,12 @@ Other checks
   unknown after reset. A second run that samples before reset must fail.
 - The mutation and coverage checks of the sign-off command, on the top
   testbench.
+- tests/scan_shift/ (``make check-scan``, also part of ``make signoff``): the
+  placed netlist, built from the kit's Liberty functions, shifts a
+  pseudo-random pattern through all 17 chains at 100 MHz with scan_en high.
+  Every scan_out must repeat its scan_in after exactly the chain's length in
+  the layout database, with the chain's polarity, before and after one
+  capture. The captured values themselves are not compared.
 - The flow's checks after placement (constraints in both modes, floorplan and
   scan targets), each run once against a damaged layout and constraints file
   (``make test-checks``).
