@@ -1,5 +1,3 @@
-"""Writes plain SystemVerilog models of the standard cells that a netlist uses,
-from the functions and flip-flop groups of their Liberty views."""
 import argparse
 import gzip
 import re
@@ -130,7 +128,8 @@ def main():
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
-        used = {match.group(1) for match in INSTANCE.finditer(handle.read())}
+        netlist = handle.read()
+    used = {match.group(1) for match in INSTANCE.finditer(netlist)}
     used -= {"module", "input", "output", "wire", "assign"}
 
     found = {}
@@ -141,7 +140,7 @@ def main():
             if name in used and name not in args.skip and name not in found:
                 found[name] = text[match.start():group_end(text, match.start())]
 
-    netlist_modules = set(re.findall(r"^\s*module\s+(\w+)", open(args.netlist).read(), re.M))
+    netlist_modules = set(re.findall(r"^\s*module\s+(\w+)", netlist, re.M))
     missing = sorted(used - set(found) - set(args.skip) - netlist_modules)
     if missing:
         sys.exit(f"no Liberty view for: {' '.join(missing)}")
