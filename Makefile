@@ -5,7 +5,7 @@ TESTS = build/tests
 
 include flow/flow.mk
 
-.PHONY: test signoff check-model check-bench check-bench-assert check-units check-reset-x check-scan cases
+.PHONY: test signoff check-model check-bench check-bench-assert check-units check-reset-x check-scan test-check-scan cases
 
 # FUNCTION
 check-model:
@@ -32,6 +32,19 @@ check-reset-x:
 check-scan: $(BUILD)/placed.checked
 	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(BUILD)/placed.odb \
 	  LAYOUT_NETLIST=$(CURDIR)/$(BUILD)/placed.v SCAN_BUILD=$(CURDIR)/$(TESTS)/scan_shift tests/scan_shift/run.sh
+
+# The shift check must fail on a netlist copy in which chain 5 skips its
+# first flip-flop.
+test-check-scan: check-scan
+	mkdir -p $(TESTS)/scan_damaged
+	python3 tests/cases/scan_chain_damage.py $(BUILD)/placed.v $(TESTS)/scan_damaged/placed.v \
+	  --order $(TESTS)/scan_shift/chain_order.txt --chain 5
+	! PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(BUILD)/placed.odb \
+	  LAYOUT_NETLIST=$(CURDIR)/$(TESTS)/scan_damaged/placed.v SCAN_BUILD=$(CURDIR)/$(TESTS)/scan_damaged/run \
+	  tests/scan_shift/run.sh > $(TESTS)/scan_damaged/run.log 2>&1
+	grep "^MISMATCH load 0 chain 5 " $(TESTS)/scan_damaged/run.log
+	grep -q "Scan shift FAIL: 1 of 17 chains" $(TESTS)/scan_damaged/run.log
+	! grep -q "^MISMATCH .* chain \([0-46-9]\|1[0-6]\) " $(TESTS)/scan_damaged/run.log
 
 cases:
 	$(PYTHON) -m model.gen_cases

@@ -1,6 +1,3 @@
-"""Writes a copy of a placed netlist in which one chain skips a flip-flop: the
-second flip-flop of the chain takes its scan input from the net that feeds the
-first one."""
 import argparse
 import re
 import sys
@@ -29,6 +26,7 @@ def main():
         if int(chain) == args.chain:
             names[int(position)] = name.strip()
 
+    # The second flip-flop takes the scan input of the first.
     text = open(args.netlist).read()
     first = instance_span(text, names[1])
     net = re.search(r"\.SI\(([^)]*)\)", text[first[0]:first[1]]).group(1)

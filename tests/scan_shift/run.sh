@@ -1,13 +1,4 @@
 #!/bin/bash
-# Shift simulation of the placed netlist through every scan chain.
-#
-# The chains' order, length and polarity come from the layout database; the
-# bench then shifts the placed netlist, built from the kit's Liberty functions,
-# and every scan_out must match its scan_in exactly a chain's length later.
-#
-# To see it fail, run it on a netlist copy with one chain shortened:
-#   tests/scan_shift/damage_chain.py build/mvi/placed.v BAD.v --order ORDER --chain 5
-#   LAYOUT_NETLIST=BAD.v tests/scan_shift/run.sh   (must exit 1 and name chain 5)
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -35,6 +26,8 @@ python3 "$ROOT/tests/scan_shift/liberty_cells.py" "$LAYOUT_NETLIST" "$OUT/cells.
   --skip "${HAND_MODELS[@]}" --inverters "$OUT/inverting_cells.txt"
 
 # CHAINS FROM THE DATABASE
+# The bench expects each chain's length and polarity as stitched in the
+# layout, not as traced in the netlist under test.
 LAYOUT_DB=$LAYOUT_DB INVERTING_CELLS=$OUT/inverting_cells.txt CHAIN_SUMMARY=$OUT/chains.txt CHAIN_ORDER=$OUT/chain_order.txt \
   "$PNR_EXE" -exit -no_init "$ROOT/tests/scan_shift/chains.tcl" > "$OUT/chains.log" 2>&1 \
   || { grep "^FAIL" "$OUT/chains.log" || tail -20 "$OUT/chains.log"; exit 1; }
