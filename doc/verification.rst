@@ -119,7 +119,8 @@ Other checks
   pseudo-random pattern through all 17 chains at 100 MHz with scan_en high.
   Every scan_out must repeat its scan_in after exactly the chain's length in
   the layout database, with the chain's polarity, before and after one
-  capture. The captured values themselves are not compared.
+  capture. The captured values themselves are not compared. It fails on a
+  netlist copy in which chain 5 skips a flip-flop (``make test-check-scan``).
 - The flow's checks after placement (constraints in both modes, floorplan and
   scan targets), each run once against a damaged layout and constraints file
   (``make test-checks``).
