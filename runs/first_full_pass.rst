@@ -90,5 +90,8 @@ What followed:
   and its registers run passes on run 7's final netlist (one run, about 1,200
   cycles a second). The other runs were not repeated on a netlist.
 
-Not run: a complete sign-off, ``make signoff`` as one command, the scan shift
-simulation through every chain, and the unit benches on the routed design.
+Not run: a complete sign-off, ``make signoff`` as one command, and the scan
+shift simulation on a routed netlist. The scan shift simulation
+(``make check-scan``) passes on the placed netlist: 17 chains, 22,102
+flip-flops, chains 0 to 15 of 1,365 or 1,366 flip-flops on core_clk and chain
+16 of 249 on cfg_clk.
