@@ -1,6 +1,8 @@
 # The README's test command is `make test`; `make signoff` rebuilds every
 # result from a clean checkout and runs the whole sign-off.
 PYTHON ?= /usr/bin/python3
+# Cores for the whole sign-off run: its deck runs window by window, one core each.
+SIGNOFF_CORES ?= 12
 TESTS = build/tests
 
 include flow/flow.mk
@@ -57,7 +59,7 @@ test: check-model check-bench check-bench-assert check-units check-reset-x check
 # then every check runs, and the target fails if any of them failed.
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -60 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
