@@ -19,8 +19,10 @@ foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram7_2048x39 fakeram_256x128}
 # CELLS
 # Scan swaps each flip-flop for its SDFH or SDFL twin after the floorplan, so
 # flip-flops without a twin are barred, and so are latches, scan flip-flops and
-# clock gates, which come only from the wrappers.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
+# clock gates, which come only from the wrappers. The full adder cell is barred
+# too: its weak outputs gave 60 to 110 ps a stage and 80 to 100 ps of slew in
+# the routed adder trees (run route-8), where synthesis had estimated them met.
+set_dont_use {FAx1_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
 
 # DESIGN
 read_rtl -top mvi {*}$rtl_files
@@ -29,6 +31,12 @@ set_register_policy keep
 set_keep_registers
 set_thread_count $threads
 read_sdc -read_dir /opt/signoff $sdc
+# Synthesis sizes each sum to the time that its own estimate leaves. After
+# routing, the adder trees (estimator cost sums, pyramid luma, lane blending)
+# arrived up to 227 ps later at SS than that estimate (run route-8), so
+# synthesis works to 120 ps more setup uncertainty on core_clk than the
+# constraints give; the layout is timed to the constraints alone.
+set_clock_uncertainty -setup 150 [get_clocks core_clk]
 set_dont_touch [get_cells *u_icg]
 
 # SYNTHESIS
