@@ -2,14 +2,16 @@
 flow_default_goal := $(.DEFAULT_GOAL)
 
 BUILD ?= build/mvi
-THREADS ?= 8
+# Layout runs repeat exactly only at one thread count.
+THREADS ?= 6
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/mvi.sdc
 MACROS = fakeram7_64x256 fakeram7_128x64 fakeram7_2048x39 fakeram_256x128
 
 # Flip-flops without a scan twin, latches, scan flip-flops and clock gates are
-# barred; the platform's own list comes first.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+# barred, and so is the full adder cell (see tools/synth.tcl); the platform's
+# own list comes first.
+DONT_USE = FAx1_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
 STAMPS = $(BUILD)/stamps
 RESULTS = $(BUILD)/orfs/results/asap7/mvi/base
