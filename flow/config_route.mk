@@ -3,6 +3,7 @@
 # to M7, with pin access on M1. M8 and M9 carry the supply mesh only.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(MVI_ROOT)/flow/route_repair.tcl
 
 # FINISH
 # The SRAM views have no layout, so they stand as empty cells in the GDS.
