@@ -193,3 +193,46 @@ foreach box $boxes {
     puts [format "Blockage %.3f %.3f %.3f %.3f" $x0 $core_y0 $x1 $y0]
   }
 }
+
+# PIN EDGES
+# The placer packed cells against the SRAM pin edges at 1.4 times the mean
+# density, and detailed routing then left shorts on M5 and M6 beside the pins
+# of the left quarter column that its rounds did not clear. A soft keep-out
+# 3 um wide, beyond the rows' own 2 um halo, holds global placement off each
+# pin edge; legalization and the buffers that repair adds may still use it.
+set pin_strip 3.0
+set row_halo 2.0
+foreach name $macros {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin_x 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set pin_x [expr {$pin_x + $x}]
+      incr pins
+    }
+  }
+  if {$pins == 0} {
+    continue
+  }
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set halo [expr {round($row_halo * $dbu)}]
+  set width [expr {round($pin_strip * $dbu)}]
+  if {$pin_x / $pins > $middle} {
+    set x0 [expr {[$box xMax] + $halo}]
+    set x1 [expr {$x0 + $width}]
+  } else {
+    set x1 [expr {[$box xMin] - $halo}]
+    set x0 [expr {$x1 - $width}]
+  }
+  set x0 [expr {max($x0, [$core xMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set strip [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $strip setSoft
+}
+puts "Soft keep-outs along the pin edges of [llength $macros] macros"
