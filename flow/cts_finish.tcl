@@ -21,9 +21,12 @@ proc launch_mean {pins} {
 }
 
 # Nets of the tree below a net, through buffers only, so that a branch never
-# crosses a clock gate.
+# crosses a clock gate. The net itself is left out: behind a clock gate it is
+# the gate's own output, and an SRAM branch there loaded the one-finger gate
+# with its wire (run route-8: 20 fF, 319 ps of slew, 143 ps of delay, and
+# 100 ps added to the whole estimator tree).
 proc tree_nets {net} {
-  set found [list $net]
+  set found {}
   set queue [list $net]
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -49,12 +52,14 @@ proc tree_nets {net} {
 # Every SRAM input is launched from a register at the macro's pin edge, and at
 # FF the macro's hold exceeds that register's clock-to-output. Each SRAM clock
 # pin therefore gets a buffer of its own beside the pin, tapped from its own
-# clock's tree where that brings it about 40 ps ahead of its launch registers
-# at FF. A tap is any pin of the tree, so that the new branch is short and
+# clock's tree where that brings it ahead of its launch registers. The offset
+# must lie within 20 to 60 ps at both SS and FF, and after routing it was about
+# 1.6 times as large at SS as at FF (run route-8), so the target at FF is
+# 29 ps, about 46 ps at SS. A tap is any pin of the tree, so that the new branch is short and
 # loads the tree little; of the taps near the wanted arrival the nearest wins.
 # The tree is never followed through a clock gate, so a gated SRAM stays gated
 # and an ungated one ungated.
-set offset_target 40.0
+set offset_target 29.0
 set buffer_delay 12.0
 set microns_per_ps 4.0
 set macro_buffer $::env(MACRO_CLOCK_CELL)
@@ -62,6 +67,134 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tap that best trades distance from the pin against arrival error
+proc pick_tap {taps wanted pin_x pin_y} {
+  upvar dbu dbu microns_per_ps microns_per_ps
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    # A tap that comes too early can be made up with delay buffers, one that
+    # comes too late cannot, so lateness costs eight times as much.
+    if {$arrival > $wanted} {
+      set cost [expr {$distance + $microns_per_ps * ($arrival - $wanted)}]
+    } else {
+      set cost [expr {$distance + $microns_per_ps / 8.0 * ($wanted - $arrival)}]
+    }
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# GATED BRANCHES
+# The tree builder balances a clock gate's branch against the free registers
+# only coarsely: at placement the pyramids' gated registers came about 35 ps
+# after the mean, which set the insertion delay, and the lanes' about 10 ps
+# before it. A branch whose mean lies more than 10 ps after the mean of all
+# core_clk registers at SS moves its gate's clock pin, through a buffer beside
+# the gate, to an earlier tap of the free tree; one more than 10 ps before it
+# gets delay buffers in front of its gate, four at most.
+proc branch_registers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc slow_mean {iterms} {
+  set arrivals {}
+  foreach iterm $iterms {
+    set arrival [clock_arrival [$iterm getName] core_clk slow]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set branch_limit 10.0
+set branch_buffer_delay 20.0
+set free_root [[$block findBTerm core_clk] getNet]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk ne "NULL"} {
+      dict set gates [$inst getName] [branch_registers $gclk]
+    }
+  }
+}
+set all_registers [branch_registers $free_root]
+dict for {gate registers} $gates {
+  lappend all_registers {*}$registers
+}
+set overall [slow_mean $all_registers]
+set free_taps {}
+foreach net [tree_nets $free_root] {
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] placed x y
+    set arrival [clock_arrival [$iterm getName] core_clk slow]
+    if {$placed && $arrival ne ""} {
+      lappend free_taps [list $net $x $y $arrival]
+    }
+  }
+}
+dict for {gate registers} $gates {
+  set inst [$block findInst $gate]
+  set clock_pin [$inst findITerm CLK]
+  set late [expr {[slow_mean $registers] - $overall}]
+  lassign [$clock_pin getAvgXY] found gate_x gate_y
+  if {$late > $branch_limit} {
+    set wanted [expr {[clock_arrival [$clock_pin getName] core_clk slow] - $late - $branch_buffer_delay}]
+    lassign [pick_tap $free_taps $wanted $gate_x $gate_y] net arrival
+    if {$net eq ""} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+      -buffer_name gate_clock -net_name gate_clock]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+  } elseif {$late < -$branch_limit} {
+    set first [get_pins $gate/CLK]
+    for {set added 0} {$added < 4 && $late < -$branch_limit} {incr added} {
+      set cell [insert_buffer -buffer_cell $::env(MACRO_DELAY_CELL) -load_pins $first \
+        -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+        -buffer_name gate_delay -net_name gate_delay]
+      set first [get_pins [get_full_name $cell]/A]
+      estimate_parasitics -placement
+      set late [expr {[slow_mean $registers] - $overall}]
+    }
+  }
+  puts [format "Gated branch %s: %d registers, %.1f ps from the mean at SS" $gate [llength $registers] \
+    [expr {[slow_mean $registers] - $overall}]]
+}
 
 set taps {}
 dict for {name source} $::sram_clock_nets {
@@ -81,20 +214,6 @@ dict for {name source} $::sram_clock_nets {
   dict set taps $source $found
 }
 
-# The tap that best trades distance from the pin against arrival error
-proc pick_tap {taps wanted pin_x pin_y} {
-  upvar dbu dbu microns_per_ps microns_per_ps
-  set best ""
-  foreach tap $taps {
-    lassign $tap net x y arrival
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {$distance + $microns_per_ps * abs($arrival - $wanted)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival]
-    }
-  }
-  return [lrange $best 1 2]
-}
 
 set macros {}
 dict for {name source} $::sram_clock_nets {
@@ -156,6 +275,37 @@ for {set round 0} {$round < 3} {incr round} {
   puts "Macro clock round $round: $moved SRAM clock buffers moved"
 }
 
+# DELAY TO THE TARGET
+# Taps lie one tree level apart, about 25 ps at FF, so an SRAM whose offset
+# still exceeds the target gets buffers in front of its clock buffer, one at a
+# time, until it lies within 6 ps of the target, eight at most.
+set delay_cell $::env(MACRO_DELAY_CELL)
+set delay_cells {}
+dict for {name entry} $macros {
+  lassign $entry source launch buffer net pin_x pin_y
+  for {set added 0} {$added < 8} {incr added} {
+    estimate_parasitics -placement
+    set offset [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
+    if {$offset <= $offset_target + 6.0} {
+      break
+    }
+    set first [get_pins [get_full_name [lindex [dict get $macros $name] 2]]/A]
+    foreach delay $delay_cells {
+      if {[dict get $delay macro] eq $name} {
+        set first [get_pins [dict get $delay name]/A]
+      }
+    }
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins $first \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name macro_delay -net_name macro_delay]
+    lappend delay_cells [dict create macro $name name [get_full_name $cell]]
+  }
+}
+foreach delay $delay_cells {
+  set_dont_touch [get_cells [dict get $delay name]]
+}
+puts "Macro clock delay buffers: [llength $delay_cells]"
+
 # Repair keeps the SRAM clock buffers where they are.
 estimate_parasitics -placement
 dict for {name entry} $macros {
@@ -179,6 +329,13 @@ set_propagated_clock [all_clocks]
 # paths into the scan inputs without hold repair. The flow times them too;
 # sign-off holds scan_en in each mode.
 unset_case_analysis [get_ports scan_en]
+# Its setup paths, though, exist in no mode at this clock: in functional mode
+# scan_en is held low (constraints/func.sdc), and in shift mode sign-off times
+# them against the 10 ns shift clock (constraints/shift.sdc). Left in, they
+# were 5,047 of the repair's setup endpoints at -197 ps (run route-10) and
+# held it back from the functional paths, so the flow drops them for setup
+# only; hold repair still sees every shift path.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # TIMING REPAIR
