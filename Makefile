@@ -3,6 +3,9 @@
 PYTHON ?= /usr/bin/python3
 # Cores for the whole sign-off run: its deck runs window by window, one core each.
 SIGNOFF_CORES ?= 12
+# --record writes the run's figures to runs/signoff.csv, which later runs must
+# match within 2%.
+SIGNOFF_FLAGS ?=
 TESTS = build/tests
 
 include flow/flow.mk
@@ -59,7 +62,7 @@ test: check-model check-bench check-bench-assert check-units check-reset-x check
 # then every check runs, and the target fails if any of them failed.
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -60 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
