@@ -76,9 +76,10 @@ proc pick_tap {taps wanted pin_x pin_y} {
     lassign $tap net x y arrival
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
     # A tap that comes too early can be made up with delay buffers, one that
-    # comes too late cannot, so lateness costs eight times as much.
+    # comes too late cannot, so lateness costs 32 times as much. (With eight
+    # times, run route-11 left five SRAMs 11 to 57 ps late at SS.)
     if {$arrival > $wanted} {
-      set cost [expr {$distance + $microns_per_ps * ($arrival - $wanted)}]
+      set cost [expr {$distance + 4.0 * $microns_per_ps * ($arrival - $wanted)}]
     } else {
       set cost [expr {$distance + $microns_per_ps / 8.0 * ($wanted - $arrival)}]
     }
@@ -248,8 +249,9 @@ dict for {name source} $::sram_clock_nets {
 }
 
 # Wires and loads shift the arrivals from the estimate: each SRAM whose
-# offset misses the target by more than a few picoseconds moves to another
-# tap, by that error, three times at most.
+# offset falls short of the target by more than a few picoseconds moves to an
+# earlier tap, by that error, three times at most. One that comes too early
+# is left to the delay buffers below.
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set moved 0
@@ -257,7 +259,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $entry source launch buffer net pin_x pin_y wanted
     set offset [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
     set error [expr {$offset - $offset_target}]
-    if {abs($error) <= 5.0} {
+    if {$error >= -5.0} {
       continue
     }
     set wanted [expr {$wanted + $error}]
@@ -278,7 +280,7 @@ for {set round 0} {$round < 3} {incr round} {
 # DELAY TO THE TARGET
 # Taps lie one tree level apart, about 25 ps at FF, so an SRAM whose offset
 # still exceeds the target gets buffers in front of its clock buffer, one at a
-# time, until it lies within 6 ps of the target, eight at most.
+# time, until it lies within 4 ps of the target, eight at most.
 set delay_cell $::env(MACRO_DELAY_CELL)
 set delay_cells {}
 dict for {name entry} $macros {
@@ -286,7 +288,7 @@ dict for {name entry} $macros {
   for {set added 0} {$added < 8} {incr added} {
     estimate_parasitics -placement
     set offset [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
-    if {$offset <= $offset_target + 6.0} {
+    if {$offset <= $offset_target + 4.0} {
       break
     }
     set first [get_pins [get_full_name [lindex [dict get $macros $name] 2]]/A]
