@@ -409,7 +409,10 @@ Power grid
 ----------
 
 - M1 and M2 rails, M5 and M6 straps over cells and macros (the macro supply
-  pins are on M4), and an M8 and M9 mesh. Signals stop at M7.
+  pins are on M4), M7 straps every 10.8 um, and an M8 and M9 mesh; each layer
+  joins the next one up. Signals stop at M7. A first grid reached from M5 to
+  M8 through via stacks and left M7 to signals, but the stacks' M6 pads broke
+  the largest M6 width and their V7 cuts the M7 enclosure rule.
 - The M9 straps are the block's supply pins and are fed by the SoC. For IR
   drop we assume a feed point every 40 um along each M9 strap.
 - IR drop is judged at the slow corner (0.63 V), where 3% is 18.9 mV a rail.
@@ -435,8 +438,7 @@ synthesis and the workload's activity exist.
 Status
 ------
 
-Nothing in this plan has been measured yet. The cell count, the final width,
-the loop and access timing, the insertion delay and skew, the hold margin at
-the macros, the power and the IR drop are all planned figures, and the
-workload, unit testbenches and layout runs that will check them do not exist
-yet.
+The figures in this plan are planned ones and stay as they were planned. The
+measured cell count, outline, loop and access timing, insertion delay and
+skew, hold margin at the macros, power and IR drop are in the run records and
+in the project overview's status table, each with the run that made it.
