@@ -127,7 +127,7 @@ First review
        input. The macro figures come from a typical-only model and are
        estimates.
      - Hold at the fast corner after routing, with the hold cell count and the
-       macro clock offset recorded in runs/.
+       macro clock offset recorded in the run records.
    * - R11
      - The eighth banks faced away from the cost trees, sending about 1,040
        wires over 66.5 um of macros on M6.
@@ -202,13 +202,18 @@ On the commit that lands these runs, every top testbench run and unit
 testbench named above passes, with the RTL's assertions compiled in
 (tests/bench_assert.sh) and without them (the sign-off command's bench check).
 R9 and R20 are held by the floorplan check after placement. R10 and R11 rest
-on the first pass through routing (runs/first_full_pass.rst). For R10, hold
-at FF after routing is +1.3 ps in run route-8 with 11,931 hold cells, but the
-SRAM clock offsets spread from 3.9 to 84.8 ps at FF instead of about 40 ps, so
-R10 stays open. For R11, the eighth banks' wires did not show in the
-congestion of the routed runs; the overflow came from the stream inputs'
-nets across the left quarter column, which moved the stream inputs out of the
-west strip.
+on the routed runs (run records "First pass through routing and sign-off"
+and "Closure and the full sign-off"). For R10, hold at FF after routing is
++8.7 ps by the sign-off command in run route-13, with 5,678 hold cells, and
+23 of the 24 SRAM clock pins lie 20 to 60 ps ahead of their launch registers
+at SS and FF (15.1 to 58.9 ps at SS, 14.3 to 37.2 ps at FF). The cost bank
+of u_estimator_lr, behind its clock gate, lies 15.1 ps (SS) and 14.3 ps (FF)
+ahead, under the 20 ps floor, because no tap of its gated tree comes earlier;
+its hold is met at every corner, but the offset stays a listed miss, so R10
+is met for hold and open for that one offset. For R11, the eighth banks' wires
+did not show in the congestion of the routed runs; the overflow came from the
+stream inputs' nets across the left quarter column, which moved the stream
+inputs out of the west strip.
 
 Second review
 -------------

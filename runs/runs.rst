@@ -3,7 +3,12 @@ Runs
 
 One line a run that decided something. Slack is at SS with scan flip-flops,
 clock gates, 5% OCV and 30 ps setup uncertainty, from the flow's own timer at
-the stage reached (placement: ideal clocks, wire estimates, no repair). Area is
+the stage reached (placement: ideal clocks, wire estimates, no repair); for
+route-9 and route-13 it is the sign-off command's, and for route-10 and
+route-11 an own extracted timing run of the final database. Hold is at FF.
+DRC counts the sign-off deck's markers in the rules that it judges.
+runs/signoff.csv holds the figures of route-13's sign-off run, written by the
+sign-off command's --record. Area is
 standard-cell area, macros aside: from synthesis for trial-1 and from the
 layout for the routed runs. Each run has its record beside
 this file.
@@ -19,4 +24,8 @@ place-5     d3d910f    placement     -1.0      -0.001     n/a    n/a      n/a   
 route-6     trial      GDS           -172      -80        >= 0   492      46    18,122 um2   first_full_pass.rst
 route-7     badb09c    GDS, sign-off -262.5    -439       +2.1   152      0     18,483 um2   first_full_pass.rst
 route-8     a90a539    GDS           -227.2    -8.5       +1.3   281      0     18,431 um2   first_full_pass.rst
+route-9     25a1185    GDS, sign-off -216.9    -7.355     -5.1   356      918   17,992 um2   closure.rst
+route-10    trial      GDS           -129.3    -2.2       +5.2   435      n/a   n/a          closure.rst
+route-11    ffca878    GDS           +93.7     0          +0.9   63       n/a   n/a          closure.rst
+route-13    b0aa56b    GDS, sign-off +31.4     0          +8.7   53       0     17,836 um2   closure.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
