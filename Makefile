@@ -67,5 +67,6 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-units || status=1; \
+	$(MAKE) --no-print-directory check-reset-x || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	exit $$status

@@ -182,7 +182,9 @@ The rest of ``make signoff`` on the same clone:
   on core_clk, chain 16 of 249 on cfg_clk), no mismatch.
 
 The whole ``make signoff`` took 51 minutes and exited 1, on the clock
-report's one miss alone.
+report's one miss alone. The four-state reset check (``make check-reset-x``)
+joined the target after this run; it runs in CI on every commit, on the same
+frozen RTL.
 
 The layout picture of route-13 (``make layout-image``, supplies hidden):
 
