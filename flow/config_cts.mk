@@ -10,6 +10,7 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} $(MVI_CTS_OPTIONS)
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
 export MACRO_CLOCK_CELL = BUFx4f_ASAP7_75t_SL
 export MACRO_DELAY_CELL = BUFx2_ASAP7_75t_SL
+export MACRO_FAST_CELL = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold after routing came out up to 10 ps below the repair's estimate
 # (run route-9: -5.1 ps at FF on input ports), so repair aims

@@ -6,5 +6,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(MVI_ROOT)/flow/route_repair.tcl
 
 # FINISH
+export PRE_FINAL_REPORT_TCL = $(MVI_ROOT)/flow/final_report_rc.tcl
 # The SRAM views have no layout, so they stand as empty cells in the GDS.
 export GDS_ALLOW_EMPTY = fakeram.*

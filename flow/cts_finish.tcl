@@ -280,15 +280,28 @@ for {set round 0} {$round < 3} {incr round} {
 # DELAY TO THE TARGET
 # Taps lie one tree level apart, about 25 ps at FF, so an SRAM whose offset
 # still exceeds the target gets buffers in front of its clock buffer, one at a
-# time, until it lies within 4 ps of the target, eight at most.
+# time, eight at most: until it lies within 4 ps of the target at FF and
+# under 50 ps at SS, but never to under 22 ps at FF by the last buffer's step.
+# A delay buffer adds about twice as much at SS as at FF, more than the tree
+# does, so the SS offset is watched too.
 set delay_cell $::env(MACRO_DELAY_CELL)
 set delay_cells {}
 dict for {name entry} $macros {
   lassign $entry source launch buffer net pin_x pin_y
+  set step 10.0
+  set last ""
   for {set added 0} {$added < 8} {incr added} {
     estimate_parasitics -placement
     set offset [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
-    if {$offset <= $offset_target + 4.0} {
+    set slow_offset [expr {[slow_mean $launch] - [clock_arrival $name/clk core_clk slow]}]
+    if {$last ne ""} {
+      set step [expr {$last - $offset}]
+    }
+    set last $offset
+    if {$offset <= $offset_target + 4.0 && $slow_offset <= 50.0} {
+      break
+    }
+    if {$offset - $step < 22.0} {
       break
     }
     set first [get_pins [get_full_name [lindex [dict get $macros $name] 2]]/A]
@@ -308,11 +321,61 @@ foreach delay $delay_cells {
 }
 puts "Macro clock delay buffers: [llength $delay_cells]"
 
+# LATE SRAMS
+# An SRAM still more than 5 ps short of the target has no earlier tap within
+# reach; its clock buffer then goes, and the pin hangs on the tap itself, if
+# that brings it nearer the target, or else the buffer becomes a stronger one
+# if that does. (Run route-13 left the cost bank of u_estimator_lr, behind its
+# clock gate, at 14.3 ps at FF, and run route-15, without the stronger buffer,
+# that of u_estimator_rl at 19.9 ps. A 3 ps bound upsized three SRAMs that
+# were within the window, and one of them came to 72.5 ps at SS in run
+# route-17.)
+dict for {name entry} $macros {
+  lassign $entry source launch buffer net
+  estimate_parasitics -placement
+  set offset [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
+  if {$offset >= $offset_target - 5.0} {
+    continue
+  }
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  set input_net [[$buffer_inst findITerm A] getNet]
+  set clock_pin [[$block findInst $name] findITerm clk]
+  set output_net [$clock_pin getNet]
+  if {[llength [$output_net getITerms]] != 2} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $input_net
+  estimate_parasitics -placement
+  set direct [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
+  if {$direct > $offset} {
+    odb::dbInst_destroy $buffer_inst
+    odb::dbNet_destroy $output_net
+    dict set macros $name [list $source $launch "" $input_net]
+    puts [format "Macro clock: %s without its buffer, offset %.1f ps at FF (was %.1f)" $name $direct $offset]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $output_net
+  # Else a stronger clock buffer, which drives the wire to the pin faster.
+  set weaker [$buffer_inst getMaster]
+  $buffer_inst swapMaster [[ord::get_db] findMaster $::env(MACRO_FAST_CELL)]
+  estimate_parasitics -placement
+  set stronger [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
+  if {$stronger > $offset} {
+    puts [format "Macro clock: %s on a %s, offset %.1f ps at FF (was %.1f)" $name $::env(MACRO_FAST_CELL) $stronger $offset]
+  } else {
+    $buffer_inst swapMaster $weaker
+  }
+}
+
 # Repair keeps the SRAM clock buffers where they are.
 estimate_parasitics -placement
 dict for {name entry} $macros {
   lassign $entry source launch buffer net
-  set_dont_touch $buffer
+  if {$buffer ne ""} {
+    set_dont_touch $buffer
+  }
   set mean [launch_mean $launch]
   puts [format "Macro clock: %s on %s, launch mean %.1f ps, offset %.1f ps at FF over %d registers" \
     $name [$net getName] $mean [expr {$mean - [clock_arrival $name/clk core_clk fast]}] [llength $launch]]

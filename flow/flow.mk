@@ -120,7 +120,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 route: $(BUILD)/routed.odb
 
 # FINAL DATABASE, NETLIST AND GDS
-FINAL_INPUTS = $(BUILD)/routed.odb flow/config.mk flow/config_route.mk
+FINAL_INPUTS = $(BUILD)/routed.odb flow/config.mk flow/config_route.mk flow/final_report_rc.tcl
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(DONT_USE)))
 
 # Extraction refuses a layout with router shorts. The final report then falls
