@@ -53,13 +53,13 @@ proc tree_nets {net} {
 # FF the macro's hold exceeds that register's clock-to-output. Each SRAM clock
 # pin therefore gets a buffer of its own beside the pin, tapped from its own
 # clock's tree where that brings it ahead of its launch registers. The offset
-# must lie within 20 to 60 ps at both SS and FF, and after routing it was about
-# 1.6 times as large at SS as at FF (run route-8), so the target at FF is
-# 29 ps, about 46 ps at SS. A tap is any pin of the tree, so that the new branch is short and
+# must lie within 20 to 60 ps at both SS and FF, and after routing it was 1.6
+# to 2.2 times as large at SS as at FF (runs route-8 and route-19; the more of
+# the SRAM's clock path is wire, the larger), so the target at FF is 27 ps. A tap is any pin of the tree, so that the new branch is short and
 # loads the tree little; of the taps near the wanted arrival the nearest wins.
 # The tree is never followed through a clock gate, so a gated SRAM stays gated
 # and an ungated one ungated.
-set offset_target 29.0
+set offset_target 27.0
 set buffer_delay 12.0
 set microns_per_ps 4.0
 set macro_buffer $::env(MACRO_CLOCK_CELL)
@@ -281,7 +281,7 @@ for {set round 0} {$round < 3} {incr round} {
 # Taps lie one tree level apart, about 25 ps at FF, so an SRAM whose offset
 # still exceeds the target gets buffers in front of its clock buffer, one at a
 # time, eight at most: until it lies within 4 ps of the target at FF and
-# under 50 ps at SS, but never to under 22 ps at FF by the last buffer's step.
+# under 46 ps at SS, but never to under 22 ps at FF by the last buffer's step.
 # A delay buffer adds about twice as much at SS as at FF, more than the tree
 # does, so the SS offset is watched too.
 set delay_cell $::env(MACRO_DELAY_CELL)
@@ -298,7 +298,7 @@ dict for {name entry} $macros {
       set step [expr {$last - $offset}]
     }
     set last $offset
-    if {$offset <= $offset_target + 4.0 && $slow_offset <= 50.0} {
+    if {$offset <= $offset_target + 4.0 && $slow_offset <= 46.0} {
       break
     }
     if {$offset - $step < 22.0} {
@@ -322,19 +322,19 @@ foreach delay $delay_cells {
 puts "Macro clock delay buffers: [llength $delay_cells]"
 
 # LATE SRAMS
-# An SRAM still more than 5 ps short of the target has no earlier tap within
+# An SRAM still under 24 ps at FF has no earlier tap within
 # reach; its clock buffer then goes, and the pin hangs on the tap itself, if
 # that brings it nearer the target, or else the buffer becomes a stronger one
 # if that does. (Run route-13 left the cost bank of u_estimator_lr, behind its
 # clock gate, at 14.3 ps at FF, and run route-15, without the stronger buffer,
-# that of u_estimator_rl at 19.9 ps. A 3 ps bound upsized three SRAMs that
+# that of u_estimator_rl at 19.9 ps. A bound of 26 ps upsized three SRAMs that
 # were within the window, and one of them came to 72.5 ps at SS in run
 # route-17.)
 dict for {name entry} $macros {
   lassign $entry source launch buffer net
   estimate_parasitics -placement
   set offset [expr {[launch_mean $launch] - [clock_arrival $name/clk core_clk fast]}]
-  if {$offset >= $offset_target - 5.0} {
+  if {$offset >= 24.0} {
     continue
   }
   set buffer_inst [$block findInst [get_full_name $buffer]]
