@@ -203,14 +203,12 @@ testbench named above passes, with the RTL's assertions compiled in
 (tests/bench_assert.sh) and without them (the sign-off command's bench check).
 R9 and R20 are held by the floorplan check after placement. R10 and R11 rest
 on the routed runs (run records "First pass through routing and sign-off"
-and "Closure and the full sign-off"). For R10, hold at FF after routing is
-+8.7 ps by the sign-off command in run route-13, with 5,678 hold cells, and
-23 of the 24 SRAM clock pins lie 20 to 60 ps ahead of their launch registers
-at SS and FF (15.1 to 58.9 ps at SS, 14.3 to 37.2 ps at FF). The cost bank
-of u_estimator_lr, behind its clock gate, lies 15.1 ps (SS) and 14.3 ps (FF)
-ahead, under the 20 ps floor, because no tap of its gated tree comes earlier;
-its hold is met at every corner, but the offset stays a listed miss, so R10
-is met for hold and open for that one offset. For R11, the eighth banks' wires
+and "Closure and the full sign-off"). For R10, hold at FF after routing is +6.3 ps by the sign-off command in run
+route-20, with 6,247 hold cells, and all 24 SRAM clock pins lie 20 to 60 ps
+ahead of their launch registers at both corners (24.9 to 58.6 ps at SS,
+20.9 to 34.5 ps at FF), with 78.8 ps of skew at SS counting the SRAM clock
+pins; R10 passes, with thin margins at its lowest offset and in that skew.
+For R11, the eighth banks' wires
 did not show in the congestion of the routed runs; the overflow came from the
 stream inputs' nets across the left quarter column, which moved the stream
 inputs out of the west strip.

@@ -169,13 +169,13 @@ subpixels a cycle          1.60         1.41
 The limit rests on the line time of 3,840 cycles, which is an estimate. Each
 cycle that the slowest line takes beyond it lowers the limit by one cycle. The
 step run of the top testbench delivers rows at this limit and measures the
-smallest line rate (planned). The first line of a frame has no previous line
+smallest line rate. The first line of a frame has no previous line
 in that frame, and we count it from the render frame start.
 
 Power and IR drop
 -----------------
 
-The SoC feeds VDD and VSS on the M9 straps. Our IR analysis (planned) assumes
+The SoC feeds VDD and VSS on the M9 straps. Our IR analysis assumes
 a feed point every 40 um along each strap, and the SoC grid must connect at
 least that densely. The static drop is limited to 3% of the supply at SS (18.9 mV at
 0.63 V) on each rail, from the SoC supply to our cells. The drops of the two
@@ -188,9 +188,12 @@ SoC grid up to our feed points   1%       6.3 mV
 block grid from the feed points  2%       12.6 mV
 ================================ ======== =========
 
-Our planned power is 162 to 192 mW (112 mW of it the macros at their specified
-read power), which is 0.26 to 0.30 A. These are estimates until the workload
-has given the activity.
+Our planned power was 162 to 192 mW (112 mW of it the macros at their
+specified read power), 0.26 to 0.30 A. Measured by the sign-off command on run
+route-20 with the workload's activity at SS: 205.5 mW (174.5 mW in the SRAMs,
+4.1 mW leakage), about 0.33 A, and a static drop of 1.78% (11.2 mV) from the
+feed points above, within the block's 2% share. The SRAM figures rest on the
+macros' typical-only models.
 
 Hand-off views
 --------------
@@ -198,29 +201,32 @@ Hand-off views
 ========== ========================================================= ==========
 view       content                                                   status
 ========== ========================================================= ==========
-GDS        full layout with the macros merged                        planned
+GDS        full layout with the macros merged                        built
 LEF        abstract with pins, M9 supply pins and obstructions       planned
 Liberty    timing model at SS and at FF, one corner a view           planned
-netlist    routed Verilog netlist with scan                          planned
-SPEF       parasitics at SS and at FF                                planned
-SDC        constraints of the func and shift modes                   planned
+netlist    routed Verilog netlist with scan                          built
+SPEF       parasitics at SS and at FF                                see below
+SDC        constraints of the func and shift modes                   built
 ========== ========================================================= ==========
 
-The Makefile will build these views from the routed database, together with the
-macro placement script. The SRAM macros have only a typical timing model, so
-every arc in the Liberty view that passes through a macro is an estimate.
+``make final`` builds the GDS and the routed netlist (build/mvi/final.gds and
+final.v) from committed files, and the SDC files are constraints/func.sdc and
+constraints/shift.sdc. The sign-off run extracts SPEF at SS, TT and FF into
+its own folder, but no make target writes them as hand-off views yet, nor the
+LEF abstract and the Liberty views. The SRAM macros have only a typical timing
+model, so every arc in a Liberty view that passes through a macro will be an
+estimate.
 
-Not yet measured
-----------------
+Measured
+--------
 
-None of the following exists yet:
-
-- Cell count, area and the final outline, which follow from the trial
-  synthesis.
-- Insertion delay, skew and the macro clock offset after clock tree synthesis.
-- Setup and hold at SS and FF with extracted parasitics, and the port budgets.
-- Power from the workload's activity, and the static IR drop at the feed
-  points.
-- The slowest panel line with its row present, and with it the render row
-  limit.
-- The time from an estimation frame's last rows to its completed field.
+The figures planned here were measured on run route-20 (run record "Closure
+and the full sign-off"): outline (core 538.866 x 200.070 um, die
+543.186 x 204.390 um), core_clk insertion 267.8 to 310.7 ps with 42.9 ps of
+skew at SS and 171.0 to 202.1 ps with 31.2 ps at FF, SRAM clock offsets 24.9
+to 58.6 ps at SS and 20.9 to 34.5 ps at FF, setup and hold at SS, TT and FF
+with extracted parasitics (all met), power and static IR drop as above. The
+step run of the top testbench measures the slowest panel line with its row
+present (1.68 subpixels a cycle at 9,120 cycles a row). Not measured yet: the
+time from an estimation frame's last rows to its completed field, and the
+hand-off views marked planned.

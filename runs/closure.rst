@@ -1,17 +1,18 @@
 Closure and the full sign-off
 =============================
 
-Runs route-9 to route-13 took the design from the first pass (run record
-"First pass through routing and sign-off") to timing closure after routing,
-and ran the whole sign-off command on the routed design in both modes (func
-and shift) at SS, TT and FF. Every run here used the RTL frozen at commit
-d3d910f (see RTL freeze below).
+Runs route-9 to route-20 took the design from the first pass (run record
+"First pass through routing and sign-off") to timing closure after routing
+and to a clock tree within every limit of the clock report, and ran the
+whole sign-off command on the routed design in both modes (func and shift)
+at SS, TT and FF. Every run here used the RTL frozen at commit d3d910f (see
+RTL freeze below).
 
 Runs
 ----
 
-Slack is from the sign-off command where a run went through it (route-9 and
-route-13), else from an own extracted timing run of the final database
+Slack is from the sign-off command where a run went through it (route-9,
+route-13 and route-20), else from an own extracted timing run of the final database
 (``extract_parasitics`` with the platform's rules, one corner a session, the
 sign-off constraints of func mode). Insertion and skew are the project's clock
 report (``make check-clock``) on the final database with extracted wires.
@@ -30,10 +31,23 @@ route-11 M7 straps, scan_en setup paths +93.7 ps / 0   +0.9 ps      268 to 305, 
 route-13 SRAM taps: early only, padded  +31.4 ps / 0   +8.7 ps      269 to 301,  15.1 to 58.9      5,678   53
          with delay buffers                                         32 ps
          (sign-off)
+route-15 late SRAM without its clock    +25.9 ps / 0   +8.9 ps      270 to 307,  22.2 to 59.2;     5,999   n/a
+         buffer                                                     37 ps        19.9 at FF
+route-17 or a stronger clock buffer,    +29.9 ps / 0   +11.1 ps     269 to 305,  30.3 to 72.5      6,009   n/a
+         from 26 ps at FF                                           36 ps
+route-19 the same from 24 ps at FF      +67.7 ps / 0   +8.4 ps      267 to 305,  29.7 to 60.3      5,836   73
+                                                                    37 ps
+route-20 offset target 27 ps at FF, SS  +103.6 ps / 0  +6.3 ps      268 to 311,  24.9 to 58.6;     6,247   67
+         held under 46 ps in padding                                43 ps        20.9 to 34.5 at
+         (sign-off)                                                              FF
 ======== ============================== ============== ============ ============ ================= ======= ========
 
 Run route-12 was a release build of route-11's commit that a full disk cut
-short; its sign-off did not finish and is not counted. Run route-13 was built
+short; its sign-off did not finish and is not counted. Run route-14 hung the
+cost bank of u_estimator_lr on its clock gate's output with the clock buffer
+beside the gate; at the tree that put it 2.3 ps ahead at FF, worse than
+before, and the run was stopped there. Runs route-16 and route-18 each changed
+one bound of route-15 and route-17 and came out identical to them. Run route-13 was built
 twice: once in a work folder (own extracted timing: setup +26.1 ps at SS, hold
 +9.6 ps at FF) and once by ``make signoff`` from a clean clone of commit
 b0aa56b with six threads; the two final DEF files are identical byte for
@@ -86,7 +100,19 @@ Each fix came from a report of the run before it.
   route-13, 23 of the 24 SRAMs lie within 20 to 60 ps at both corners; the
   cost bank of u_estimator_lr, behind its clock gate, is 15.1 ps at SS and
   14.3 ps at FF. Tapping the gate's output with the buffer beside the gate
-  made it worse (2.3 ps at FF at the tree, run stopped), so it stays a miss.
+  made it worse (run route-14).
+- Late SRAMs (route-13 to route-20). An SRAM that stays more than a few
+  picoseconds short of the target after the taps has no earlier tap within
+  reach. Its clock buffer now goes if hanging the pin on the tap helps (the
+  cost bank of u_estimator_lr: 16.1 to 22.5 ps at FF at the tree), or else
+  becomes a BUFx12f (that of u_estimator_rl, which route-15 left at 19.9 ps
+  at FF after routing). Applied from 26 ps at FF, this also upsized three
+  SRAMs already within the window, and one of them came to 72.5 ps at SS
+  (route-17): an SRAM clock path that is mostly wire slows less from FF to
+  SS than the register tree, so the SS offset grows up to 2.2 times the FF
+  one. The step now takes only SRAMs under 24 ps at FF, the target is 27 ps
+  at FF, and the delay padding also holds the SS offset under 46 ps at the
+  tree. Route-20 has all 24 SRAMs within the window at both corners.
 
 Sign-off on route-9
 -------------------
@@ -186,20 +212,93 @@ report's one miss alone. The four-state reset check (``make check-reset-x``)
 joined the target after this run; it runs in CI on every commit, on the same
 frozen RTL.
 
-The layout picture of route-13 (``make layout-image``, supplies hidden):
 
-.. image:: images/route13.png
+Sign-off on route-20
+--------------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 6d98b7e: layout from synthesis to GDS in about 15 minutes (its final
+DEF is identical byte for byte to that of the work-folder run route-20), then
+the whole sign-off run with 12 cores in 44 minutes (2,666 s to the last
+check). Verdict SIGNOFF PASS; runs/signoff.csv now holds its figures.
+Excerpt::
+
+    PASS  lock         2 of 2      PASS  slack        36 of 36
+    PASS  size         2 of 2      PASS  corners      11 of 11
+    PASS  bench        16 of 16    PASS  gatesim      24 of 24
+    PASS  design       14 of 14    PASS  power        4 of 4
+    PASS  placement    4 of 4      PASS  macros       19 of 19
+    PASS  structure    7 of 7      PASS  exceptions   3 of 3
+    PASS  coverage     3 of 3      PASS  constrained  19 of 19
+    PASS  grid         7 of 7      PASS  clocks       16 of 16
+    PASS  crossings    7 of 7      PASS  sdc          21 of 21
+    PASS  equiv        6 of 6      PASS  ir           2 of 2
+    PASS  lvs          7 of 7      PASS  mutants      2 of 2
+    PASS  electrical   13 of 13    PASS  drc          3 of 3
+    PASS  parasitics   3 of 3      PASS  routing      6 of 6
+    PASS  goals        1 of 1      PASS  rtl          7 of 7
+            note: the deck ran on 231 of the die's 1155 windows
+            note: 168899 markers lie in 15 rules that stock blocks break
+                  too, and are not judged
+    N/A   levels, faults, frozen, antenna, rebuilt
+    N/A   record       15 figures were written to runs/signoff.csv
+    SIGNOFF PASS mvi: 28 passed
+
+Figures of that run (the sign-off command's):
+
+================================ =============== =============== ===============
+figure                           SS              TT              FF
+================================ =============== =============== ===============
+setup WNS, func                  +103.6 ps       +209.4 ps       +246.8 ps
+hold WNS, func                   +19.4 ps        +15.8 ps        +6.3 ps
+setup WNS, shift                 +621.1 ps       +714.2 ps       +764.0 ps
+hold WNS, shift                  +19.4 ps        +15.8 ps        +6.3 ps
+core_clk latency (mean)          287.3 ps        223.6 ps        190.1 ps
+================================ =============== =============== ===============
+
+TNS is 0 at every corner and mode (no endpoint misses). Clock skew 44.0 ps,
+port skew 25.4 ps, clock slew 34.3 ps. IR drop 1.78% (11.2 mV) at SS with
+the feed points of the integration notes. Power 205.5 mW at SS over the
+workload, 174.5 mW of it in the SRAMs, 4.1 mW leakage. DRC: 0 markers in the
+judged rules; 168,899 markers lie in the rules that stock blocks break and
+that the command does not judge. Router violations 0, wire length 1.19 m.
+Die 543.186 x 204.390 um, core 538.866 x 200.070 um, 115,035 placed cells,
+55.1% utilization. Coverage 99.2% of lines and 98.1% of branches; mutants
+90% and 90% at the default draw.
+
+The rest of ``make signoff`` on the same clone:
+
+- Clock report (``make check-clock``), extracted, one corner a session:
+  core_clk insertion 267.8 to 310.7 ps, skew 42.9 ps at SS; 171.0 to
+  202.1 ps, skew 31.2 ps at FF. SRAM clock offsets 24.9 to 58.6 ps at SS and
+  20.9 to 34.5 ps at FF, every SRAM within 20 to 60 ps; skew with the SRAM
+  clock pins 78.8 ps at SS and 49.9 ps at FF; 6,247 hold cells.
+- Final floorplan and Vt check (``make check-final``): floorplan and scan
+  targets met on the final database; SLVT 5.7% of cells (35% allowed).
+- Unit benches (``make check-units``): access bound (5 cycles for every lane
+  and bank), return collision, estimator loop, stream input, register
+  crossing, render, estimation front and core, field store: all passed.
+- Four-state reset check (``make check-reset-x``): PASS, 2,050 core cycles
+  checked, and its negative control failed as it must.
+- Scan shift simulation (``make check-scan``) of the placed netlist: Scan
+  shift PASS, 17 chains, 22,102 flip-flops, no mismatch.
+
+The whole ``make signoff`` took 59 minutes and exited 0.
+
+The layout picture of route-20 (``make layout-image``, supplies hidden):
+
+.. image:: images/route20.png
    :width: 560
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit d3d910f, the last commit that changed rtl/; runs
-route-9 to route-13 all used it unchanged. None of these runs called for an
+route-9 to route-20 all used it unchanged. None of these runs called for an
 RTL change: the setup misses of route-8 and route-9 (cost-tree sums, pyramid
 luma sums, lane blending) closed through synthesis settings, the clock tree
 and the repair. The outline that 52% starting utilization of the frozen
-netlist gives (96,753 cells after synthesis with the settings of route-13;
+netlist gives (96,753 cells after synthesis with the settings of route-13 and route-20;
 14,603 um2 of cells, 41,067 um2 of macros and 389 um2 of taps at the
 floorplan) is a core of 538.866 x 200.070 um and a die of 543.186 x
 204.390 um. A later RTL change needs a reason from a report, a review or a

@@ -4,10 +4,11 @@ Runs
 One line a run that decided something. Slack is at SS with scan flip-flops,
 clock gates, 5% OCV and 30 ps setup uncertainty, from the flow's own timer at
 the stage reached (placement: ideal clocks, wire estimates, no repair); for
-route-9 and route-13 it is the sign-off command's, and for route-10 and
-route-11 an own extracted timing run of the final database. Hold is at FF.
+route-9, route-13 and route-20 it is the sign-off command's, and for the other
+routed runs from route-10 on an own extracted timing run of the final
+database. Hold is at FF.
 DRC counts the sign-off deck's markers in the rules that it judges.
-runs/signoff.csv holds the figures of route-13's sign-off run, written by the
+runs/signoff.csv holds the figures of route-20's sign-off run, written by the
 sign-off command's --record. Area is
 standard-cell area, macros aside: from synthesis for trial-1 and from the
 layout for the routed runs. Each run has its record beside
@@ -28,4 +29,8 @@ route-9     25a1185    GDS, sign-off -216.9    -7.355     -5.1   356      918   
 route-10    trial      GDS           -129.3    -2.2       +5.2   435      n/a   n/a          closure.rst
 route-11    ffca878    GDS           +93.7     0          +0.9   63       n/a   n/a          closure.rst
 route-13    b0aa56b    GDS, sign-off +31.4     0          +8.7   53       0     17,836 um2   closure.rst
+route-15    trial      GDS           +25.9     0          +8.9   n/a      n/a   n/a          closure.rst
+route-17    trial      GDS           +29.9     0          +11.1  n/a      n/a   n/a          closure.rst
+route-19    b9601f7    GDS           +67.7     0          +8.4   73       n/a   n/a          closure.rst
+route-20    6d98b7e    GDS, sign-off +103.6    0          +6.3   67       0     17,932 um2   closure.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
