@@ -290,6 +290,27 @@ The layout picture of route-20 (``make layout-image``, supplies hidden):
 .. image:: images/route20.png
    :width: 560
 
+Weaknesses and items not run
+----------------------------
+
+- Static IR drop: sign-off reads 1.78% on route-20 with the feed points of
+  the integration notes and the workload's activity (1.75% on route-9 with
+  the earlier grid). The flow's own final-report analysis, with its default
+  sources and activity and the M8 and M9 resistances of the extraction rules,
+  reads 7.4% on VDD and 7.1% on VSS on route-20 (3.4% on VDD on route-8, with
+  the earlier grid). The two analyses were not reconciled; the limit is
+  judged by sign-off's.
+- Thin margins on route-20: the lowest SRAM clock offset at FF is 0.9 ps
+  above its 20 ps floor, the skew counting the SRAM clock pins at SS is
+  1.2 ps under 80 ps, and hold at FF is +6.3 ps. Routing moved single SRAM
+  offsets by up to 10 ps at SS from the estimate at the tree (runs route-15
+  to route-19), so a change anywhere in the layout can move them out again.
+- The record check has compared nothing yet: route-20's run wrote
+  runs/signoff.csv. A later run without --record compares against it.
+- No make target writes the hand-off LEF, Liberty and SPEF views yet.
+- The deck ran on 231 of the die's 1,155 windows, as the sign-off command
+  draws them; the other windows were not checked in this run.
+
 RTL freeze
 ----------
 
