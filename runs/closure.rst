@@ -290,6 +290,14 @@ The layout picture of route-20 (``make layout-image``, supplies hidden):
 .. image:: images/route20.png
    :width: 560
 
+Second sign-off run on route-20
+-------------------------------
+
+``signoff run signoff/mvi.toml -j 12`` again on the same build, without
+--record and into its own folder, so that the record check compares this run's
+figures with runs/signoff.csv: SIGNOFF PASS, 29 checks passed (record 17 of
+17) with the same five not applicable, in 43 minutes.
+
 Weaknesses and items not run
 ----------------------------
 
@@ -305,8 +313,6 @@ Weaknesses and items not run
   1.2 ps under 80 ps, and hold at FF is +6.3 ps. Routing moved single SRAM
   offsets by up to 10 ps at SS from the estimate at the tree (runs route-15
   to route-19), so a change anywhere in the layout can move them out again.
-- The record check has compared nothing yet: route-20's run wrote
-  runs/signoff.csv. A later run without --record compares against it.
 - No make target writes the hand-off LEF, Liberty and SPEF views yet.
 - The deck ran on 231 of the die's 1,155 windows, as the sign-off command
   draws them; the other windows were not checked in this run.
