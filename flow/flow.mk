@@ -255,3 +255,4 @@ picture: $(BUILD)/placed.checked
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
 
 include flow/handoff.mk
+include flow/eco.mk
