@@ -13,6 +13,12 @@ tests/units/interface_tb.sv (``make check-units``) with core_clk at 1.0 GHz and
 cfg_clk at a period of 5.06 ns, so that the phase between the clocks sweeps
 over the run. Where another run gives a figure, we name it.
 
+This note describes release 1.1. Release 1.0 differs in two points, the wait
+at tuser after a lower PAIR_WAIT and the status of a last row without tlast
+(Beavertail-MVI integration notes, section Release 1.1). The unit and
+top-level testbenches of release 1.1 are the patched copies that ``make
+eco-sources`` writes.
+
 Ports
 -----
 
@@ -83,7 +89,11 @@ while its partner is neither at tuser nor discarding a frame, times out. It
 raises tready again, takes and drops the rest of that frame at full rate, and
 sets the pair timeout bit of its pair in STATUS. With PAIR_WAIT at 0 a stream
 times out in its first cycle at tuser unless its partner is at tuser or
-discarding.
+discarding. The limit is the PAIR_WAIT that the core holds in each cycle. A
+stream that has already waited as long as a newly captured, lower limit times
+out at the second core_clk edge after the capture, and its tready rises at that
+edge, 7 to 8 core cycles after the master sees the reg_ack of the write (see
+Configuration in the core).
 
 The timeout brings the views back together when the waiting stream is one
 frame behind its partner, as after a core reset (Beavertail-MVI
@@ -114,9 +124,10 @@ no tlast on a row other than the last        the row ends after W / 2 beats, and
                                              to and including its tlast is dropped as too long.    short frame
                                              Later rows move up by one, and the frame is padded
                                              at the next tuser
-no tlast on the last row of a frame          nothing, if the next beat is the next frame's tuser.  none
-                                             Other beats are dropped as a long row up to a tlast
-                                             and then as a long frame
+no tlast on the last row of a frame          the frame as sent. If the next beat is the next       long row
+                                             frame's tuser, nothing is dropped. Other beats are
+                                             dropped as a long row up to a tlast and then as a
+                                             long frame
 tuser before H rows, also inside a row       the tuser beat and one more are taken, tready stays   short frame
                                              low while the frame is padded, and the tuser beat
                                              starts the next frame
@@ -268,10 +279,9 @@ FRAME_SIZE    at an estimation frame start       the first estimation frame that
 EST_PARAM     at an estimation frame start       the first estimation frame that starts after the
                                                  capture
 PAIR_WAIT     in every cycle of a wait at tuser  waits from the cycle after the capture on. A
-                                                 stream that has already waited longer than the
-                                                 new limit times out only when its 20-bit wait
-                                                 counter wraps, 2^20 + 16 x PAIR_WAIT cycles
-                                                 after its wait began
+                                                 stream that has already waited as long as the
+                                                 new limit or longer times out at the second
+                                                 core_clk edge after the capture
 DEBUG_ADDR    at each debug read                 see Status and debug
 ============= ================================== ===================================================
 
@@ -429,8 +439,8 @@ which a render frame starts                      before that completion
 render frame ends in the cycle in which an       the estimation frame starts one cycle later
 estimation frame could start on its pair
 estimation and render frames start in one cycle  order free, they never use the same pair
-PAIR_WAIT lowered below a wait under way         no timeout until the wait counter wraps, 2^20 +
-                                                 16 x PAIR_WAIT cycles after the wait began
+PAIR_WAIT lowered below a wait under way         the stream times out at the second core_clk edge
+                                                 after the capture
 partner at tuser later than PAIR_WAIT x 16       the waiting stream discards its frame, and the late
 cycles with the same frame                       frame pairs with the waiting stream's next frame
 CTRL.RUN cleared during a frame                  the frame completes, the next one waits at tuser

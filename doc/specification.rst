@@ -59,7 +59,8 @@ consumer, whatever arrives:
 - A row that ends (tlast) before ``W`` pixels is padded to ``W`` with its last
   received pixel. Short row error.
 - Beats past ``W`` pixels of a row are dropped up to and including tlast. Long
-  row error.
+  row error. A last row of ``W`` pixels without tlast is a long row also when
+  the next frame's tuser follows at once.
 - A tuser before ``H`` rows are complete ends the frame early. The missing
   pixels are filled with the last received pixel, then the new frame starts
   with that beat. Short frame error.
@@ -78,7 +79,10 @@ discards that frame (accepts and drops beats up to the next tuser) and sets the
 pair timeout error. The wait does not count while the partner discards a frame
 after its own timeout, because the partner then reaches the next tuser late by
 the time that it waited. PAIR_WAIT x 16 must be shorter than the input time of
-one frame.
+one frame. The wait is held to the PAIR_WAIT that the core holds in each
+cycle, so a lower value shortens a wait under way. A stream that has already
+waited PAIR_WAIT x 16 cycles or more when the core captures a lower value
+times out at the second core_clk edge after the capture.
 
 This makes the two views resume on the same frame after a core reset, when one
 stream had already passed a tuser: the other stream times out at the tuser of
