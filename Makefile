@@ -10,7 +10,8 @@ TESTS = build/tests
 
 include flow/flow.mk
 
-.PHONY: test signoff check-model check-bench check-bench-assert check-units check-reset-x check-scan test-check-scan cases
+.PHONY: test signoff signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
+  test-check-scan cases check-eco-model check-eco-bench check-eco-stream check-eco-scan
 
 # FUNCTION
 check-model:
@@ -54,15 +55,48 @@ test-check-scan: check-scan
 cases:
 	$(PYTHON) -m model.gen_cases
 
+# RELEASE 1.1
+# The model, the bench with its mutants and coverage, and the stream input
+# benches, on the copy of the sources with the ECO patches applied.
+check-eco-model: eco-sources
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+check-eco-bench: eco-sources
+	signoff run signoff/mvi_eco.toml --only lock,design,bench,mutants,coverage -j 6 --out $(TESTS)/signoff_eco_bench
+
+check-eco-stream: eco-sources
+	UNIT_BUILD=$(CURDIR)/$(TESTS)/eco_units $(ECO_SRC)/tests/units/run.sh stream_in
+	UNIT_BUILD=$(CURDIR)/$(TESTS)/eco_units $(ECO_SRC)/tests/units/run.sh interface
+
+# The chains of the ECO layout, shifted as those of the placed 1.0 design.
+check-eco-scan: $(ECO)/final.gds
+	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(ECO)/final.odb \
+	  LAYOUT_NETLIST=$(CURDIR)/$(ECO)/final.v SCAN_BUILD=$(CURDIR)/$(TESTS)/eco_scan_shift tests/scan_shift/run.sh
+
 # EVERYTHING THAT CI RUNS
-test: check-model check-bench check-bench-assert check-units check-reset-x check-place test-checks
+test: check-model check-bench check-bench-assert check-units check-reset-x check-place test-checks \
+  check-eco-model check-eco-bench check-eco-stream
 
 # SIGN-OFF
-# The layout is rebuilt from the committed files where its inputs changed,
-# and the hand-off views from the layout, which sign-off compares with the
-# committed ones. Then every check runs, and the target fails if any of them
-# failed.
-signoff: $(BUILD)/final.gds handoff
+# Release 1.1 is signed off: the 1.0 layout and the ECO on it are rebuilt
+# from the committed files where their inputs changed, and the hand-off views
+# from the ECO layout, which sign-off compares with the committed ones. Then
+# every check runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final.gds $(ECO)/final.gds eco-handoff
+	status=0; \
+	$(MAKE) --no-print-directory check-frozen-database || status=1; \
+	signoff run signoff/mvi_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO)/signoff.log 2>&1 || status=1; \
+	tail -60 $(ECO)/signoff.log; \
+	$(MAKE) --no-print-directory eco-check-handoff || status=1; \
+	$(MAKE) --no-print-directory eco-check-clock || status=1; \
+	$(MAKE) --no-print-directory eco-check-final || status=1; \
+	$(MAKE) --no-print-directory eco-check-units || status=1; \
+	$(MAKE) --no-print-directory eco-check-reset-x || status=1; \
+	$(MAKE) --no-print-directory check-eco-scan || status=1; \
+	exit $$status
+
+# Release 1.0 alone, as it was signed off.
+signoff-frozen: $(BUILD)/final.gds handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -60 $(BUILD)/signoff.log; \

@@ -76,9 +76,7 @@
       "+test=cfg_reset_even",
       "+test=registers",
       "+test=malformed",
-      "+test=backpressure",
-      "+test=open_last_row",
-      "+test=wait_lowered"
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",

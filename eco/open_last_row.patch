@@ -49,15 +49,15 @@
      end
      src_y[s] = 0;
      src_b[s] = 0;
-@@ -1264,6 +1268,31 @@
-       check_status("at the end");
+@@ -1274,6 +1278,31 @@
+       clear_status();
      endtask
  
 +    // est_l sends frame 0 without tlast on its last row, and the tuser of
 +    // frame 1 follows at once. Both fields are estimated from the pixels as
 +    // sent, and STATUS shows one long row on est_l.
 +    task run_open_last_row();
-+      watchdog_cycles = 100000;
++      watchdog_cycles = cycle + 100000;
 +      load_case("pair_restart");
 +      open_row_stream = EST_L;
 +      open_row_frame = 0;
@@ -81,12 +81,17 @@
      // est_l waits at the tuser of a stub while est_r is held back. After
      // 2,000 cycles of the wait PAIR_WAIT falls from 4096 (65,536 cycles) to
      // 8 (128 cycles). est_l must time out at the second core edge after the
-@@ -1575,6 +1604,7 @@
+@@ -1588,7 +1617,11 @@
+         runner.run_wait_lowered();
+       end
        "registers": runner.run_registers();
-       "malformed": runner.run_malformed();
+-      "malformed": runner.run_malformed();
++      "malformed": begin
++        runner.run_malformed();
++        runner.next_case();
++        runner.run_open_last_row();
++      end
        "backpressure": runner.run_backpressure();
-+      "open_last_row": runner.run_open_last_row();
-       "wait_lowered": runner.run_wait_lowered();
        default: fail($sformatf("unknown run '%s'", test));
      endcase
 --- a/model/mvi_model.py

@@ -129,10 +129,20 @@
        read_data = reg_rdata;
        @(negedge cfg_clk);
        master_req = 1'b0;
-@@ -1262,6 +1264,48 @@
+@@ -1262,6 +1264,59 @@
        check_status("at the end");
      endtask
  
++    // A second case in one run starts from a core reset, with STATUS cleared.
++    task next_case();
++      core_reset_idle();
++      core_reset_release();
++      sink_frames_done = 0;
++      sink_next = 0;
++      clear_stamps();
++      clear_status();
++    endtask
++
 +    // est_l waits at the tuser of a stub while est_r is held back. After
 +    // 2,000 cycles of the wait PAIR_WAIT falls from 4096 (65,536 cycles) to
 +    // 8 (128 cycles). est_l must time out at the second core edge after the
@@ -141,9 +151,10 @@
 +    // pairs with est_r.
 +    task run_wait_lowered();
 +      longint opened;
-+      watchdog_cycles = 100000;
++      watchdog_cycles = cycle + 100000;
 +      load_case("pair_restart");
 +      configure_case();
++      write_register(R_PAIR_WAIT, PAIR_WAIT_RESET);
 +      wait_core(SNAPSHOT_WAIT);
 +      src_hold[EST_R] = 1;
 +      queue_frame(EST_L, -1, 9, 1);
@@ -178,11 +189,16 @@
      // Configuration reset in mid-traffic after an odd or even number of writes.
      // The register file returns to its defaults at once, the core keeps running
      // and takes the defaults at the next estimation frame start.
-@@ -1531,6 +1575,7 @@
+@@ -1527,7 +1582,11 @@
+       "core_reset_mid": runner.run_core_reset_mid();
+       "cfg_reset_odd": runner.run_cfg_reset(1);
+       "cfg_reset_even": runner.run_cfg_reset(0);
+-      "pair_restart": runner.run_pair_restart();
++      "pair_restart": begin
++        runner.run_pair_restart();
++        runner.next_case();
++        runner.run_wait_lowered();
++      end
        "registers": runner.run_registers();
        "malformed": runner.run_malformed();
        "backpressure": runner.run_backpressure();
-+      "wait_lowered": runner.run_wait_lowered();
-       default: fail($sformatf("unknown run '%s'", test));
-     endcase
-     finish_run();

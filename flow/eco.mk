@@ -86,10 +86,13 @@ ECO_VIEWS = views/eco/mvi.lef views/eco/mvi_SS.lib views/eco/mvi_FF.lib
 .PHONY: eco-handoff eco-handoff-views eco-check-handoff eco-check-clock eco-check-final eco-check-units \
   eco-check-reset-x check-frozen-database test-check-frozen-database
 
+# -o also hides a newer ECO layout from the view rules, so views older than
+# the layout go first.
 eco-handoff: $(ECO)/final.gds
+	if [ $(ECO)/final.gds -nt $(ECO)/handoff/mvi.gds ]; then rm -rf $(ECO)/handoff; fi
 	$(ECO_MAKE) handoff
 
-eco-handoff-views: $(ECO)/final.gds
+eco-handoff-views: eco-handoff
 	mkdir -p views/eco
 	$(ECO_MAKE) COMMITTED_VIEWS="$(ECO_VIEWS)" handoff-views
 
