@@ -227,19 +227,18 @@ foreach line [split [string trim [exec grep {^eco_endpoint} $::env(ECO_EDITS)]] 
   set owner [string trim [lindex $line 1] "{}"]
   lappend endpoints "[[eco_find_inst $owner] getName]/[lindex $line 2]"
 }
+
+# Pin slacks are the worst over both corners.
 proc eco_report {title} {
-  puts "ECO timing $title"
-  foreach scene {slow fast} {
-    foreach {kind delay} {setup max hold min} {
-      set worst ""
-      foreach pin $::endpoints {
-        set slack [get_property [get_pins $pin] [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
+  foreach {kind property} {setup slack_max hold slack_min} {
+    set worst ""
+    foreach pin $::endpoints {
+      set slack [get_property [get_pins $pin] $property]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
       }
-      puts [format "ECO %s %s worst %s slack at the patched endpoints %.1f" $title $scene $kind $worst]
     }
+    puts [format "ECO %s: worst %s slack at the patched register inputs %.1f ps" $title $kind $worst]
   }
 }
 eco_report "global route"
