@@ -14,3 +14,18 @@ mvi,setup_slack_ns,0.071524
 mvi,synth_cells,96753
 mvi,timed_endpoints,118850
 mvi,wire_length_um,1.24759e+06
+mvi_eco,bench_cycles,519525
+mvi_eco,bench_line_subpixels_per_cycle,3.152
+mvi_eco,cell_area_um2,17763.4
+mvi_eco,core_area_um2,107811
+mvi_eco,die_area_um2,111022
+mvi_eco,excepted_endpoints,66940
+mvi_eco,exceptions,9
+mvi_eco,hold_slack_ns,0.003588
+mvi_eco,max_delays_ns,11
+mvi_eco,period_ns,1
+mvi_eco,power_mw,206.051
+mvi_eco,setup_slack_ns,0.071524
+mvi_eco,synth_cells,96963
+mvi_eco,timed_endpoints,118850
+mvi_eco,wire_length_um,1.25118e+06
