@@ -29,6 +29,19 @@
      add_both(1, width);
      drain("malformed rows");
  
+--- a/tests/units/interface_tb.sv
++++ b/tests/units/interface_tb.sv
+@@ -699,7 +699,9 @@
+       add_pair(EST_L, 6, 0, 1);
+       add_pair(EST_L, 7, 0, 0);
+       wait_estimated(6, 100000);
+-      check_status(32'h0, "after a frame whose last row has no tlast");
++      wait_core(600);
++      check_status(32'h0000_0022, "after a frame whose last row has no tlast, long row on both streams");
++      clear_status();
+     endtask
+ 
+     // RUN is cleared once frame 8 has started. Both streams then wait at the
 --- a/tb/mvi_tb.sv
 +++ b/tb/mvi_tb.sv
 @@ -298,6 +298,8 @@

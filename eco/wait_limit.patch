@@ -111,6 +111,50 @@
      // core reset in mid-frame, with a beat offered in the reset cycle
      pair_wait = 16'd256;
      stall_percent = 10;
+--- a/tests/units/interface_tb.sv
++++ b/tests/units/interface_tb.sv
+@@ -665,10 +665,12 @@
+     endtask
+ 
+     // est_l waits at tuser with PAIR_WAIT at 256 (4,096 cycles), and after
+-    // about 1,000 cycles PAIR_WAIT drops to 8 (128 cycles).
++    // about 1,000 cycles PAIR_WAIT drops to 8 (128 cycles). est_l must time
++    // out at the second core edge after the capture, so that its tready rises
++    // 7 to 8 core cycles after the master sees reg_ack.
+     task pair_wait_lowered();
+       logic [31:0] data;
+-      longint start;
++      longint at;
+       int base;
+       write_reg(R_PAIR_WAIT, 32'h0000_0100);
+       clear_status();
+@@ -676,17 +678,15 @@
+       add_frame(EST_L, 4, 0, 0);
+       wait_core(1000);
+       expect_true(accepted[EST_L] - base == 2, "est_l waits at tuser for est_r");
+-      start = accept_at[EST_L] - 1;
+-      write_reg(R_PAIR_WAIT, 32'h0000_0008);
+-      wait_core(20000);
+-      read_reg(R_STATUS, data);
+-      expect_true(data === 32'h0 && accepted[EST_L] - base == 2,
+-                  "no pair timeout 20,000 cycles after PAIR_WAIT was lowered below the time already waited");
+-      wait_accepted(EST_L, base + 3, 1100000);
+-      $display("MEASURE pair_wait_lowered est_l discards its frame %0d cycles after taking its tuser beat", accept_at[EST_L] - start);
+-      expect_true(accept_at[EST_L] - start > 1048576 && accept_at[EST_L] - start < 1048576 + 128 + 40,
+-                  "the wait ends only when its counter wraps at 2^20 cycles and reaches 128 again");
+-      check_status(32'h0001_0000, "after the late pair timeout");
++      access(1'b1, R_PAIR_WAIT, 32'h0000_0008, data, at);
++      while (!tready[EST_L] && cycle - at < 20000)
++        @(posedge core_clk);
++      $display("MEASURE pair_wait_lowered est_l_tready rises %0d core cycles after reg_ack", cycle - at);
++      expect_true(cycle - at >= 7 && cycle - at <= 8,
++                  "est_l times out at the second core edge after the capture of the lower PAIR_WAIT");
++      wait_accepted(EST_L, base + 3, 10000);
++      wait_core(600);
++      check_status(32'h0001_0000, "after the pair timeout");
+       clear_status();
+       write_reg(R_PAIR_WAIT, 32'h0000_1000);
+       add_pair(EST_L, 5, 0, 0);
 --- a/tb/mvi_tb.sv
 +++ b/tb/mvi_tb.sv
 @@ -704,6 +704,7 @@
