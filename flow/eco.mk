@@ -77,13 +77,23 @@ $(ECO)/final.gds: $(STAMPS)/eco_final.sha
 
 eco: $(ECO)/final.gds
 
+# PICTURES
+# The cells that the ECO added (red) and removed (black) over the layout, and
+# the routed ECO layout as make layout-image draws it.
+eco-picture: $(ECO)/final.gds
+	python3 flow/eco_picture.py --start $(BUILD)/final.def --final $(ECO)/final.def --lef $(ECO_LEFS) \
+	  --out $(ECO)/eco.png
+
+eco-layout-image: $(ECO)/final.gds
+	$(ECO_MAKE) layout-image
+
 # HAND-OFF VIEWS AND CHECKS OF THE ECO LAYOUT
 # The 1.0 rules run on the ECO folder. -o keeps make from rebuilding the ECO
 # layout by the 1.0 flow's rules.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/final.gds
 ECO_VIEWS = views/eco/mvi.lef views/eco/mvi_SS.lib views/eco/mvi_FF.lib
 
-.PHONY: eco-handoff eco-handoff-views eco-check-handoff eco-check-clock eco-check-final eco-check-units \
+.PHONY: eco-picture eco-layout-image eco-handoff eco-handoff-views eco-check-handoff eco-check-clock eco-check-final eco-check-units \
   eco-check-reset-x check-frozen-database test-check-frozen-database
 
 # -o also hides a newer ECO layout from the view rules, so views older than
