@@ -396,6 +396,37 @@ Limits of the views
   estimate.
 - There is no TT model. The SPEF carries no separate minimum and maximum RC.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a functional ECO on its routed database (run
+record "Functional ECO for release 1.1"). Two stream input behaviours
+change, in all four stream inputs alike:
+
+- A PAIR_WAIT written below the length of a wait under way now ends that wait
+  at the second core_clk edge after the core captures the new value, so
+  tready rises 7 to 8 core cycles after the master sees reg_ack. In 1.0 the
+  wait went on until its 20-bit counter wrapped, 2^20 + 16 x PAIR_WAIT cycles
+  after it began.
+- A last row of W pixels without tlast, followed at once by the next frame's
+  tuser, sets the stream's long row bit in STATUS. In 1.0 nothing was
+  reported. The pixels delivered are the same.
+
+Nothing else changes at the ports. The short core reset and the late pair
+partner stay requirements on the SoC (Resets above, and Beavertail-MVI
+interface, section Stream inputs).
+
+For the SoC the ECO touches only the standard cells inside the block: 443
+gates added and 203 removed around the stream inputs, no cell moved or
+resized, 964 nets routed again. The outline, pins, supply straps, clock tree
+and SRAM placement are those of 1.0, and the LEF abstract is the same file.
+The SoC replaces the GDS, the netlist, the SPEF and the Liberty models, which
+``make eco-handoff`` builds into build/eco/handoff; views/eco holds the LEF
+and Liberty models of 1.1. The worst slacks of 1.1 lie within a picosecond
+of 1.0's (setup at SS +71.5 ps in both, hold at FF +3.6 ps against +3.2 ps,
+run eco-1), with the same clock insertion, skew and SRAM clock offsets. Power
+stays at 206 mW and the drop at 1.80% at the 40 um feed pitch.
+
 Measured
 --------
 

@@ -148,6 +148,34 @@ Other checks
   marker file, ``make test-congestion-image``) and the layout tool's drop
   analysis on sign-off's inputs (``make ir-flow``).
 
+Release 1.1
+-----------
+
+The functional ECO of release 1.1 patches tests along with the RTL (eco/,
+applied by ``make eco-sources`` to a copy in build/eco/src). The copy's
+testbench keeps twelve runs and adds to two of them:
+
+- pair_restart continues, after a core reset, with est_l waiting at a stub's
+  tuser while est_r is held. PAIR_WAIT falls from 4,096 to 8 after 2,000
+  cycles, and est_l_tready must rise 7 to 8 core cycles after the master sees
+  reg_ack. est_l then drops the stub, frame 0 pairs, and STATUS shows the
+  estimation pair timeout.
+- malformed continues, after a core reset, with est_l frame 0 sent without
+  tlast on its last row and frame 1's tuser right behind it. Both fields
+  match the model, and STATUS shows est_l's long row alone.
+
+The stream input unit bench adds a limit lowered below the wait (timeout at
+the second edge after the change), a limit lowered but still above it (the
+wait ends at the same edge as one that had the new limit from its start) and
+a full last row without tlast before tuser. The interface unit bench now
+expects the 1.1 behaviour in its PAIR_WAIT and missing-tlast steps, and the
+reference model sets long row for a last row without tlast before tuser,
+with a test of its own. On the 1.0 RTL the patched top-level runs, the
+stream input bench and the interface bench fail (run record "Functional ECO
+for release 1.1"). ``make check-eco-model``, ``make check-eco-bench`` and
+``make check-eco-stream`` run them in CI, and ``make eco-check-units`` runs
+every unit bench of the copy in ``make signoff``.
+
 Mutants that the runs do not catch
 ----------------------------------
 
