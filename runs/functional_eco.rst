@@ -186,7 +186,24 @@ checks, the final floorplan and Vt check (SLVT 5.4%), the four-state reset
 check and the scan shift of the ECO netlist through all 17 chains passed in
 the same command; the unit benches failed in interface_tb, as above.
 
-The release run on a clean clone is in the README.
+The release run, ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 6300a34, rebuilt route-25 byte for byte (checksum OK)
+and the ECO layout with the same DEF as the recorded run, and exited 0 after
+84 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 637 s
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mvi_eco: 31 passed; not applicable: antenna, levels, faults
+   Largest difference at SS: model 2.71 ps above flat, 2.99 ps below
+   Largest difference at FF: model 3.00 ps above flat, 1.19 ps below
+   Clock report: every limit met
+   Floorplan and scan targets met in build/eco/final.odb
+   interface: pass
+   reset_x: PASS
+   Scan shift PASS: 17 chains, 22102 flip-flops
 
 Not done
 --------
