@@ -205,11 +205,19 @@ and the ECO layout with the same DEF as the recorded run, and exited 0 after
    reset_x: PASS
    Scan shift PASS: 17 chains, 22102 flip-flops
 
+CI's command (``.ci/run``, ``make -j 3 test THREADS=6``), now with the
+patched copy's model tests, the function checks of signoff/mvi_eco.toml and
+the stream input and interface benches, passed from a clean clone with an
+empty HOME in 18 minutes 30 seconds on commit f313c74 (9 minutes 46 seconds
+before the ECO checks, on commit ac7ca2f).
+
 Not done
 --------
 
 - The ECO's dead-logic sweep stops at registers and macros. A register
-  whose only reader was an old cone would stay; none was.
+  whose only reader was an old cone would stay. None did: no register output
+  is without a load in the ECO netlist, read with flow/eco_cones.py's parser
+  once by hand.
 - The netlist patch copies whole cones. Logic shared with other registers
   (the wait counter's incrementer, the state decode) now stands twice.
 - The top-level bench measures the timeout after a lowered PAIR_WAIT at one
