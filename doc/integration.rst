@@ -424,7 +424,8 @@ The SoC replaces the GDS, the netlist, the SPEF and the Liberty models, which
 ``make eco-handoff`` builds into build/eco/handoff; views/eco holds the LEF
 and Liberty models of 1.1. The worst slacks of 1.1 lie within a picosecond
 of 1.0's (setup at SS +71.5 ps in both, hold at FF +3.6 ps against +3.2 ps,
-run eco-1), with the same clock insertion, skew and SRAM clock offsets. Power
+run eco-1). Clock insertion and skew are unchanged, and the SRAM clock offsets
+lie within 0.3 ps of 1.0's. Power
 stays at 206 mW and the drop at 1.80% at the 40 um feed pitch.
 
 Measured

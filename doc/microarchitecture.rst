@@ -133,7 +133,10 @@ partner arrives.
 The stream input also drives error_event[3:0], one-cycle events in the STATUS
 order short row, long row, short frame, long frame. A long row event comes for
 every dropped beat and a long frame event for every beat dropped after the
-last row. The top level packs the four streams and the two pair timeouts into
+last row. In release 1.1 a long row event also comes when the next tuser
+follows a last row without tlast, and the partner wait ends once its count
+reaches PAIR_WAIT x 16 or more, so that a lower limit ends a longer wait (the
+ECO patches in eco/). The top level packs the four streams and the two pair timeouts into
 the 18 bits of STATUS.
 
 Pyramid to quarter banks (per view)

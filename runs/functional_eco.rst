@@ -179,9 +179,10 @@ DRC, LVS, router violations             0, clean, 0      0, clean, 0
 
 The worst hold path at FF moved to est_r_tdata[37]
 (+3.6 ps), among the rerouted nets of the stream inputs. The clock report on
-the ECO layout gave the figures of route-25 (insertion 300.1 to 333.4 ps at
-SS, skew 33.3 ps, SRAM offsets 27.5 to 54.6 ps at SS and 25.5 to 33.6 ps at
-FF, 68.6 ps of skew with the SRAM pins, 2,701 hold cells). The hand-off
+the ECO layout gave route-25's insertion and skew (300.1 to 333.4 ps at SS,
+skew 33.3 ps), SRAM offsets of 27.5 to 54.6 ps at SS and 25.5 to 33.6 ps at
+FF (route-25: 27.2 to 54.6 and 25.5 to 33.4), 68.6 ps of skew with the SRAM
+pins and 2,701 hold cells. The hand-off
 checks, the final floorplan and Vt check (SLVT 5.4%), the four-state reset
 check and the scan shift of the ECO netlist through all 17 chains passed in
 the same command; the unit benches failed in interface_tb, as above.
