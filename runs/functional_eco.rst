@@ -224,3 +224,8 @@ Not done
 - The top-level bench measures the timeout after a lowered PAIR_WAIT at one
   phase of cfg_clk only; the 7 to 8 cycles rest on the capture latency of 5
   to 6 cycles that the interface bench measured over swept phases.
+- The ECO stage stops if a frozen cell moves in detailed routing. That stop
+  never fired and was not tried on a bad input; sign-off's frozen check, which
+  judged the placement, is the check of record.
+- The ECO stage's own slack report uses the router's timer on global-route
+  wires only; the routed slack is sign-off's.
