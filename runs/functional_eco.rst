@@ -206,6 +206,11 @@ and the ECO layout with the same DEF as the recorded run, and exited 0 after
    reset_x: PASS
    Scan shift PASS: 17 chains, 22102 flip-flops
 
+In the same clone, ``make signoff-frozen THREADS=6 SIGNOFF_FLAGS=--release``
+signed release 1.0 off again from the unchanged sources: SIGNOFF PASS mvi,
+30 checks (record 17 of 17, rebuilt 3 of 3), every project check passed, exit
+0 after 67 minutes.
+
 CI's command (``.ci/run``, ``make -j 3 test THREADS=6``), now with the
 patched copy's model tests, the function checks of signoff/mvi_eco.toml and
 the stream input and interface benches, passed from a clean clone with an
