@@ -97,6 +97,9 @@ module field_store_tb;
   logic        traffic;
   int          percent;
   int          answers [3];
+  logic        direct [3];              // one request from the sequence below, traffic off
+  logic        direct_bank;
+  logic [10:0] direct_addr;
 
   function automatic logic [38:0] reader_view(input int r, input logic [38:0] word);
     case (r)
@@ -116,6 +119,10 @@ module field_store_tb;
         pending.push_back(reader_view(r, shadow[2 * int'(r == 0 ? ren_pair : latest_pair) + int'(rd_bank[r])]
                                              [rd_addr[r]]));
         rd_req[r] <= 1'b0;
+      end else if (direct[r]) begin
+        rd_req[r] <= 1'b1;
+        rd_bank[r] <= direct_bank;
+        rd_addr[r] <= direct_addr;
       end else if (!traffic) begin
         rd_req[r] <= 1'b0;
       end else if (!rd_req[r] && $urandom_range(99) < percent) begin
@@ -214,6 +221,9 @@ module field_store_tb;
     fw_addr = '0;
     fw_data = '0;
     traffic = 1'b0;
+    direct = '{1'b0, 1'b0, 1'b0};
+    direct_bank = 1'b0;
+    direct_addr = '0;
     percent = 30;
     errors = 0;
     checks = 0;
@@ -294,6 +304,30 @@ module field_store_tb;
                  g_reader[0].pending.size() + g_reader[1].pending.size() + g_reader[2].pending.size(), 0);
     expect_equal("debug entry under contention", debug_entry, shadow[3][60 + 8][37:19]);
     $display("answers: vector fetch %0d, LR %0d, RL %0d", answers[0], answers[1], answers[2]);
+
+    // A debug read that meets an LR read of its pair in the request cycle
+    // waits for the next free cycle of the pair, and is not dropped until the
+    // next 64-cycle slot: DEBUG_DATA then shows the new entry within 12 cycles.
+    begin
+      logic [38:0] entry;
+      entry = {1'b0, 19'($urandom), ~debug_entry};
+      shadow[2][5 * 60 + 20] = entry;
+      u_dut.g_bank[2].u_field.u_macro.mem[5 * 60 + 20] = entry;
+      cfg_debug_addr = {1'b1, 1'b0, 6'd5, 1'b0, 1'b0, 6'd20, 1'b0};    // pair 1, row 5, bank 0, word 20, low half
+      do
+        @(negedge clk);
+      while (!(u_dut.debug_timer == 6'd63 && !u_dut.debug_req));
+      direct_bank = 1'b1;
+      direct_addr = 11'd100;
+      direct[1] = 1'b1;
+      @(negedge clk);
+      direct[1] = 1'b0;
+      expect_equal("debug and LR requests of the latest pair meet", {u_dut.debug_req, rd_req[1], latest_pair},
+                   3'b111);
+      wait_cycles(12);
+      expect_equal("debug entry after meeting an LR read", debug_entry, entry[18:0]);
+      expect_equal("LR read answered", g_reader[1].pending.size(), 0);
+    end
 
     // A core reset clears both valid bits
     rst = 1'b1;

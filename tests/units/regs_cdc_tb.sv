@@ -139,6 +139,33 @@ module regs_cdc_tb;
   );
 
   int failures = 0;
+
+  // STATUS HANDSHAKE
+  // The configuration side takes each snapshot that the core side offers
+  // once: after snap_valid, a second one needs a new snapshot (the core's
+  // status_start), or a reset of the configuration side in between, which
+  // may take the snapshot that it cut off again.
+  bit status_taken = 1'b0;
+  int status_snapshots = 0;
+  int status_repeats = 0;
+
+  always @(posedge core_clk) begin
+    if (u_config_sync.status_start) status_taken = 1'b0;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (u_config_sync.cfg_side_rst) begin
+      status_taken = 1'b0;
+    end else if (snap_valid) begin
+      if (status_taken) begin
+        if (status_repeats == 0) $display("FAIL snapshot taken twice at %t", $time);
+        status_repeats++;
+      end
+      status_taken = 1'b1;
+      status_snapshots++;
+    end
+  end
+
   bit delivered;
   bit watch_delivery = 1'b0;
   int delivered_count = 0;
@@ -550,6 +577,13 @@ module regs_cdc_tb;
     wait_core(80);
     check_defaults_in_core("both resets");
     read_check(8'h20, 32'h0000_0000, "STATUS after both resets");
+
+    $display("status snapshots taken: %0d, taken twice: %0d", status_snapshots, status_repeats);
+    check("status snapshots taken twice", 32'(status_repeats), 32'd0);
+    if (status_snapshots < 100) begin
+      $display("FAIL status handshake: only %0d snapshots taken", status_snapshots);
+      failures++;
+    end
 
     if (failures == 0) begin
       $display("PASS regs_cdc_tb");

@@ -443,6 +443,31 @@ module render_tb #(
   // ==========================================================================
   int errors;
   int beat_in_line;
+
+  // ==========================================================================
+  // LANE CLOCK GATES
+  // ==========================================================================
+  // With scan_en low, a lane's gated clock may rise only when its enable
+  // (busy or reset) was high through the low phase before the edge. The
+  // enable is registered on the rising edge, so its value at the falling edge
+  // is the one that the gate latches.
+  int gate_leaks [LANES];
+  longint gate_closed_cycles [LANES];
+  for (genvar k = 0; k < LANES; k++) begin : g_gate_check
+    logic enable_low_phase = 1'b1;
+    always @(negedge clk) begin
+      enable_low_phase <= g_lane[k].u_lane.busy | g_lane[k].u_lane.rst;
+      if (!scan_en && !(g_lane[k].u_lane.busy | g_lane[k].u_lane.rst))
+        gate_closed_cycles[k] <= gate_closed_cycles[k] + 1;
+    end
+    always @(posedge g_lane[k].u_lane.lane_clk) begin
+      if (!scan_en && !enable_low_phase) begin
+        if (gate_leaks[k] == 0)
+          $display("lane %0d: gated clock rose with its enable and scan_en low at %0t", k, $time);
+        gate_leaks[k] <= gate_leaks[k] + 1;
+      end
+    end
+  end
   int line_out;
   int frames_done;
   longint cycle;
@@ -729,6 +754,22 @@ module render_tb #(
     $display("events: %0d combined reads, %0d double returns, %0d requests granted at once", combined_reads, double_returns, prompt_grants);
     if (use_case != 0) begin
       $display("%0d line CRCs compared with %s", crc_checked, case_dir);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (gate_leaks[k] != 0) begin
+        $display("lane %0d: %0d gated clock edges without enable", k, gate_leaks[k]);
+        errors++;
+      end
+    end
+    if (scan_en == 1'b0) begin
+      $display("gate check: cycles with the lane gate closed %0d, %0d, %0d, %0d", gate_closed_cycles[0],
+               gate_closed_cycles[1], gate_closed_cycles[2], gate_closed_cycles[3]);
+      for (int k = 0; k < LANES; k++) begin
+        if (gate_closed_cycles[k] == 0) begin
+          $display("lane %0d: the gate check had no cycle with the gate closed", k);
+          errors++;
+        end
+      end
     end
     if (errors == 0) begin
       $display("PASS render_tb");
