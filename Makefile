@@ -11,7 +11,8 @@ TESTS = build/tests
 include flow/flow.mk
 
 .PHONY: test signoff signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
-  test-check-scan cases check-eco-model check-eco-bench check-eco-stream check-eco-scan
+  test-check-scan cases check-eco-model check-eco-bench check-eco-stream check-eco-scan check-eco-mutants \
+  test-check-mutant-kills
 
 # FUNCTION
 check-model:
@@ -68,6 +69,20 @@ check-eco-stream: eco-sources
 	UNIT_BUILD=$(CURDIR)/$(TESTS)/eco_units $(ECO_SRC)/tests/units/run.sh stream_in
 	UNIT_BUILD=$(CURDIR)/$(TESTS)/eco_units $(ECO_SRC)/tests/units/run.sh interface
 
+# The mutants that the top bench leaves alive, written by hand into copies of
+# the patched sources, each with the unit bench that must fail on it.
+check-eco-mutants: eco-sources
+	$(PYTHON) tests/mutants/kills.py tests/cases/mutant_kills.txt $(ECO_SRC) $(TESTS)/eco_mutant_kills
+
+# The kill check must fail on a table with an edit that no bench can see and
+# an edit whose text is not in its file.
+test-check-mutant-kills:
+	mkdir -p $(TESTS)
+	! $(PYTHON) tests/mutants/kills.py tests/cases/mutant_kills_bad.txt . $(TESTS)/mutant_kills_bad \
+	  > $(TESTS)/mutant_kills_bad.log 2>&1
+	grep -q "^survived  equal_edit: bench pyramid passed" $(TESTS)/mutant_kills_bad.log
+	grep -q "^error     missing_text: text found 0 times" $(TESTS)/mutant_kills_bad.log
+
 # The chains of the ECO layout, shifted as those of the placed 1.0 design.
 check-eco-scan: $(ECO)/final.gds
 	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(ECO)/final.odb \
@@ -75,7 +90,7 @@ check-eco-scan: $(ECO)/final.gds
 
 # EVERYTHING THAT CI RUNS
 test: check-model check-bench check-bench-assert check-units check-reset-x check-place test-checks \
-  check-eco-model check-eco-bench check-eco-stream
+  check-eco-model check-eco-bench check-eco-stream check-eco-mutants test-check-mutant-kills
 
 # SIGN-OFF
 # Release 1.1 is signed off: the 1.0 layout and the ECO on it are rebuilt

@@ -1,8 +1,10 @@
 #!/bin/sh
 # Build the render path bench and run its cases; exit 1 unless every case passes.
+# With RENDER_ONLY=NAME, only the first build and its case NAME are run.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/units/render}
+only=${RENDER_ONLY:-}
 mkdir -p "$out"
 
 # The second build swaps the crossbar for a bank model that refuses grants at random.
@@ -10,18 +12,26 @@ sources="$root/rtl/mvi_pkg.sv $root/rtl/mvi_row_crossbar.sv $root/rtl/mvi_row_wr
   $root/rtl/mvi_vector_fetch.sv $root/rtl/mvi_lane.sv $root/rtl/mvi_panel_out.sv \
   $root/rtl/mvi_sram_256x128.sv $root/rtl/mvi_clock_gate.sv \
   $root/tb/models/fakeram_256x128.v $root/tb/models/ICGx1_ASAP7_75t_R.v $root/tests/units/render_tb.sv"
-for variant in 0 1; do
+variants="0 1"
+[ -n "$only" ] && variants=0
+for variant in $variants; do
   verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
     --top-module render_tb -GCONTENDED=$variant -Mdir "$out/obj$variant" -o render_tb \
     $sources > "$out/build$variant.log" 2>&1 || { echo "FAIL build, see $out/build$variant.log"; exit 1; }
 done
 
 failed=0
+ran=0
 run() {
   name=$1
   shift
   binary=$1
   shift
+  if [ -n "$only" ]; then
+    [ "$name" = "$only" ] || return 0
+    [ "$binary" = obj0 ] || { echo "FAIL $name needs the second build"; failed=1; return 0; }
+  fi
+  ran=$((ran + 1))
   "$out/$binary/render_tb" "$@" > "$out/$name.log" 2>&1
   if grep -q "^PASS render_tb" "$out/$name.log"; then
     echo "pass $name $(grep '^FIGURE' "$out/$name.log" | cut -d' ' -f2-3)"
@@ -59,4 +69,8 @@ run contended_heavy  obj1 +w64=4 +h8=3 +profile=4 +slant=6 +stall_banks=70 +stal
 # Rows delivered at the render row limit of the integration notes
 run step_row_limit obj0 +case="$root/tests/cases/step" +row_period=9120
 
+if [ -n "$only" ] && [ $ran -ne 1 ]; then
+  echo "FAIL no case $only"
+  failed=1
+fi
 exit $failed
