@@ -98,17 +98,20 @@ tests/units/estimator_loop_tb.sv       at most 7 cycles from a block's last cand
 tests/units/return_collision_tb.sv     two words returning to one lane from two banks, and random
                                        contention: every granted read fills its own slot
 tests/units/stream_in_tb.sv            malformed input rules, pair start and partner timeout, resets
-tests/units/regs_cdc_tb.sv             register file and both crossings, each reset alone
+tests/units/regs_cdc_tb.sv             register file and both crossings, each reset alone; each
+                                       status snapshot taken once by the configuration side
 tests/units/render_tb.sv               render path against the rendering formulas and the model's
-                                       line CRCs, with a bank model that refuses grants at random
+                                       line CRCs, with a bank model that refuses grants at random;
+                                       no lane clock edge with the gate's enable and scan_en low
 tests/units/pyramid_tb.sv, coarse_tb,  pyramid, quarter banks and coarse search against their
 front_tb                               formulas and the model
 tests/units/estimator_tb.sv, estcore,  estimators, consistency check and field store against the
-field_store_tb                         model, with stolen bank cycles
+field_store_tb                         model, with stolen bank cycles; a debug read that meets an
+                                       LR read is made in the next free cycle
 tests/units/interface_tb.sv            the top's ports through both resets, panel back-pressure,
                                        snapshot and DEBUG_DATA ages, STATUS clear against errors in
                                        flight, PAIR_WAIT changes, a late partner, malformed rows (28
-                                       checks, with the figures that doc/interface.rst states)
+                                       checks, with the figures that the interface document states)
 tests/units/frame_meet_tb.sv           frame sequencer events that fall into one cycle (10 checks)
 ====================================== ===============================================================
 
@@ -185,51 +188,94 @@ that the specification fixes, for the reason given. "By hand" means that the
 change was written into a copy of the RTL and all twelve runs were repeated
 on it.
 
+The sign-off mutation check judges the top bench alone, built without the
+RTL's assertions. With the release 1.1 sources it leaves five survivors, 27
+of 30 and 18 of 20 caught (``make check-eco-bench``): numbers 4, 8, 18, 92 and
+101 of its draw, marked so in the table below. Four of them are caught by a unit
+bench. ``make check-eco-mutants`` (in ``make test``) writes each of the four
+into its own copy of the patched sources (tests/cases/mutant_kills.txt gives
+the edit, the bench and the failure line) and requires that bench to fail with
+that line. It fails itself on a table with an edit that no bench sees and an
+edit whose text is not in its file (``make test-check-mutant-kills``). The
+fifth, in the pyramid, changes no port of the pyramid or of the block, for the
+reason in its row, and no test can catch it.
+
 ======================================== ==================================================
 survivor                                 test or reason
 ======================================== ==================================================
-Field store: a debug-window read         Not caught. The debug read is dropped and made
-granted in the same cycle as a           again at the next 64-cycle slot, so DEBUG_DATA
-previous-frame read of the same pair     follows DEBUG_ADDR 64 cycles later. That stays
-(``lr_hit[1]`` ignored in                within the snapshot age of 600 cycles that the
-``debug_hit``)                           interface allows, and the meeting is rare (once
-                                         in the 1,430 debug reads of one run).
+Field store: a debug-window read         Caught by the field store unit bench
+granted in the same cycle as a           (tests/units/field_store_tb.sv). A debug read
+previous-frame read of the same pair     whose request meets an LR read of the latest
+(``lr_hit[1]`` ignored in                pair must show the new entry in debug_entry
+``debug_hit``; sign-off draw 4)          within 12 cycles, and fails with the mutant; the
+                                         entry read after 2,000 cycles at 90% contention
+                                         fails too. The top bench does not see it: the
+                                         dropped read is made again at the next 64-cycle
+                                         slot, within the snapshot age of 600 cycles that
+                                         the interface allows, and the meeting is rare
+                                         (once in the 1,430 debug reads of one run).
 Register file: the DEBUG_ADDR pair bit   Registers run: every writable register is read
 cleared by a write to another register   back after all the others have been written.
-Lane 0: clock gate test enable stuck     No output changes. Every lane register either
-at 1, so the gate is always open         loads under a condition that also opens the gate
-                                         (``busy``), or holds data that is used only under
-                                         a valid flag loaded in the same cycle.
+Lane 0: clock gate test enable stuck     No functional port sees it: every lane register
+at 1, so the gate is always open         either loads under a condition that also opens
+(sign-off draw 18)                       the gate (``busy``), or holds data that is used
+                                         only under a valid flag loaded in the same cycle.
+                                         The check that sees it is the gate check of the
+                                         render unit bench (tests/units/render_tb.sv):
+                                         with scan_en low, a lane's gated clock may rise
+                                         only if the lane's enable was high in the low
+                                         phase before the edge, in every case, with at
+                                         least one closed cycle per lane. With the
+                                         mutant, lane 0's clock rose in each of its 176
+                                         closed cycles of the narrow case.
 est_l input: an early tuser inside a     Malformed run: est_l frame 0 now also ends early
 frame not seen (``frame_first`` stuck    (30 rows and 40 beats), which the fields, the
 at 1 in the RUN state)                   panel lines and STATUS 0xA56D show. Seen to fail
                                          by hand.
-Pyramid L: the tail word base loaded on  No output changes. The base is used only by the
-every pixel that does not end a word     extra word after a row whose last pixel ends a
-(``emit`` inverted for ``abase``)        word, and the pixel before it, in the same quarter
-                                         row, loads the same base. All runs pass by hand.
-Configuration crossing: status_ack       No output changes at the specified clocks. The
-falls one cycle after it rises instead   configuration side then takes the held snapshot
-of when the request falls                again every other cycle while it still sees the
-                                         request. The core, at five times its clock, loads
-                                         the next snapshot within one configuration cycle
-                                         of an acknowledge, so every snapshot is taken
-                                         before it is replaced and the repeats carry the
-                                         same values. All runs pass by hand. This rests on
-                                         reasoning and the runs, not on a proof.
+Pyramid L: the tail word base loaded on  Not caught; no port can see it. ``abase`` is
+every pixel that does not end a word     read only by the tail word, the extra word after
+(``emit`` inverted for ``abase``;        a quarter row whose last pixel ends a word (at
+sign-off draw 92)                        position 31). Position 31 always follows position
+                                         30 in the same quarter row (a row starts at 0,
+                                         and a word after the first starts at 4), so the
+                                         mutant loads the base of that row one pixel
+                                         earlier; and no pixel of the quarter-row stage is
+                                         taken while the tail word is pending (``ok4``
+                                         needs ``!tail``), so nothing loads it in between.
+                                         Both versions therefore hold the same base when
+                                         it is read. This rests on reading the RTL, not on
+                                         a proof. The top bench runs (sign-off mutation
+                                         check) and, by hand, the pyramid and front-end
+                                         unit benches pass with it.
+Configuration crossing: status_ack       Caught by the register file and crossing unit
+falls one cycle after it rises instead   bench (tests/units/regs_cdc_tb.sv): the
+of when the request falls                configuration side must take each snapshot that
+(sign-off draw 101)                      the core side offers once (snap_valid once per
+                                         status request), unless a configuration reset
+                                         cuts the handshake; with the mutant, 59 of 2,122
+                                         snapshots were taken twice. No block output
+                                         changes at the specified clocks: the core, at
+                                         five times the configuration clock, loads the
+                                         next snapshot within one configuration cycle of
+                                         an acknowledge, so the repeats carry the same
+                                         values. All top bench runs pass with it.
 Coarse estimator: every candidate read   Workload and coarse runs: a full-width estimation
 as two words (``strad`` stuck at 1)      frame must be complete within 31,000 cycles of its
                                          last beat, the coarse row time of the
                                          specification. The frames take about 20,000
                                          cycles, and 31,800 to 33,100 with the mutant.
-Quarter banks L: the partial-sum read    No output changes. The pyramid asks for a partial
-valid stuck at 1 (``ps_read``)           sum only in its read state, moves to its load
-                                         state on the grant, and the read valid follows the
-                                         grant by one register, so it is high in every
-                                         cycle of the load state, which lasts one cycle.
-                                         The pyramid reads the valid only there. This rests
-                                         on reading the RTL and on the pyramid's assertion
-                                         that the valid comes only in the load state.
+Quarter banks L: the partial-sum read    Caught by the pyramid unit bench
+valid stuck at 1 (``ps_read``; sign-off  (tests/units/pyramid_tb.sv, built with the RTL's
+draw 8)                                  assertions): the pyramid's assertion that the
+                                         valid comes only in its load state fails. No
+                                         block output changes: the pyramid asks for a
+                                         partial sum only in its read state, moves to its
+                                         load state on the grant, and the read valid
+                                         follows the grant by one register, so it is high
+                                         in every cycle of the load state, which lasts
+                                         one cycle, and the pyramid reads it only there.
+                                         The sign-off mutation check builds the RTL
+                                         without assertions.
 Lane 0: the slot flush at a line start   Not caught, listed as a weakness. A slot keeps a
 lost (``s3_first`` stuck at 0)           word of the previous source row only when lane
                                          0's right samples of view 0 end a line in words 0
