@@ -95,11 +95,16 @@ test: check-model check-bench check-bench-assert check-units check-reset-x check
 # SIGN-OFF
 # Release 1.1 is signed off: the 1.0 layout and the ECO on it are rebuilt
 # from the committed files where their inputs changed, and the hand-off views
-# from the ECO layout, which sign-off compares with the committed ones. Then
-# every check runs, and the target fails if any of them failed.
-signoff: $(BUILD)/final.gds $(ECO)/final.gds eco-handoff
+# of both, which sign-off compares with the committed ones. Both sign-off
+# configurations run, one after the other: signoff/mvi.toml on the 1.0
+# layout, which the ECO starts from, and signoff/mvi_eco.toml on the ECO
+# layout. Then the project's checks run on the ECO layout, and the target
+# fails if any check failed.
+signoff: $(BUILD)/final.gds $(ECO)/final.gds handoff eco-handoff
 	status=0; \
 	$(MAKE) --no-print-directory check-frozen-database || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -60 $(BUILD)/signoff.log; \
 	signoff run signoff/mvi_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO)/signoff.log 2>&1 || status=1; \
 	tail -60 $(ECO)/signoff.log; \
 	$(MAKE) --no-print-directory eco-check-handoff || status=1; \
@@ -110,7 +115,8 @@ signoff: $(BUILD)/final.gds $(ECO)/final.gds eco-handoff
 	$(MAKE) --no-print-directory check-eco-scan || status=1; \
 	exit $$status
 
-# Release 1.0 alone, as it was signed off.
+# Release 1.0 alone, as it was signed off: its sign-off configuration and
+# the project's checks on the 1.0 layout and sources.
 signoff-frozen: $(BUILD)/final.gds handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
