@@ -187,6 +187,71 @@ checks, the final floorplan and Vt check (SLVT 5.4%), the four-state reset
 check and the scan shift of the ECO netlist through all 17 chains passed in
 the same command; the unit benches failed in interface_tb, as above.
 
+Release run at commit dc2267f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit dc2267f adds the unit bench checks for the surviving mutants (below)
+and makes ``make signoff`` run both sign-off configurations. The machine had
+been replaced since the runs above, with nothing carried over but the
+repository. In a clean clone of dc2267f, ``make signoff THREADS=6
+SIGNOFF_FLAGS=--record`` rebuilt route-25 byte for byte (checksum OK) and
+the ECO layout with the same DEF as before (SHA-256 24d39b7d...) and built
+the hand-off views of both, in 38 minutes from its start to the start of
+sign-off, and was stopped in its sign-off (below). ``make signoff THREADS=6
+SIGNOFF_FLAGS=--release`` in the same clone found the layouts current,
+checked route-25's checksum again, ran signoff/mvi.toml on route-25 and
+signoff/mvi_eco.toml on the ECO layout in release mode, then the project's
+checks on the ECO layout, and exited 0 after 155 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS mvi: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  frozen       9 of 9 items passed, 838 s
+           note: placement: frozen.except allows 203 changes
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mvi_eco: 31 passed; not applicable: antenna, levels, faults
+   Largest difference at SS: model 2.71 ps above flat, 2.99 ps below
+   Largest difference at FF: model 3.00 ps above flat, 1.19 ps below
+   SS core_clk: 21861 registers, insertion 300.1 to 333.4 ps, mean 316.0 ps, skew 33.3 ps
+   SS SRAM clock offset: 27.5 to 54.6 ps over 24 macros
+   SS core_clk skew with the SRAM clock pins: 68.6 ps
+   FF core_clk: 21861 registers, insertion 199.5 to 222.1 ps, mean 209.7 ps, skew 22.6 ps
+   FF SRAM clock offset: 25.5 to 33.6 ps over 24 macros
+   FF core_clk skew with the SRAM clock pins: 46.5 ps
+   Clock report: every limit met
+   Floorplan and scan targets met in build/eco/final.odb
+   status snapshots taken: 773, taken twice: 0
+   interface: pass
+   reset_x: PASS
+   Scan shift PASS: 17 chains, 22102 flip-flops
+
+The frozen check's items (ports, pins, pin order, outline, placement, clock
+tree, M8, M9) had 0 changes each, and no except name went unused; its
+figures were 443 cells added (goal 1,000 at most), 203 removed (500), 0
+moved (0), 0 resized (0) and 964 nets rerouted (1,180). Worst slack of the
+two layouts in this run, both modes and all three corners, from sign-off's
+timing reports (TNS 0 everywhere, since no slack is negative):
+
+=============================== ======================== ========================
+worst slack (ps)                route-25 (signoff/mvi)   eco-1 (signoff/mvi_eco)
+=============================== ======================== ========================
+setup, func, SS / TT / FF       +71.5 / +184.1 / +227.4  +71.5 / +184.9 / +227.7
+hold, func, SS / TT / FF        +20.3 / +10.7 / +3.2     +19.6 / +11.6 / +3.6
+setup, shift, SS / TT / FF      +591.1 / +689.7 / +743.1 +590.3 / +690.6 / +743.4
+hold, shift, SS / TT / FF       +20.3 / +10.7 / +3.2     +19.6 / +11.6 / +3.6
+=============================== ======================== ========================
+
+The record run was stopped an hour into the sign-off of route-25, to leave
+time for the release run; it wrote nothing. runs/signoff.csv keeps the figures of route-25's and
+of 279fe94's record runs, and both configurations matched them (record 17 of
+17 each). Sign-off's rtl check notes that 139 of its 70,646 compare points
+(the lanes' b2_sample registers) rest on 20,000 random cycles, not on a
+proof, in both configurations.
+
+Release run at commit 6300a34
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The release run, ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` on a
 clean clone of commit 6300a34, rebuilt route-25 byte for byte (checksum OK)
 and the ECO layout with the same DEF as the recorded run, and exited 0 after
@@ -215,7 +280,61 @@ CI's command (``.ci/run``, ``make -j 3 test THREADS=6``), now with the
 patched copy's model tests, the function checks of signoff/mvi_eco.toml and
 the stream input and interface benches, passed from a clean clone with an
 empty HOME in 18 minutes 30 seconds on commit f313c74 (9 minutes 46 seconds
-before the ECO checks, on commit ac7ca2f).
+before the ECO checks, on commit ac7ca2f). On the replaced machine it passed
+on commit dc2267f, with the mutant kill check, in 24 minutes 18 seconds; the
+release run's sign-off of the ECO layout and its project checks ran beside it
+for the whole time, so this is slower than CI alone.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutation check, run by CI's ``make check-eco-bench`` on the
+patched copy, caught 27 of 30 mutants over all modules and 18 of 20 in
+control logic (bars 26 and 14). It judges the top bench alone, built without
+the RTL's assertions, and left these five alive:
+
+.. code-block:: text
+
+   survivor 4 (all): mvi_field_store.sv:231: u_field_store.lr_hit[1] stuck at 0 in '!lr_hit[p]', in the logic of u_field_store.debug_hit
+   survivor 8 (all): mvi_quarter_banks.sv:95: u_quarter_l.ps_read stuck at 1
+   survivor 18 (all): mvi_clock_gate.sv:9: g_lane[0].u_lane.u_gate.test_enable stuck at 1 at pin SE of g_lane[0].u_lane.u_gate.u_icg
+   survivor 92 (control): mvi_pyramid.sv:402: u_pyramid_l.emit inverted as the condition of 'if (emit) begin', in the logic of u_pyramid_l.abase
+   survivor 101 (control): mvi_config_sync.sv:219: u_config_sync.status_ack stuck at 0 in 'status_ack <= 1'b0;', in the logic of u_config_sync.status_ack
+
+Three unit benches got a check each: the field store bench, a debug read
+whose request meets an LR read of its pair (its entry must reach debug_entry
+within 12 cycles); the register file and crossing bench, each status snapshot
+taken once by the configuration side; the render bench, no lane clock edge
+while the lane's gate enable and scan_en are low. The pyramid bench already
+held the assertion that catches survivor 8. ``make check-eco-mutants`` writes
+each of the four into a copy of the patched sources (the same change as the
+draw's, lane 0 alone for survivor 18; for survivor 8 in the module, which the
+pyramid bench holds once) and runs the bench:
+
+.. code-block:: text
+
+   killed    field_store_debug_hit: bench field_store failed with 'MISMATCH debug entry after meeting an LR read'
+   killed    quarter_banks_ps_read: bench pyramid failed with 'Assertion failed in pyramid_tb.u_pyramid'
+   killed    lane0_gate_test_enable: bench render failed with 'gated clock edges without enable'
+   killed    config_sync_status_ack: bench regs_cdc failed with 'FAIL snapshot taken twice'
+   4 of 4 mutants killed
+
+With survivor 4 the field store bench's older check, the debug entry after
+2,000 cycles at 90% contention, failed as well; with survivor 101, 59 of
+2,122 snapshots were taken twice, and with survivor 18 lane 0's clock rose in
+each of its 176 closed cycles of the narrow case. Without a mutant the
+changed benches pass in ``make check-units`` (every render case closes each
+lane's gate at least 176 cycles; 773 snapshots, none twice).
+
+Survivor 92 changes no port. The tail word's base is read only after a
+quarter row whose last pixel sits at position 31 of a word; position 30 of
+the same row comes just before it and loads the same base in the mutant, and
+no pixel of that stage is taken while the tail word is pending. With it
+written by hand into a copy, the pyramid and front-end unit benches passed.
+This rests on reading the RTL, not on a proof. Survivors 18 and 101 change
+no output of the block either; only internal checks see them. The mutation
+check's own figures stay at 27 of 30 and 18 of 20, since it counts the top
+bench alone.
 
 Not done
 --------

@@ -15,7 +15,9 @@ of eco-1's, the functional ECO of release 1.1 on route-25 (name mvi_eco),
 written by the sign-off command's --record. For eco-1 overflow does not apply,
 since only the changed nets were routed again. Area is
 standard-cell area, macros aside: from synthesis for trial-1 and from the
-layout for the routed runs. Each run has its record beside
+layout for the routed runs. eco-1's layout was built again, byte for byte,
+and signed off in release mode with route-25's by ``make signoff`` at commit
+dc2267f, the release 1.1 commit. Each run has its record beside
 this file.
 
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
