@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Draws the cells that an ECO added and removed over the layout, as a PNG."""
+"""Draws the cells that an ECO added and removed over the layout, as a PNG.
+
+With --changed, cells whose master changed (a Vt swap or a resize) are drawn
+too, in orange.
+"""
 import argparse
 import re
 import struct
@@ -10,6 +14,7 @@ CELL = (205, 205, 205)
 MACRO = (150, 185, 230)
 REMOVED = (20, 20, 20)
 ADDED = (220, 30, 30)
+CHANGED = (240, 140, 0)
 
 
 def lef_sizes(paths):
@@ -67,6 +72,7 @@ def main():
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=560)
+    parser.add_argument("--changed", action="store_true", help="draw cells whose master changed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -105,6 +111,13 @@ def main():
         fill(x, y, w, h, MACRO if master.startswith("fakeram") else CELL)
     removed = [name for name in start if name not in final and not name.startswith("FILLER")]
     added = [name for name in final if name not in start and not name.startswith("FILLER")]
+    changed = []
+    if args.changed:
+        changed = [name for name in final if name in start and final[name][0] != start[name][0]]
+        for name in changed:
+            master, x, y, orient = final[name]
+            w, h = size(master, orient)
+            fill(x, y, w, h, CHANGED)
     for name in removed:
         master, x, y, orient = start[name]
         w, h = size(master, orient)
@@ -114,7 +127,10 @@ def main():
         w, h = size(master, orient)
         fill(x, y, w, h, ADDED, least=2)
     write_png(args.out, pixels, width, height)
-    print(f"{len(added)} cells added (red), {len(removed)} removed (black), picture {width} x {height}")
+    text = f"{len(added)} cells added (red), {len(removed)} removed (black)"
+    if args.changed:
+        text += f", {len(changed)} with a new master (orange)"
+    print(f"{text}, picture {width} x {height}")
 
 
 if __name__ == "__main__":

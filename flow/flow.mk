@@ -256,3 +256,4 @@ picture: $(BUILD)/placed.checked
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/recovery.mk
