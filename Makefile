@@ -10,7 +10,7 @@ TESTS = build/tests
 
 include flow/flow.mk
 
-.PHONY: test signoff signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
+.PHONY: test signoff signoff-1.1 check-power-lock check-power-scan signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
   test-check-scan cases check-eco-model check-eco-bench check-eco-stream check-eco-scan check-eco-mutants \
   test-check-mutant-kills
 
@@ -88,19 +88,52 @@ check-eco-scan: $(ECO)/final.gds
 	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(ECO)/final.odb \
 	  LAYOUT_NETLIST=$(CURDIR)/$(ECO)/final.v SCAN_BUILD=$(CURDIR)/$(TESTS)/eco_scan_shift tests/scan_shift/run.sh
 
+# RELEASE 1.2
+# The logic is 1.1's, whose function checks CI runs above; of the 1.2
+# configuration CI runs the lock comparison.
+check-power-lock:
+	signoff run signoff/mvi_power.toml --only lock -j 2 --out $(TESTS)/signoff_power_lock
+
+# The chains of the 1.2 layout.
+check-power-scan: $(POWER)/checked
+	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(POWER)/final.odb \
+	  LAYOUT_NETLIST=$(CURDIR)/$(POWER)/final.v SCAN_BUILD=$(CURDIR)/$(TESTS)/power_scan_shift tests/scan_shift/run.sh
+
 # EVERYTHING THAT CI RUNS
 test: check-model check-bench check-bench-assert check-units check-reset-x check-place test-checks \
-  check-eco-model check-eco-bench check-eco-stream check-eco-mutants test-check-mutant-kills
+  check-eco-model check-eco-bench check-eco-stream check-eco-mutants test-check-mutant-kills check-power-lock
 
 # SIGN-OFF
-# Release 1.1 is signed off: the 1.0 layout and the ECO on it are rebuilt
+# Release 1.2 is signed off. From a clean checkout, make builds the 1.0
+# layout, the 1.1 ECO on it and the 1.2 recovery on that, each where its
+# inputs changed; route-25 and eco-1 must come out byte for byte as they were
+# signed off. signoff/mvi_power.toml then runs on the 1.2 layout, with its
+# hand-off views, and the project's checks follow on the 1.2 layout and the
+# 1.1 sources. The target fails if any check failed.
+signoff: $(POWER)/checked power-handoff
+	status=0; \
+	$(MAKE) --no-print-directory check-frozen-database || status=1; \
+	$(MAKE) --no-print-directory check-eco1-database || status=1; \
+	signoff run signoff/mvi_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(POWER)/signoff.log 2>&1 || status=1; \
+	tail -60 $(POWER)/signoff.log; \
+	$(MAKE) --no-print-directory power-check-handoff || status=1; \
+	$(MAKE) --no-print-directory power-check-lef-equal || status=1; \
+	$(MAKE) --no-print-directory power-check-clock || status=1; \
+	$(MAKE) --no-print-directory power-check-final || status=1; \
+	$(MAKE) --no-print-directory power-check-ir80 || status=1; \
+	$(MAKE) --no-print-directory eco-check-units || status=1; \
+	$(MAKE) --no-print-directory eco-check-reset-x || status=1; \
+	$(MAKE) --no-print-directory check-power-scan || status=1; \
+	exit $$status
+
+# Release 1.1 alone, as it was signed off: the 1.0 layout and the ECO on it are rebuilt
 # from the committed files where their inputs changed, and the hand-off views
 # of both, which sign-off compares with the committed ones. Both sign-off
 # configurations run, one after the other: signoff/mvi.toml on the 1.0
 # layout, which the ECO starts from, and signoff/mvi_eco.toml on the ECO
 # layout. Then the project's checks run on the ECO layout, and the target
 # fails if any check failed.
-signoff: $(BUILD)/final.gds $(ECO)/final.gds handoff eco-handoff
+signoff-1.1: $(BUILD)/final.gds $(ECO)/final.gds handoff eco-handoff
 	status=0; \
 	$(MAKE) --no-print-directory check-frozen-database || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \

@@ -113,7 +113,8 @@ def main():
     added = [name for name in final if name not in start and not name.startswith("FILLER")]
     changed = []
     if args.changed:
-        changed = [name for name in final if name in start and final[name][0] != start[name][0]]
+        changed = [name for name in final if name in start and final[name][0] != start[name][0]
+                   and not name.startswith("FILLER")]
         for name in changed:
             master, x, y, orient = final[name]
             w, h = size(master, orient)

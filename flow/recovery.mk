@@ -57,7 +57,7 @@ recovery_check_hold = $(shell python3 -c 'print($(call recovery_value,$(1),$(REC
 # Every endpoint keeps the release's floor of 3 ps, with the timer guard.
 recovery_check_worst_hold = $(shell python3 -c 'print(3.0 + $(call recovery_value,$(1),$(RECOVERY_TIMER_GUARD)))')
 
-.PHONY: power-data power-select power-vt power power-checks power-picture power-layout-image power-handoff \
+.PHONY: check-eco1-database power-data power-select power-vt power power-checks power-picture power-layout-image power-handoff \
   power-handoff-views power-check-handoff power-check-lef-equal power-check-clock power-check-final power-check-ir80 \
   test-power-frozen test-power-check test-eco-moved-stop
 
@@ -224,12 +224,19 @@ power-check-clock: $(POWER)/checked
 	python3 flow/clock_compare.py --reference $(ECO)/clock_SS.log $(ECO)/clock_FF.log \
 	  --changed $(POWER)/clock_SS.log $(POWER)/clock_FF.log --tolerance 1.0
 
+# The floorplan check reads the synthesized netlist, which is 1.1's.
 power-check-final: $(POWER)/checked
+	cp $(ECO)/synth.v $(POWER)/synth.v
 	$(POWER_MAKE) check-final
 
 # The drop at an 80 um feed pitch, beside sign-off's 40 um.
 power-check-ir80: $(POWER)/checked
 	$(POWER_MAKE) RESULTS=$(POWER_RESULTS) IR_FEED_PITCH=80 IR_POWER=build/signoff/mvi_power/power/instances.tsv ir-flow
+
+# The recovery starts from eco-1 as make rebuilds it, which must be the
+# signed-off one byte for byte.
+check-eco1-database: $(ECO)/final.gds
+	sha256sum --check eco/eco-1.sha256
 
 # CHECKS ON BAD INPUTS
 # The frozen stop must fail on a copy of the final DEF with one cell moved.
@@ -270,7 +277,10 @@ test-power-clock-compare: power-check-clock
 
 # The 1.1 ECO stage's stop on a moved frozen cell must fire on edits that
 # move one after each detailed routing round (tests/cases/eco_moved_frozen.tcl).
-# It runs the whole ECO stage again in a folder of its own.
+# It runs the whole ECO stage again in a folder of its own. The stage holds
+# its frozen cells FIRM, and its restore step then stops on the database's
+# refusal to move a FIRM cell (ODB-0359) before its own message: either
+# stops the stage before it writes a database.
 ECO_MOVED = $(TESTS)/eco_moved
 test-eco-moved-stop: $(ECO)/final.gds
 	rm -rf $(ECO_MOVED) && mkdir -p $(ECO_MOVED)/orfs/results/asap7/mvi/eco
@@ -279,7 +289,8 @@ test-eco-moved-stop: $(ECO)/final.gds
 	! $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO_MOVED)/orfs ECO_START_ODB=frozen.odb ECO_START_SDC=frozen.sdc \
 	  ECO_EDITS=$(CURDIR)/$(ECO_MOVED)/edits.tcl RUN_SCRIPT=$(CURDIR)/flow/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout run \
 	  > $(ECO_MOVED)/eco_layout.log 2>&1
-	grep "ECO: 1 frozen cells moved in routing" $(ECO_MOVED)/eco_layout.log
+	grep "^ECO test: _100559_ moved" $(ECO_MOVED)/eco_layout.log
+	grep "ERROR ODB-0359.*_100559_\|ECO: 1 frozen cells moved in routing" $(ECO_MOVED)/eco_layout.log
 	test ! -e $(ECO_MOVED)/orfs/results/asap7/mvi/eco/5_route.odb
 
 endif
