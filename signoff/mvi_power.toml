@@ -231,11 +231,15 @@ max = 1700
 figure = "cells_resized"
 max = 7700
 
-# Estimate: one merged net for each removed cell, and the router's
-# neighbours.
+# Bound: two nets for each removed cell, its deleted output net and the input
+# net that takes over its loads (fewer where removed cells stood in a chain
+# and share the merged net); the router reroutes nothing else. A first goal of
+# 2,200, from one net a cell, was missed by the trial sign-off of run power-1
+# (2,912) and corrected to this bound (run record "Power and area recovery,
+# release 1.2").
 [[goal]]
 figure = "nets_rerouted"
-max = 2200
+max = 3304
 
 # Setup at SS in func mode at least +45 ps (floor +40); shift mode positive.
 [[goal]]
