@@ -428,6 +428,44 @@ run eco-1). Clock insertion and skew are unchanged, and the SRAM clock offsets
 lie within 0.3 ps of 1.0's. Power
 stays at 206 mW and the drop at 1.80% at the 40 um feed pitch.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed database with 1,652 of its 2,701 hold
+cells removed and 7,629 logic cells moved to a higher threshold voltage in
+place (run record "Power and area recovery, release 1.2", run power-1). The
+logic, the function and the registers are 1.1's.
+
+Nothing at the boundary changes: the outline, pins, supply straps, SRAM
+placement and clock tree are 1.1's, and the LEF abstract is the same file
+(views/power/mvi.lef equals views/eco/mvi.lef). The clock report of 1.2 lies
+within 0.1 ps of 1.1's in every figure at SS and FF (insertion, skew, each
+SRAM's clock pin and offset), so the SoC's balance to 1.1's tree holds.
+
+The SoC replaces the GDS, the netlist, the SPEF and the Liberty models, which
+``make power-handoff`` builds into build/power/handoff; views/power/ holds the
+LEF and the Liberty models of 1.2. What changes for the SoC:
+
+- Timing models: logic that moved to a higher Vt is slower, and so are some
+  port paths. Flat timing at SS, worst setup slack of each port group with
+  its budget, 1.1 to 1.2 (ps): est inputs 89.7 to 91.6, est outputs 224.4 to
+  189.5, ren inputs 104.0 to 47.5, ren outputs 183.2 to 118.6, scan inputs
+  180.3 to 172.9, scan outputs 184.9 to 153.1; pnl and reg within 1 ps. The
+  Liberty models carry this: the SoC sees ren and est outputs up to 65 ps
+  later at SS, still inside their budgets. Hold of every port group is within
+  1 ps of 1.1's or better at SS and FF (make power-check-handoff, work files
+  liberty_flat_SS.txt and liberty_flat_FF.txt of both releases).
+- Setup at SS in func mode inside the block fell from +71.5 to +47.5 ps.
+- Hold inside the block is better: +4.5 ps at FF (1.1: +3.6) and +26.1 ps at
+  SS (+19.6).
+- Power at SS over the workload: 205.4 mW (1.1: 206.1), standard cells
+  30.9 mW (31.5), their leakage 0.51 mW (0.99).
+- Static drop at SS over the workload, with the SoC's feed points every
+  40 um along each M9 strap: 1.80% of VDD and 1.78% of VSS, as in 1.1. At an
+  80 um pitch the layout tool's analysis gives 2.54% and 2.36% (1.1: 2.55%
+  and 2.36%), over the block's 2% share, so the 40 um feed stays a
+  requirement on the SoC.
+
 Measured
 --------
 

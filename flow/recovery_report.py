@@ -142,7 +142,7 @@ def main():
     print("LOGIC CELLS (no clock network, registers or hold cells) BY VT AGAINST WORST SETUP SLACK AT SS, func")
     bins = [(None, 50), (50, 80), (80, 150), (150, None)]
     table = collections.defaultdict(lambda: [0] * len(bins))
-    drives = collections.Counter()
+    by_drive = collections.defaultdict(lambda: [0] * len(bins))
     for name, row in cells.items():
         master = row["master"]
         if row["clock"] == "1" or master.startswith(("DFF", "SDF", "ICG")) or name.startswith(args.hold_pattern):
@@ -153,13 +153,14 @@ def main():
         for index, (low, high) in enumerate(bins):
             if (low is None or slack >= low) and (high is None or slack < high):
                 table[flavour(master)][index] += 1
-        drives[(flavour(master), drive(master))] += 1
+                by_drive[drive(master)][index] += 1
     heads = ["<50", "50-80", "80-150", ">=150"]
     print(f"{'Vt':4s} " + " ".join(f"{head:>7s}" for head in heads))
     for vt in ("SL", "L", "R"):
         print(f"{vt:4s} " + " ".join(f"{count:7d}" for count in table[vt]))
-    print("by drive: " + ", ".join(f"{vt} {size} {count}" for (vt, size), count in sorted(drives.items())
-                                   if count >= 200))
+    print(f"{'drive':5s} " + " ".join(f"{head:>7s}" for head in heads))
+    for size in sorted(by_drive, key=lambda text: (len(text), text)):
+        print(f"{size:5s} " + " ".join(f"{count:7d}" for count in by_drive[size]))
 
 
 if __name__ == "__main__":

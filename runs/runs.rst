@@ -10,10 +10,12 @@ run of the final database; route-21 to route-24 were judged by their clock
 report and global route only. Hold is at FF. Overflow counts gcell edges over
 capacity as detailed routing starts.
 DRC counts the sign-off deck's markers in the rules that it judges.
-runs/signoff.csv holds the figures of route-25's sign-off run (name mvi) and
+runs/signoff.csv holds the figures of route-25's sign-off run (name mvi),
 of eco-1's, the functional ECO of release 1.1 on route-25 (name mvi_eco),
-written by the sign-off command's --record. For eco-1 overflow does not apply,
-since only the changed nets were routed again. Area is
+and of power-1's, the power and area recovery of release 1.2 on eco-1 (name
+mvi_power), written by the sign-off command's --record. For eco-1 and
+power-1 overflow does not apply, since only the changed nets were routed
+again. Area is
 standard-cell area, macros aside: from synthesis for trial-1 and from the
 layout for the routed runs. eco-1's layout was built again, byte for byte,
 and signed off in release mode with route-25's by ``make signoff`` at commit
@@ -45,4 +47,5 @@ route-23    trial      GDS           n/a       n/a        n/a    59       n/a   
 route-24    trial      GDS           n/a       n/a        n/a    4        n/a   n/a          outline_closure.rst
 route-25    6f5a74d    GDS, sign-off +71.5     0          +3.2   5        0     17,746 um2   outline_closure.rst
 eco-1       279fe94    ECO, sign-off +71.5     0          +3.6   n/a      0     17,763 um2   functional_eco.rst
+power-1     3f25dd0    ECO, sign-off +47.5     0          +4.5   n/a      0     17,634 um2   power_recovery.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================

@@ -29,3 +29,20 @@ mvi_eco,setup_slack_ns,0.071524
 mvi_eco,synth_cells,96963
 mvi_eco,timed_endpoints,118850
 mvi_eco,wire_length_um,1.25118e+06
+mvi_power,bench_cycles,519525
+mvi_power,bench_line_subpixels_per_cycle,3.152
+mvi_power,cell_area_um2,17633.5
+mvi_power,core_area_um2,107811
+mvi_power,die_area_um2,111022
+mvi_power,excepted_endpoints,66940
+mvi_power,exceptions,9
+mvi_power,hold_slack_ns,0.004452
+mvi_power,max_delays_ns,11
+mvi_power,period_ns,1
+mvi_power,power_mw,205.407
+mvi_power,setup_slack_ns,0.047483
+mvi_power,std_cell_leakage_mw,0.505701
+mvi_power,std_cell_power_mw,30.8578
+mvi_power,synth_cells,96963
+mvi_power,timed_endpoints,118850
+mvi_power,wire_length_um,1.25016e+06
