@@ -90,9 +90,11 @@ check-eco-scan: $(ECO)/final.gds
 
 # RELEASE 1.2
 # The logic is 1.1's, whose function checks CI runs above; of the 1.2
-# configuration CI runs the lock comparison.
-check-power-lock:
-	signoff run signoff/mvi_power.toml --only lock -j 2 --out $(TESTS)/signoff_power_lock
+# configuration CI runs the lock comparison, which judges nothing where no
+# lock folder stands beside the checkout, and the design check of the 1.1
+# sources that the configuration names.
+check-power-lock: eco-sources
+	signoff run signoff/mvi_power.toml --only lock,design -j 2 --out $(TESTS)/signoff_power_lock
 
 # The chains of the 1.2 layout.
 check-power-scan: $(POWER)/checked
