@@ -367,8 +367,36 @@ signed off with.
 Release run
 ~~~~~~~~~~~
 
-The release run, ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` on a
-clean clone of the commit that adds this record, follows.
+Release 1.2 is commit ac95dff, which adds this record. In a clean clone of
+it, with nothing built, ``make signoff THREADS=6 SIGNOFF_FLAGS=--release``
+rebuilt the 1.0 layout (route-25, checksum OK), the 1.1 ECO (eco-1, checksum
+OK) and the 1.2 recovery, whose DEF was byte for byte the record run's, in 17
+minutes, and the 1.2 hand-off views in 13 more. Every stop of the recovery
+passed as before. Sign-off in release mode then took 71 minutes at 12 cores,
+the first 20 of them beside a CI run:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        29 of 29 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mvi_power: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal the record run's: setup +47.5 ps at SS, hold +4.5 ps at FF
+and +26.1 ps at SS, power 205.41 mW, standard-cell leakage 0.506 mW, cell
+area 17,633.5 um2, 2,912 nets rerouted, drop 1.80%. In the same command every project check
+passed: the hand-off checks at SS and FF, the LEF equal to 1.1's, the clock
+report within 0.1 ps of eco-1's, the final floorplan and Vt check, the drop
+at 80 um (2.54% and 2.36%), the unit benches and the four-state reset check
+of the 1.1 sources, and the scan shift through all 17 chains. The command
+exited 0 after 134 minutes.
+
+CI (``.ci/run`` on a clean clone of 9058fb0 with an empty HOME) passed in
+27.5 minutes beside the release run's sign-off. Its first run, on ac95dff in
+a clone with no lock folder beside it, failed in the check of the 1.2
+configuration, which then judged nothing; 9058fb0 adds the design check to
+it.
 
 Not run or not met
 ------------------
@@ -383,3 +411,12 @@ Not run or not met
   error, not its own message (above).
 - The recovery's stops use the layout tool's timer; sign-off's own timing is
   the judge of the release.
+- At an 80 um feed pitch the drop is 2.54% of VDD, over the block's 2%
+  share, as in 1.1 (2.55%); the 40 um feed stays a requirement on the SoC.
+- Port paths got slower: setup slack at SS of the ren outputs fell from
+  183.2 to 118.6 ps and of the ren inputs from 104.0 to 47.5 ps (Beavertail-MVI
+  integration notes, section Release 1.2); no port arc was kept from the
+  swap.
+- The stops' failure tests (test-power-frozen, test-power-check,
+  test-power-clock-compare, test-eco-moved-stop) need a built layout and are
+  not part of CI; they were run once, on the layouts of this record.

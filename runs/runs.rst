@@ -13,8 +13,9 @@ DRC counts the sign-off deck's markers in the rules that it judges.
 runs/signoff.csv holds the figures of route-25's sign-off run (name mvi),
 of eco-1's, the functional ECO of release 1.1 on route-25 (name mvi_eco),
 and of power-1's, the power and area recovery of release 1.2 on eco-1 (name
-mvi_power), written by the sign-off command's --record. For eco-1 and
-power-1 overflow does not apply, since only the changed nets were routed
+mvi_power), written by the sign-off command's --record; power-1 was built again byte for
+byte and signed off in release mode at ac95dff, the release 1.2 commit. For
+eco-1 and power-1 overflow does not apply, since only the changed nets were routed
 again. Area is
 standard-cell area, macros aside: from synthesis for trial-1 and from the
 layout for the routed runs. eco-1's layout was built again, byte for byte,
