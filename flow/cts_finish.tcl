@@ -390,7 +390,7 @@ estimate_parasitics -placement
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now.
 set ::clock_tree_built 1
-source $::env(MVI_ROOT)/constraints/func.sdc
+source $::env(MVI_ROOT)/$::env(MVI_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # The functional constraints hold scan_en low, which would leave the shift

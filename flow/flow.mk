@@ -5,7 +5,12 @@ BUILD ?= build/mvi
 # Layout runs repeat exactly only at one thread count.
 THREADS ?= 6
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/mvi.sdc
+# The functional constraints and the flow settings of the grade being built:
+# 1.x's by default, the 1.1 GHz grade's in build/fast (flow/fast.mk).
+FUNC_SDC ?= constraints/func.sdc
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
+SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/mvi.sdc
 MACROS = fakeram7_64x256 fakeram7_128x64 fakeram7_2048x39 fakeram_256x128
 
 # Flip-flops without a scan twin, latches, scan flip-flops and clock gates are
@@ -20,8 +25,8 @@ include tools/tools.mk
 
 # The stages of one call run in order, also when make itself runs with -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
-  MVI_ROOT=$(CURDIR) MVI_BUILD=$(CURDIR)/$(BUILD) MVI_MACROS="$(MACROS)" \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  MVI_ROOT=$(CURDIR) MVI_BUILD=$(CURDIR)/$(BUILD) MVI_FUNC_SDC=$(FUNC_SDC) MVI_MACROS="$(MACROS)" \
   MVI_PNR=$(PNR_EXE) MVI_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # A stage is redone only when the content of its inputs changes: each stamp
@@ -45,14 +50,14 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(DONT_USE))
 synth: $(BUILD)/synth.v
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILES) flow/config.mk flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILES) $(FLOW_CONFIGS) flow/floorplan.tcl \
   flow/scan_swap.tcl flow/macro_place.tcl flow/unit_regions.tcl flow/tap_keepouts.tcl flow/pdn.tcl
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE)))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 	LAYOUT_DB=$@ LAYOUT_DEF=$(BUILD)/floorplan.def $(PNR_EXE) -exit -no_init flow/write_def.tcl
@@ -60,7 +65,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(BUILD)/floorplan.odb
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/pins.tcl
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(DONT_USE)))
 
 $(BUILD)/placed.odb: $(STAMPS)/place.sha
@@ -87,7 +92,7 @@ $(BUILD)/placed.checked: $(STAMPS)/checks.sha
 place: $(BUILD)/placed.checked
 
 # CLOCK TREE
-CTS_INPUTS = $(BUILD)/placed.odb $(SDC_FILES) flow/config.mk flow/config_cts.mk flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl
+CTS_INPUTS = $(BUILD)/placed.odb $(SDC_FILES) $(FLOW_CONFIGS) flow/config_cts.mk flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(DONT_USE) $(PNR_CTS_OPTIONS)))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
@@ -98,7 +103,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 cts: $(BUILD)/cts.odb
 
 # GLOBAL ROUTE
-GRT_INPUTS = $(BUILD)/cts.odb flow/config.mk flow/config_route.mk
+GRT_INPUTS = $(BUILD)/cts.odb $(FLOW_CONFIGS) flow/config_route.mk
 $(eval $(call stamp,grt,$(GRT_INPUTS),$(DONT_USE)))
 
 $(BUILD)/grt.odb: $(STAMPS)/grt.sha
@@ -109,7 +114,7 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.sha
 grt: $(BUILD)/grt.odb
 
 # DETAILED ROUTE AND FILL
-ROUTE_INPUTS = $(BUILD)/grt.odb flow/config.mk flow/config_route.mk flow/route_repair.tcl flow/clock_eco.tcl
+ROUTE_INPUTS = $(BUILD)/grt.odb $(FLOW_CONFIGS) flow/config_route.mk flow/route_repair.tcl flow/clock_eco.tcl
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(DONT_USE)))
 
 $(BUILD)/routed.odb: $(STAMPS)/route.sha
@@ -120,7 +125,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 route: $(BUILD)/routed.odb
 
 # FINAL DATABASE, NETLIST AND GDS
-FINAL_INPUTS = $(BUILD)/routed.odb flow/config.mk flow/config_route.mk flow/final_report_rc.tcl
+FINAL_INPUTS = $(BUILD)/routed.odb $(FLOW_CONFIGS) flow/config_route.mk flow/final_report_rc.tcl
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(DONT_USE)))
 
 # Extraction refuses a layout with router shorts. The final report then falls
@@ -257,3 +262,4 @@ picture: $(BUILD)/placed.checked
 include flow/handoff.mk
 include flow/eco.mk
 include flow/recovery.mk
+include flow/fast.mk
