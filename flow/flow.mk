@@ -81,7 +81,7 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sha
 $(eval $(call stamp,checks,$(BUILD)/placed.odb flow/check_flow.tcl flow/count_cells.py $(SDC_FILES)))
 
 $(BUILD)/placed.checked: $(STAMPS)/checks.sha
-	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=constraints/func.sdc CHECK_LAYOUT=1 $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
+	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=$(FUNC_SDC) CHECK_LAYOUT=1 $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
 	  > $(BUILD)/check_func.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_func.log; exit 1)
 	LAYOUT_DB=$(BUILD)/placed.odb CHECK_SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/check_flow.tcl \
 	  > $(BUILD)/check_shift.log 2>&1 || (grep -A20 FAIL $(BUILD)/check_shift.log; exit 1)
@@ -147,7 +147,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-CLOCK_REPORT = CLOCK_SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CELL_PATTERN='hold*' \
+CLOCK_REPORT = CLOCK_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CELL_PATTERN='hold*' \
   $(PNR_EXE) -exit -no_init flow/clock_report.tcl
 
 check-clock: $(BUILD)/final.gds

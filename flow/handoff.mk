@@ -48,13 +48,13 @@ $(HANDOFF)/mvi_FF.spef: $(HANDOFF)/mvi_SS.spef
 # One corner a session: with both loaded, the fast view would take the slow
 # clock-to-output.
 $(HANDOFF)/mvi_%.lib: $(HANDOFF)/mvi_%.spef $(SDC_FILES) flow/timing_model.tcl
-	MODEL_CORNER=$* MODEL_LIBS="$(call corner_libs,$*)" LAYOUT_DB=$(BUILD)/final.odb MODEL_SPEF=$< \
+	FUNC_SDC=$(FUNC_SDC) MODEL_CORNER=$* MODEL_LIBS="$(call corner_libs,$*)" LAYOUT_DB=$(BUILD)/final.odb MODEL_SPEF=$< \
 	  MODEL_WORK=$(HANDOFF_WORK) MODEL_FILE=$@ \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/timing_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1)
 
 $(HANDOFF)/mvi_%.sdc: $(HANDOFF)/mvi_SS.spef $(SDC_FILES) flow/write_constraints.tcl
-	CONSTRAINT_MODE=$* CONSTRAINT_CORNER=SS CONSTRAINT_LIBS="$(call corner_libs,SS)" CONSTRAINT_LEFS="$(HANDOFF_LEFS)" \
+	CONSTRAINT_MODE=$* CONSTRAINT_SDC=$(if $(filter func,$*),$(FUNC_SDC),constraints/$*.sdc) CONSTRAINT_CORNER=SS CONSTRAINT_LIBS="$(call corner_libs,SS)" CONSTRAINT_LEFS="$(HANDOFF_LEFS)" \
 	  LAYOUT_DEF=$(BUILD)/final.def CONSTRAINT_SPEF=$< CONSTRAINT_FILE=$@ \
 	  $(OPENROAD) flow/write_constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
@@ -81,7 +81,7 @@ check-lef: $(HANDOFF)/mvi.lef
 # register port inputs 19 ps faster than the sign-off timer at SS, so the
 # model's hold on reg_* is about 20 ps pessimistic there.
 LIBERTY_BOUNDS = --optimistic 5.0 --pessimistic 25.0
-LIBERTY_CHECK = CHECK_LEFS="$(HANDOFF_LEFS)" LAYOUT_DEF=$(BUILD)/final.def $(OPENROAD) flow/liberty_check.tcl
+LIBERTY_CHECK = FUNC_SDC=$(FUNC_SDC) CHECK_LEFS="$(HANDOFF_LEFS)" LAYOUT_DEF=$(BUILD)/final.def $(OPENROAD) flow/liberty_check.tcl
 
 $(HANDOFF_WORK)/liberty_flat_%.txt: $(HANDOFF)/mvi_%.spef $(SDC_FILES) flow/liberty_check.tcl
 	CHECK_SIDE=flat CHECK_LIBS="$(call corner_libs,$*)" CHECK_SPEF=$< $(LIBERTY_CHECK) > $@.log 2>&1 \

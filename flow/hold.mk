@@ -4,7 +4,7 @@
 HOLD_DB ?= $(BUILD)/final.odb
 HOLD_PARASITICS ?= extract
 HOLD_DIR = $(BUILD)/hold
-HOLD_REPORT = HOLD_LIBS="$(call corner_libs,FF)" HOLD_SDC=constraints/func.sdc HOLD_CELL_PATTERN='hold*' \
+HOLD_REPORT = HOLD_LIBS="$(call corner_libs,FF)" HOLD_SDC=$(FUNC_SDC) HOLD_CELL_PATTERN='hold*' \
   PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DIR=$(HOLD_DIR) $(PNR_EXE) -threads $(THREADS) -exit -no_init flow/hold_cells.tcl
 
 .PHONY: report-hold test-report-hold

@@ -14,7 +14,8 @@ IR_SUPPLY ?= 0.63
 IR_DIR ?= $(BUILD)/ir/pitch$(IR_FEED_PITCH)
 IR_EXE ?= $(PNR_EXE)
 IR_DB ?= $(BUILD)/final.odb
-IR_MACRO_MW = $(shell $(PYTHON) -c 'import tomllib; limits = tomllib.load(open("signoff/mvi.limits.toml", "rb")); \
+IR_LIMITS ?= signoff/mvi.limits.toml
+IR_MACRO_MW = $(shell $(PYTHON) -c 'import tomllib; limits = tomllib.load(open("$(IR_LIMITS)", "rb")); \
   print(" ".join(f"{cell} {mw}" for cell, mw in limits["power"]["macro_mw"].items()))')
 
 .PHONY: ir-flow

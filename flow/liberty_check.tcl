@@ -10,7 +10,7 @@ if {$::env(CHECK_SIDE) eq "flat"} {
   read_def $::env(LAYOUT_DEF)
   read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc $::env(FUNC_SDC)
 
   foreach clock {core_clk cfg_clk} {
     set pin [lindex [at_mean_arrival $clock] end]

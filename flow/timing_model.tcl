@@ -28,9 +28,9 @@ if {[llength $kept] != [llength $lines] - 1} {
   error "constraints/mvi.sdc: expected exactly one set_driving_cell line on the clock ports"
 }
 write_text $work/mvi_views_$corner.sdc [join $kept \n]
-set text [read_text constraints/func.sdc]
+set text [read_text $::env(FUNC_SDC)]
 if {[regsub {source constraints/mvi\.sdc} $text "source $work/mvi_views_$corner.sdc" text] != 1} {
-  error "constraints/func.sdc: does not source constraints/mvi.sdc"
+  error "$::env(FUNC_SDC): does not source constraints/mvi.sdc"
 }
 write_text $work/func_views_$corner.sdc $text
 
