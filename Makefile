@@ -10,7 +10,7 @@ TESTS = build/tests
 
 include flow/flow.mk
 
-.PHONY: test signoff signoff-1.1 check-power-lock check-power-scan signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
+.PHONY: test signoff signoff-1.2 signoff-1.1 check-locks check-power-scan signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
   test-check-scan cases check-eco-model check-eco-bench check-eco-stream check-eco-scan check-eco-mutants \
   test-check-mutant-kills
 
@@ -88,31 +88,57 @@ check-eco-scan: $(ECO)/final.gds
 	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(ECO)/final.odb \
 	  LAYOUT_NETLIST=$(CURDIR)/$(ECO)/final.v SCAN_BUILD=$(CURDIR)/$(TESTS)/eco_scan_shift tests/scan_shift/run.sh
 
-# RELEASE 1.2
-# The logic is 1.1's, whose function checks CI runs above; of the 1.2
-# configuration CI runs the lock comparison, which judges nothing where no
-# lock folder stands beside the checkout, and the design check of the 1.1
-# sources that the configuration names.
-check-power-lock: eco-sources
+# LOCK CHECKS
+# The lock comparison of the 1.2 and 2.0 configurations, with the design
+# check of the sources that each names, since a run that judges nothing
+# fails where no lock folder stands beside the checkout. Those of 1.0 and
+# 1.1 run with their benches above.
+check-locks: eco-sources
 	signoff run signoff/mvi_power.toml --only lock,design -j 2 --out $(TESTS)/signoff_power_lock
+	signoff run signoff/mvi_fast.toml --only lock,design -j 2 --out $(TESTS)/signoff_fast_lock
 
+# RELEASE 1.2
 # The chains of the 1.2 layout.
 check-power-scan: $(POWER)/checked
 	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) LAYOUT_DB=$(CURDIR)/$(POWER)/final.odb \
 	  LAYOUT_NETLIST=$(CURDIR)/$(POWER)/final.v SCAN_BUILD=$(CURDIR)/$(TESTS)/power_scan_shift tests/scan_shift/run.sh
 
 # EVERYTHING THAT CI RUNS
-test: check-model check-bench check-bench-assert check-units check-reset-x check-place test-checks \
-  check-eco-model check-eco-bench check-eco-stream check-eco-mutants test-check-mutant-kills check-power-lock
+# The function checks of 1.0 stay, since its sources differ from 1.1's; the
+# flow through placement runs on 2.0's.
+test: check-model check-bench check-bench-assert check-units check-reset-x \
+  check-eco-model check-eco-bench check-eco-stream check-eco-mutants test-check-mutant-kills check-locks \
+  fast-check-place fast-test-checks
 
 # SIGN-OFF
-# Release 1.2 is signed off. From a clean checkout, make builds the 1.0
-# layout, the 1.1 ECO on it and the 1.2 recovery on that, each where its
-# inputs changed; route-25 and eco-1 must come out byte for byte as they were
-# signed off. signoff/mvi_power.toml then runs on the 1.2 layout, with its
-# hand-off views, and the project's checks follow on the 1.2 layout and the
-# 1.1 sources. The target fails if any check failed.
-signoff: $(POWER)/checked power-handoff
+# Release 2.0, the 1.1 GHz grade, is signed off. From a clean checkout, make
+# builds the 1.0 layout and the 1.1 ECO on it, whose final DEF is the SoC's
+# view that the 2.0 configuration's frozen table compares with (route-25 and
+# eco-1 must come out byte for byte as they were signed off), and the 2.0
+# layout with its closure stage. signoff/mvi_fast.toml then runs on the 2.0
+# layout, with its hand-off views, and the project's checks follow on the
+# 2.0 layout and its sources (1.1's). The target fails if any check failed.
+signoff: $(ECO)/final.gds $(CLOSE)/checked fast-handoff
+	status=0; \
+	$(MAKE) --no-print-directory check-frozen-database || status=1; \
+	$(MAKE) --no-print-directory check-eco1-database || status=1; \
+	signoff run signoff/mvi_fast.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(CLOSE)/signoff.log 2>&1 || status=1; \
+	tail -60 $(CLOSE)/signoff.log; \
+	$(MAKE) --no-print-directory fast-check-handoff || status=1; \
+	$(MAKE) --no-print-directory fast-check-lef-equal || status=1; \
+	$(MAKE) --no-print-directory fast-check-clock || status=1; \
+	$(MAKE) --no-print-directory fast-check-final || status=1; \
+	$(MAKE) --no-print-directory fast-check-ir80 || status=1; \
+	$(MAKE) --no-print-directory eco-check-units || status=1; \
+	$(MAKE) --no-print-directory eco-check-reset-x || status=1; \
+	$(MAKE) --no-print-directory check-fast-scan || status=1; \
+	exit $$status
+
+# Release 1.2 alone, as it was signed off: the 1.0 layout, the 1.1 ECO on it
+# and the 1.2 recovery on that, each where its inputs changed, then
+# signoff/mvi_power.toml on the 1.2 layout with its hand-off views, and the
+# project's checks on the 1.2 layout and the 1.1 sources.
+signoff-1.2: $(POWER)/checked power-handoff
 	status=0; \
 	$(MAKE) --no-print-directory check-frozen-database || status=1; \
 	$(MAKE) --no-print-directory check-eco1-database || status=1; \

@@ -7,10 +7,12 @@ cell must stand in the final DEF at the same place and orientation with the
 same master, except
   - the removed hold cells, which must be gone, and
   - the Vt swaps, whose master must be the listed one.
-No cell may be added. The [frozen] except list of the sign-off configuration
-must name exactly the removed cells. The release's targets on the final
-cells are checked too: at most --max-hold-cells hold cells and an SLVT share
-of the standard cells of at most --max-slvt-pct.
+No cell may be added. Where a sign-off configuration is given (1.2), its
+[frozen] except list must name exactly the removed cells; release 2.0's
+configuration freezes only the SoC's view, against another layout. The
+release's targets on the final cells are checked too: at most
+--max-hold-cells hold cells and an SLVT share of the standard cells of at
+most --max-slvt-pct.
 """
 import argparse
 import re
@@ -61,7 +63,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--removed", required=True, help="one cell name a line")
     parser.add_argument("--swaps", required=True, help="table of cell, from, to")
-    parser.add_argument("--config", required=True, help="sign-off configuration whose [frozen] except list to compare")
+    parser.add_argument("--config", help="sign-off configuration whose [frozen] except list to compare")
     parser.add_argument("--hold-pattern", default="hold", help="name prefix of the hold cells")
     parser.add_argument("--max-hold-cells", type=int, required=True)
     parser.add_argument("--max-slvt-pct", type=float, required=True)
@@ -78,9 +80,11 @@ def main():
         for line in handle:
             cell, old, new = line.rstrip("\n").split("\t")
             swaps[cell] = (old, new)
-    with open(args.config, "rb") as handle:
-        config = tomllib.load(handle)
-    excepted = set(config.get("frozen", {}).get("except", []))
+    excepted = None
+    if args.config:
+        with open(args.config, "rb") as handle:
+            config = tomllib.load(handle)
+        excepted = set(config.get("frozen", {}).get("except", []))
 
     faults = []
 
@@ -114,7 +118,9 @@ def main():
             resized += 1
     for name in sorted(set(swaps) - set(start)):
         fault(f"swapped cell {name} is not in the start layout")
-    if excepted != removed:
+    if excepted is None:
+        print("Except list: no configuration given, not compared")
+    elif excepted != removed:
         fault(f"{args.config}: [frozen] except names {len(excepted)} cells, the stage removed {len(removed)} "
               f"({len(excepted - removed)} listed but kept, {len(removed - excepted)} removed but not listed)")
     standard = [master for master, *_ in final.values()
