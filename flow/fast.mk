@@ -5,7 +5,8 @@
 FAST = build/fast
 FAST_SDC = constraints/func_fast.sdc
 FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST) RTL_FILES="$(ECO_RTL)" FUNC_SDC=$(FAST_SDC) \
-  FLOW_CONFIG=flow/config_fast.mk SIGNOFF_CONFIG=signoff/mvi_fast.toml
+  FLOW_CONFIG=flow/config_fast.mk SIGNOFF_CONFIG=signoff/mvi_fast.toml \
+  FLOORPLAN_EXTRA="flow/floorplan_fast.tcl flow/pins_fast.tcl views/eco/mvi.lef"
 
 ifeq ($(BUILD),build/mvi)
 
@@ -80,11 +81,13 @@ timer-compare: $(POWER)/eco1.spef
 #   2. Vt by slack at SS (flow/closure_vt.tcl): faster where an endpoint is
 #      under the target, RVT where setup keeps the margin
 #   3. timing tables at SS, TT and FF in both modes, after the swap
-#   4. the hold cells that their endpoints do not need (flow/recovery_select.py)
-#   5. their removal, incremental routing and fill (flow/recovery_layout.tcl)
+#   4. the hold cells that their endpoints do not need (flow/recovery_select.py),
+#      and the endpoints that need more delay (flow/closure_hold.py)
+#   5. removal and insertion, incremental routing and fill
+#      (flow/closure_layout.tcl)
 #   6. the final database, netlist and GDS
-#   7. the stops: no cell moved or added, and every slack above its margin
-#      on the extraction of the closed layout
+#   7. the stops: no cell moved or added beyond the lists, and every slack
+#      above its margin on the extraction of the closed layout
 CLOSE = $(FAST)/close
 CLOSE_DATA = $(CLOSE)/data
 FAST_RESULTS = $(FAST)/orfs/results/asap7/mvi/base
@@ -116,7 +119,7 @@ CLOSE_NOISE = 0.2
 close_check_hold = $(shell python3 -c 'print($(call recovery_value,$(1),$(CLOSE_HOLD_FLOOR)) + $(call recovery_value,$(1),$(CLOSE_TIMER_GUARD)))')
 close_check_worst_hold = $(close_check_hold)
 
-.PHONY: fast-close fast-close-checks
+.PHONY: fast-close test-fast-abstract test-fast-frozen test-fast-check
 
 # 1. EXTRACTION
 $(eval $(call stamp,close_spef,$(FAST)/final.gds flow/extract.tcl))
@@ -164,21 +167,45 @@ $(CLOSE)/hold_removed.txt: $(STAMPS)/close_select.sha
 	  --sram-extra $(CLOSE_SRAM_EXTRA) --estimate $(CLOSE_ESTIMATE) --out $@ \
 	  --endpoints $(CLOSE)/hold_endpoints.tsv --report $(CLOSE)/hold_selection.txt
 
-# 5. REMOVAL AND ROUTING
-CLOSE_LAYOUT_INPUTS = $(CLOSE)/vt.odb $(CLOSE)/hold_removed.txt flow/recovery_layout.tcl \
+# Hold buffers in front of the endpoints under their margin (run fast-2 left
+# five endpoints at FF between -3.9 and -1.0 ps after routing, which the
+# repair at the tree and at global route had aimed 12 ps above).
+CLOSE_HOLD_CELL = BUFx2_ASAP7_75t_R
+$(eval $(call stamp,close_hold,$(CLOSE_DATA)/done flow/closure_hold.py,\
+  $(CLOSE_HOLD_FLOOR) $(CLOSE_TIMER_GUARD) $(CLOSE_SRAM_EXTRA) $(CLOSE_ESTIMATE) $(CLOSE_HOLD_CELL)))
+
+$(CLOSE)/hold_fix.tsv: $(STAMPS)/close_hold.sha
+	python3 flow/closure_hold.py --data $(CLOSE_DATA) --floor $(CLOSE_HOLD_FLOOR) --timer $(CLOSE_TIMER_GUARD) \
+	  --sram-extra $(CLOSE_SRAM_EXTRA) --estimate $(CLOSE_ESTIMATE) --cell $(CLOSE_HOLD_CELL) --out $@
+
+# SRAM clock buffers to resize, as SRAM=MASTER. In run fast-2 the routing
+# stage's SRAM clock ECO left u_quarter_r.gen_bank[3] at 19.4 ps of offset at
+# FF (window 20 to 60 ps, 3 ps kept inside) with no step left: its buffer as
+# LVT gave 59.2 ps at SS, and BUFx6f_ASAP7_75t_R in place of its
+# BUFx4f_ASAP7_75t_R gave 50.1 ps at SS and 24.8 ps at FF on the same wires.
+CLOSE_CLOCK_TRIM = u_quarter_r.gen_bank[3].u_sram.u_macro=BUFx6f_ASAP7_75t_R
+
+# 5. REMOVAL, INSERTION AND ROUTING
+CLOSE_LAYOUT_INPUTS = $(CLOSE)/vt.odb $(CLOSE)/hold_removed.txt $(CLOSE)/hold_fix.tsv flow/closure_layout.tcl \
   flow/config.mk flow/config_fast.mk flow/config_cts.mk flow/config_route.mk
-$(eval $(call stamp,close_layout,$(CLOSE_LAYOUT_INPUTS),$(DONT_USE)))
+$(eval $(call stamp,close_layout,$(CLOSE_LAYOUT_INPUTS),$(DONT_USE) $(CLOSE_HOLD_CELL) $(CLOSE_CLOCK_TRIM)))
 
 $(CLOSE)/routed.odb: $(STAMPS)/close_layout.sha
 	mkdir -p $(CLOSE_RESULTS)
 	cp $(CLOSE)/vt.odb $(CLOSE_RESULTS)/start.odb
 	cp $(FAST_RESULTS)/6_final.sdc $(CLOSE_RESULTS)/start.sdc
 	rm -f $(CLOSE_RESULTS)/5_route.odb
+	printf 'sram\tmaster\n' > $(CLOSE)/clock_trim_in.tsv
+	$(foreach item,$(CLOSE_CLOCK_TRIM),printf '%s\t%s\n' '$(firstword $(subst =, ,$(item)))' \
+	  '$(lastword $(subst =, ,$(item)))' >> $(CLOSE)/clock_trim_in.tsv;)
 	$(CLOSE_ORFS) RECOVERY_START_ODB=start.odb RECOVERY_START_SDC=start.sdc \
-	  RECOVERY_REMOVE=$(CURDIR)/$(CLOSE)/hold_removed.txt \
-	  RUN_SCRIPT=$(CURDIR)/flow/recovery_layout.tcl RUN_LOG_NAME_STEM=recovery_layout run > $(CLOSE)/layout.log 2>&1
+	  RECOVERY_REMOVE=$(CURDIR)/$(CLOSE)/hold_removed.txt CLOSURE_HOLD_FIX=$(CURDIR)/$(CLOSE)/hold_fix.tsv \
+	  CLOSURE_HOLD_CELL=$(CLOSE_HOLD_CELL) CLOSURE_CLOCK_TRIM=$(CURDIR)/$(CLOSE)/clock_trim_in.tsv \
+	  RUN_SCRIPT=$(CURDIR)/flow/closure_layout.tcl RUN_LOG_NAME_STEM=closure_layout run > $(CLOSE)/layout.log 2>&1
 	test -s $(CLOSE_RESULTS)/5_route.odb || (tail -30 $(CLOSE)/layout.log; exit 1)
-	grep "^RECOVERY" $(CLOSE)/layout.log
+	grep "^CLOSURE" $(CLOSE)/layout.log
+	cp $(CLOSE)/orfs/reports/asap7/mvi/close/closure_added.txt $(CLOSE)/hold_added.txt
+	cp $(CLOSE)/orfs/reports/asap7/mvi/close/closure_clock_trim.tsv $(CLOSE)/clock_trim.tsv
 	cp $(CLOSE_RESULTS)/5_route.odb $@
 
 # 6. FINAL DATABASE, NETLIST AND GDS
@@ -194,19 +221,27 @@ $(CLOSE)/final.gds: $(STAMPS)/close_final.sha
 	cp $(CLOSE_RESULTS)/6_final.gds $@
 
 # 7. STOPS
-# Targets of the release from the analysis.
-CLOSE_MAX_HOLD_CELLS = 1600
-CLOSE_MAX_SLVT_PCT = 10.0
+# Targets of the release, which sign-off has no figure for: hold cells (floor
+# 1,600) and the SLVT share of the standard cells (limit 35%; 1.7% in the
+# closure of run fast-1). The hold cell target was first 900, from fast-1's
+# 688; fast-2, with the pins of the 1.1 abstract, kept 998 (533 of them on
+# input ports, against 251) and stopped there, so it is 1,100 now.
+CLOSE_MAX_HOLD_CELLS = 1100
+CLOSE_MAX_SLVT_PCT = 3.0
 CLOSE_FROZEN = python3 flow/recovery_frozen.py --start $(FAST)/final.def --removed $(CLOSE)/hold_removed.txt \
-  --swaps $(CLOSE)/vt_swaps.tsv --max-hold-cells $(CLOSE_MAX_HOLD_CELLS) --max-slvt-pct $(CLOSE_MAX_SLVT_PCT)
+  --added $(CLOSE)/hold_added.txt --swaps $(CLOSE)/vt_swaps.tsv --resized $(CLOSE)/clock_trim.tsv \
+  --max-hold-cells $(CLOSE_MAX_HOLD_CELLS) --max-slvt-pct $(CLOSE_MAX_SLVT_PCT)
+# Every endpoint must keep the worst-hold margin: unlike 1.2, whose start was
+# signed off, 2.0 exempts no endpoint that was thin at the start.
 CLOSE_CHECK = $(PNR_EXE) -threads 2 -exit -no_init flow/recovery_check.tcl
 close_check_env = CHECK_LIBS="$(call recovery_libs,$(1))" CHECK_SDC=$(call close_sdc,$(2)) \
   CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_ENDPOINTS=$(CLOSE)/hold_endpoints.tsv \
   CHECK_HOLD_PS=$(call close_check_hold,$(1)) CHECK_SRAM_EXTRA_PS=$(CLOSE_SRAM_EXTRA) \
   CHECK_WORST_HOLD_PS=$(call close_check_worst_hold,$(1)) CHECK_NOISE_PS=$(CLOSE_NOISE) \
-  CHECK_START_WORST=$(CLOSE_DATA)/$(1)_$(2).worst.tsv CHECK_SETUP_PS=$(CLOSE_CHECK_SETUP)
+  CHECK_START_WORST=$(CLOSE)/no_exemptions.tsv CHECK_SETUP_PS=$(CLOSE_CHECK_SETUP)
 
-$(eval $(call stamp,close_checks,$(CLOSE)/final.gds $(CLOSE_DATA)/done flow/recovery_frozen.py \
+$(eval $(call stamp,close_checks,$(CLOSE)/final.gds $(CLOSE_DATA)/done $(CLOSE)/hold_added.txt $(CLOSE)/clock_trim.tsv \
+  flow/recovery_frozen.py \
   flow/recovery_check.tcl flow/extract.tcl,\
   $(CLOSE_HOLD_FLOOR) $(CLOSE_TIMER_GUARD) $(CLOSE_SRAM_EXTRA) $(CLOSE_CHECK_SETUP) \
   $(CLOSE_MAX_HOLD_CELLS) $(CLOSE_MAX_SLVT_PCT) $(CLOSE_NOISE)))
@@ -218,6 +253,7 @@ $(CLOSE)/checked: $(STAMPS)/close_checks.sha
 	EXTRACT_LEFS="$(HANDOFF_LEFS)" LAYOUT_DEF=$(CLOSE)/final.def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  SPEF_FILE=$(CLOSE)/final.spef $(OPENROAD) flow/extract.tcl > $(CLOSE)/final_extract.log 2>&1 \
 	  || (tail -20 $(CLOSE)/final_extract.log; exit 1)
+	printf 'endpoint\thold_slack_ps\n' > $(CLOSE)/no_exemptions.tsv
 	status=0; pids=""; \
 	$(foreach corner,$(POWER_CORNERS),$(foreach mode,$(POWER_MODES),\
 	  $(call close_check_env,$(corner),$(mode)) LAYOUT_DB=$(CLOSE)/final.odb CHECK_SPEF=$(CLOSE)/final.spef \
@@ -230,6 +266,16 @@ $(CLOSE)/checked: $(STAMPS)/close_checks.sha
 
 fast-close: $(CLOSE)/checked
 
+# POWER ESTIMATE
+# The router's power by group of 1.2 and 2.0 at SS with its default
+# activity; the ratios carry 1.2's sign-off figures over to 2.0's goals.
+.PHONY: fast-power-estimate
+fast-power-estimate: $(CLOSE)/checked
+	POWER_LIBS="$(call recovery_libs,SS)" LAYOUT_DB=$(POWER)/final.odb POWER_SDC=constraints/func.sdc \
+	  $(PNR_EXE) -exit -no_init flow/power_groups.tcl | grep -A9 "^Group"
+	POWER_LIBS="$(call recovery_libs,SS)" LAYOUT_DB=$(CLOSE)/final.odb POWER_SDC=$(FAST_SDC) \
+	  $(PNR_EXE) -exit -no_init flow/power_groups.tcl | grep -A9 "^Group"
+
 # PICTURES
 # The closure's removed hold cells (black) and Vt swaps (orange), and the
 # routed layout.
@@ -239,6 +285,61 @@ fast-picture: $(CLOSE)/checked
 
 fast-layout-image: $(CLOSE)/checked
 	$(CLOSE_MAKE) layout-image
+
+# CHECKS ON BAD INPUTS
+# The outline and pin hooks must stop on damaged copies of the 1.1 abstract:
+# one 0.27 um (a row) taller, and one without the pin of est_l_tvalid.
+FAST_HOOK = PLACE_SITE=asap7sc7p5t TAP_CELL_NAME=TAPCELL_ASAP7_75t_R MVI_ROOT=$(CURDIR) \
+  $(PNR_EXE) -exit -no_init tests/cases/fast_hook.tcl
+FAST_BAD = $(TESTS)/fast_abstract
+
+test-fast-abstract: fast-place
+	mkdir -p $(FAST_BAD)
+	sed 's/^  SIZE 543.186 BY 204.39 ;$$/  SIZE 543.186 BY 204.66 ;/' views/eco/mvi.lef > $(FAST_BAD)/taller.lef
+	! cmp -s views/eco/mvi.lef $(FAST_BAD)/taller.lef
+	sed '/^  PIN est_l_tvalid$$/,/^  END est_l_tvalid$$/d' views/eco/mvi.lef > $(FAST_BAD)/no_pin.lef
+	! cmp -s views/eco/mvi.lef $(FAST_BAD)/no_pin.lef
+	! LAYOUT_DB=$(FAST_RESULTS)/1_synth.odb MVI_ABSTRACT=$(FAST_BAD)/taller.lef HOOK=flow/floorplan_fast.tcl \
+	  $(FAST_HOOK) > $(FAST_BAD)/taller.log 2>&1
+	grep "die height 204.66 um, the rows give 204.39 um" $(FAST_BAD)/taller.log
+	! LAYOUT_DB=$(FAST_RESULTS)/3_1_place_gp_skip_io.odb MVI_ABSTRACT=$(FAST_BAD)/no_pin.lef HOOK=flow/pins_fast.tcl \
+	  $(FAST_HOOK) > $(FAST_BAD)/no_pin.log 2>&1
+	grep "port est_l_tvalid has no pin" $(FAST_BAD)/no_pin.log
+
+# The closure's frozen stop must fail on a copy of the final DEF with one cell
+# moved, and on its own targets set below what the layout holds.
+test-fast-frozen: $(CLOSE)/checked
+	mkdir -p $(TESTS)/fast_frozen
+	cell=$$(sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^    - \(_[0-9]*_\) [A-Z].* + PLACED ( .*/\1/p' $(CLOSE)/final.def | head -1); \
+	  test -n "$$cell" && \
+	  sed -E "s/^(    - $$cell .* PLACED \( )([0-9]+)/\1\20/" $(CLOSE)/final.def > $(TESTS)/fast_frozen/final.def && \
+	  ! cmp -s $(CLOSE)/final.def $(TESTS)/fast_frozen/final.def && \
+	  ! $(CLOSE_FROZEN) --final $(TESTS)/fast_frozen/final.def > $(TESTS)/fast_frozen/moved.log 2>&1 && \
+	  grep "^FAIL cell $$cell moved" $(TESTS)/fast_frozen/moved.log && \
+	  test $$(grep -c "^FAIL" $(TESTS)/fast_frozen/moved.log) = 1
+	! python3 flow/recovery_frozen.py --start $(FAST)/final.def --removed $(CLOSE)/hold_removed.txt \
+	  --swaps $(CLOSE)/vt_swaps.tsv --max-hold-cells 100 --max-slvt-pct 0.5 --final $(CLOSE)/final.def \
+	  > $(TESTS)/fast_frozen/targets.log 2>&1
+	grep "^FAIL [0-9]* hold cells, over the target of 100" $(TESTS)/fast_frozen/targets.log
+	grep "^FAIL SLVT share .* over the target of 0.5%" $(TESTS)/fast_frozen/targets.log
+	: > $(TESTS)/fast_frozen/no_added.txt
+	! python3 flow/recovery_frozen.py --start $(FAST)/final.def --removed $(CLOSE)/hold_removed.txt \
+	  --added $(TESTS)/fast_frozen/no_added.txt --swaps $(CLOSE)/vt_swaps.tsv \
+	  --max-hold-cells $(CLOSE_MAX_HOLD_CELLS) --max-slvt-pct $(CLOSE_MAX_SLVT_PCT) --final $(CLOSE)/final.def \
+	  > $(TESTS)/fast_frozen/added.log 2>&1
+	grep "^FAIL cell hold_close_[0-9]* (BUFx2_ASAP7_75t_R) was added" $(TESTS)/fast_frozen/added.log
+
+# The slack stop must fail on the closure's start with the hold cells that
+# the selection keeps taken out too.
+test-fast-check: $(CLOSE)/checked
+	mkdir -p $(TESTS)/fast_check
+	LAYOUT_DB=$(CLOSE)/vt.odb FAULTY_DB=$(TESTS)/fast_check/bad.odb REMOVED_LIST=$(CLOSE)/hold_removed.txt \
+	  $(PNR_EXE) -exit -no_init tests/cases/recovery_bad_hold.tcl > $(TESTS)/fast_check/bad.log 2>&1
+	grep "^removed [1-9][0-9]* kept hold cells" $(TESTS)/fast_check/bad.log
+	! $(call close_check_env,FF,func) LAYOUT_DB=$(TESTS)/fast_check/bad.odb CHECK_SPEF=$(CLOSE)/start.spef \
+	  $(CLOSE_CHECK) > $(TESTS)/fast_check/check.log 2>&1
+	grep -c "^FAIL FF func: hold slack" $(TESTS)/fast_check/check.log
+	grep -m3 "^FAIL FF func: hold slack" $(TESTS)/fast_check/check.log
 
 # HAND-OFF VIEWS AND CHECKS OF THE 2.0 LAYOUT
 # The 1.0 rules run on the closed layout with the grade's constraints.

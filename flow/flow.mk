@@ -10,6 +10,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC ?= constraints/func.sdc
 FLOW_CONFIG ?= flow/config.mk
 FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
+# Scripts and files that a grade's own settings add to the floorplan.
+FLOORPLAN_EXTRA ?=
 SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/mvi.sdc
 MACROS = fakeram7_64x256 fakeram7_128x64 fakeram7_2048x39 fakeram_256x128
 
@@ -51,7 +53,7 @@ synth: $(BUILD)/synth.v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILES) $(FLOW_CONFIGS) flow/floorplan.tcl \
-  flow/scan_swap.tcl flow/macro_place.tcl flow/unit_regions.tcl flow/tap_keepouts.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/macro_place.tcl flow/unit_regions.tcl flow/tap_keepouts.tcl flow/pdn.tcl $(FLOORPLAN_EXTRA)
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE)))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha

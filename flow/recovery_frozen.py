@@ -7,7 +7,8 @@ cell must stand in the final DEF at the same place and orientation with the
 same master, except
   - the removed hold cells, which must be gone, and
   - the Vt swaps, whose master must be the listed one.
-No cell may be added. Where a sign-off configuration is given (1.2), its
+No cell may be added, except those that --added lists (release 2.0's hold
+buffers), which must stand in the final DEF. Where a sign-off configuration is given (1.2), its
 [frozen] except list must name exactly the removed cells; release 2.0's
 configuration freezes only the SoC's view, against another layout. The
 release's targets on the final cells are checked too: at most
@@ -64,6 +65,8 @@ def main():
     parser.add_argument("--removed", required=True, help="one cell name a line")
     parser.add_argument("--swaps", required=True, help="table of cell, from, to")
     parser.add_argument("--config", help="sign-off configuration whose [frozen] except list to compare")
+    parser.add_argument("--added", help="cells that the stage may add, one a line")
+    parser.add_argument("--resized", help="table of cell, from, to: cells that may take a new master and move")
     parser.add_argument("--hold-pattern", default="hold", help="name prefix of the hold cells")
     parser.add_argument("--max-hold-cells", type=int, required=True)
     parser.add_argument("--max-slvt-pct", type=float, required=True)
@@ -80,6 +83,18 @@ def main():
         for line in handle:
             cell, old, new = line.rstrip("\n").split("\t")
             swaps[cell] = (old, new)
+    resized_moving = {}
+    if args.resized:
+        with open(args.resized) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            if header != ["cell", "from", "to"]:
+                sys.exit(f"error: {args.resized} starts with {header}, not cell, from, to")
+            for line in handle:
+                cell, old, new = line.rstrip("\n").split("\t")
+                resized_moving[cell] = (old, new)
+                if cell in swaps:
+                    sys.exit(f"error: {cell} is in both {args.swaps} and {args.resized}")
+                swaps[cell] = (old, new)
     excepted = None
     if args.config:
         with open(args.config, "rb") as handle:
@@ -96,7 +111,14 @@ def main():
         fault(f"removed cell {name} is not in the start layout")
     for name in sorted(removed & set(final)):
         fault(f"removed cell {name} is still in the final layout")
-    for name in sorted(set(final) - set(start)):
+    allowed = set()
+    if args.added:
+        allowed = {line.strip() for line in open(args.added) if line.strip()}
+    for name in sorted(allowed - set(final)):
+        fault(f"added cell {name} is not in the final layout")
+    for name in sorted(allowed & set(start)):
+        fault(f"added cell {name} was already in the start layout")
+    for name in sorted(set(final) - set(start) - allowed):
         fault(f"cell {name} ({final[name][0]}) was added")
     for name in sorted(set(start) - set(final) - removed):
         fault(f"cell {name} ({start[name][0]}) is gone but not listed as removed")
@@ -104,7 +126,9 @@ def main():
     for name in sorted(set(start) & set(final)):
         old = start[name]
         new = final[name]
-        if old[1:] != new[1:]:
+        if old[1:] != new[1:] and name in resized_moving:
+            print(f"Resized cell {name} moved from ({old[1]} {old[2]}) to ({new[1]} {new[2]}), as it may")
+        elif old[1:] != new[1:]:
             moved += 1
             fault(f"cell {name} moved from ({old[1]} {old[2]}) {old[3]} to ({new[1]} {new[2]}) {new[3]}")
         want = old[0]

@@ -21,6 +21,123 @@ keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 
 # RELEASE 2.0 TARGETS
+# From the analysis and the closure of run fast-2 in the run record "1.1 GHz
+# grade, release 2.0": the router's figures on the extracted layout less the
+# amount by which its timer read above sign-off's on every endpoint of eco-1
+# (setup 3.7 ps at SS, hold 1.2 ps at SS and 1.1 ps at FF, 7.2 ps at TT from
+# the port reference), rounded down. Hold cells (at most 1,100) and the SLVT
+# share (at most 3%), which sign-off has no figure for, are the closure
+# stage's stops (make fast-close).
+
+# Setup in func mode: the floor is 0 at SS, aimed at +10 ps or more.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.012
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.100
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.130
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.580
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 0.680
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 0.750
+
+# Hold at SS and FF in both modes: the floor is +3 ps.
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.022
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.022
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.004
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.004
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.003
+
+# The clock tree, within 3 ps of the estimate: the own clock report of the
+# closed fast-2 layout (mean register arrival core_clk 312.8 ps at SS and
+# 208.7 ps at FF, cfg_clk 66.9 and 42.7 ps, register skew 42.4 ps at SS)
+# plus what sign-off's figures lay above that report on eco-1 (+0.6, +1.0,
+# +0.9, +0.4 and +0.7 ps). make fast-check-clock holds insertion to 350 ps,
+# the skew with the SRAM clock pins to 75 ps and every SRAM offset to 23 to
+# 57 ps.
+[[goal]]
+figure = "clock_arrival_core_clk_func_SS_ns"
+min = 0.3104
+max = 0.3164
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_FF_ns"
+min = 0.2067
+max = 0.2127
+
+[[goal]]
+figure = "clock_arrival_cfg_clk_func_SS_ns"
+min = 0.0648
+max = 0.0708
+
+[[goal]]
+figure = "clock_arrival_cfg_clk_func_FF_ns"
+min = 0.0401
+max = 0.0461
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0461
+
+# Power at SS over the workload. 1.2 at 1.0 GHz: clock tree 8.979 mW
+# (leakage 0.232), registers 15.535 (0.095), other logic and hold cells 6.345
+# (0.179), macros 174.549 (62.549 Liberty, 112.0 read power). At 1.1 GHz the
+# switching parts scale with the clock: clock tree 9.85 and registers 17.09
+# mW; the other logic 6.76 mW with the router's ratio of 2.0 to 1.2 (1.063
+# dynamic, 1.16 leakage); macros 68.50 Liberty and 123.2 read power (the
+# grade's limits), 191.7 mW. Standard-cell leakage: 1.2's 0.506 mW times the
+# router's ratio of 1.093. Estimates: leakage 0.553 mW, standard cells
+# 33.7 mW, power 225.4 mW.
+[[goal]]
+figure = "std_cell_leakage_mw"
+value = "leakage_power_mw - 3.0936"
+max = 0.62
+
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 35.0
+
+[[goal]]
+figure = "power_mw"
+max = 228.0
+
+# Standard-cell area: the router's sum less its 444.4 um2 over sign-off's on
+# power-1, 17,624 um2 with the hold buffers.
+[[goal]]
+figure = "cell_area_um2"
+max = 17720
 
 # MODES
 [[mode]]
