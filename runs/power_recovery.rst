@@ -308,7 +308,11 @@ setup, shift         +590.3 / +690.6 / +743.4  +591.0 / +689.8 / +744.3
 hold, shift          +19.6 / +11.6 / +3.6      +26.1 / +12.4 / +4.5
 ==================== ========================= =========================
 
-Every floor against eco-1:
+Every floor against eco-1. The power-1 figures come from the record run.
+The clock and hold cell figures are its clock report's (``make
+power-check-clock``), the SLVT share is the final floorplan and Vt check's
+and the drop at 80 um is ``make power-check-ir80``'s. The others are
+sign-off's.
 
 =========================================== ================== ================== ==================
 floor                                       limit              eco-1              power-1
@@ -318,8 +322,8 @@ setup, func, SS                             +40 ps             +71.5 ps         
 setup, shift, every corner                  positive           +590.3 ps or more  +591.0 ps or more
 hold, both modes, FF and SS                 +3 ps, no thinner  +3.6 / +19.6 ps    +4.5 / +26.1 ps
                                             than eco-1
-clock report, SS and FF                     within 1 ps        --                 largest difference
-                                                                                  0.1 ps of 118
+clock report, SS and FF                     within 1 ps        core_clk 300.1 to  largest difference
+                                                               333.4 ps at SS     0.1 ps of 118
                                                                                   figures
 sign-off's mean register arrival,           within 1 ps        316.6 / 210.7 /    316.6 / 210.6 /
 core_clk SS / FF, skew (ps)                                    34.0               34.0
@@ -331,6 +335,7 @@ cell_area_um2                               below eco-1        17,763.4         
 SLVT share                                  5.4%               5.4%               1.4%
 IR drop, 40 um feed pitch, VDD / VSS        2% block share     1.80% / 1.78%      1.80% / 1.78%
 IR drop, 80 um feed pitch, VDD / VSS        reported           2.55% / 2.36%      2.54% / 2.36%
+DRC, LVS, router violations                 clean              0, clean, 0        0, clean, 0
 =========================================== ================== ================== ==================
 
 Power by group, eco-1 against power-1 (mW, SS, workload; sign-off's power
