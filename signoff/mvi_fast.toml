@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/fast/synth.v"
-def = "build/fast/final.def"
-gds = "build/fast/final.gds"
+def = "build/fast/close/final.def"
+gds = "build/fast/close/final.gds"
 
 # THE SOC'S VIEW
 # eco-1's layout as make rebuilds it: the grade keeps its ports, pin
@@ -307,16 +307,16 @@ from = ["u_config_sync.status_held"]
 reason = "status snapshot held stable from its request until the acknowledge; the register file takes it only after the synchronized request"
 
 # HAND-OFF VIEWS
-# make fast-handoff-views copies them from build/fast/handoff. The LEF is
+# make fast-handoff-views copies them from build/fast/close/handoff. The LEF is
 # 1.1's, which make fast-check-lef-equal compares.
 [[rebuilt]]
 committed = "views/fast/mvi.lef"
-built = "build/fast/handoff/mvi.lef"
+built = "build/fast/close/handoff/mvi.lef"
 
 [[rebuilt]]
 committed = "views/fast/mvi_SS.lib"
-built = "build/fast/handoff/mvi_SS.lib"
+built = "build/fast/close/handoff/mvi_SS.lib"
 
 [[rebuilt]]
 committed = "views/fast/mvi_FF.lib"
-built = "build/fast/handoff/mvi_FF.lib"
+built = "build/fast/close/handoff/mvi_FF.lib"
