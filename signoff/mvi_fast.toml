@@ -42,6 +42,11 @@ min = 0.100
 figure = "setup_slack_func_FF_ns"
 min = 0.130
 
+# In shift mode the worst setup path is the 1 ns bound from core_rst_n to the
+# reset synchronizers' first stages, which the period does not touch: 1.x
+# signed off 590.3 to 591.1 ps at SS, 689.7 to 690.6 at TT and 743.1 to 744.3
+# at FF. The router reads other shift paths worst, and the first FF goal,
+# 0.750 ns from its figure, was one that this path cannot meet (run record).
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
 min = 0.580
@@ -52,7 +57,7 @@ min = 0.680
 
 [[goal]]
 figure = "setup_slack_shift_FF_ns"
-min = 0.750
+min = 0.735
 
 # Hold at SS and FF in both modes: the floor is +3 ps.
 [[goal]]
