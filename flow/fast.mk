@@ -301,7 +301,7 @@ test-fast-abstract: fast-place
 	! cmp -s views/eco/mvi.lef $(FAST_BAD)/no_pin.lef
 	! LAYOUT_DB=$(FAST_RESULTS)/1_synth.odb MVI_ABSTRACT=$(FAST_BAD)/taller.lef HOOK=flow/floorplan_fast.tcl \
 	  $(FAST_HOOK) > $(FAST_BAD)/taller.log 2>&1
-	grep "die height 204.66 um, the rows give 204.39 um" $(FAST_BAD)/taller.log
+	grep "die height 204.66 um, the rows give 204.39" $(FAST_BAD)/taller.log
 	! LAYOUT_DB=$(FAST_RESULTS)/3_1_place_gp_skip_io.odb MVI_ABSTRACT=$(FAST_BAD)/no_pin.lef HOOK=flow/pins_fast.tcl \
 	  $(FAST_HOOK) > $(FAST_BAD)/no_pin.log 2>&1
 	grep "port est_l_tvalid has no pin" $(FAST_BAD)/no_pin.log
