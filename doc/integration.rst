@@ -466,6 +466,60 @@ LEF and the Liberty models of 1.2. What changes for the SoC:
   and 2.36%), over the block's 2% share, so the 40 um feed stays a
   requirement on the SoC.
 
+Release 2.0
+-----------
+
+Release 2.0 is a 1.1 GHz grade: the 1.1 function (the same RTL with the
+same patches) synthesized and laid out anew for a core_clk period of
+909 ps (run record "1.1 GHz grade, release 2.0", run fast-2). The SoC
+floorplan does not change. The outline, every pin with its layer, shape and
+order, the M8 and M9 supply straps and therefore the feed points are 1.1's,
+and the LEF abstract is the same file (views/fast/mvi.lef equals
+views/eco/mvi.lef, checked by make fast-check-lef-equal and sign-off's
+frozen check against eco-1). Everything inside is new: cells, placement,
+clock tree, SRAM clock taps and hold cells.
+
+The SoC replaces the GDS, the netlist, the SPEF, the Liberty models and the
+SDC, which ``make fast-handoff`` builds into build/fast/close/handoff;
+views/fast/ holds the LEF and the Liberty models. What changes for the SoC:
+
+- Clocks: core_clk runs at 909 ps. The port budgets stay the same in ns
+  (550 ps for est and ren, 400 ps for pnl, 2.5 ns for reg, 500 ps for scan),
+  so the share inside the block is 91 ps shorter on the core_clk ports.
+  cfg_clk, the shift clocks, the resets and the crossings are as in 1.x.
+- Clock insertion: the tree is new. core_clk reaches the registers at 295.6
+  to 337.9 ps at SS (1.x: 300.1 to 333.4) and 192.3 to 231.2 ps at FF
+  (199.5 to 222.1), with a mean arrival of 313.0 ps at SS and 209.6 ps at
+  FF in sign-off (1.x: 316.6 and 210.7), to which the port budgets count.
+  cfg_clk arrives at 66.1 ps at SS and 42.4 ps at FF (75.2 and 45.2). The
+  SRAM clock offsets are 28.4 to 52.8 ps at SS and 24.8 to 47.3 ps at FF, and
+  the skew over registers and SRAM clock pins is 73.3 ps at SS (1.x: 68.6).
+  A SoC balanced to 1.x's mean arrival must move its own core_clk
+  insertion about 3.6 ps earlier at SS and 1.1 ps at FF for 2.0.
+- Timing models: the share inside the block is 91 ps shorter on the
+  core_clk ports, and the logic is laid out anew, so every port path moved.
+  Flat timing at SS, worst setup slack of each port group with its budget,
+  1.2 to 2.0 (ps): est inputs 91.6 to 42.3, est outputs 189.5 to 75.1, ren
+  inputs 47.5 to 23.7, ren outputs 118.6 to 81.0, pnl inputs 323.7 to 188.5,
+  pnl outputs 291.0 to 109.8, scan inputs 172.9 to 82.9, scan outputs 153.1
+  to 56.7, reg inputs 1,863.0 to 1,854.2, reg outputs 2,232.6 to 2,256.9.
+  Hold of each port group at SS is at least 38.7 ps (reg inputs) (make
+  fast-check-handoff, work files liberty_flat_SS.txt and
+  liberty_flat_FF.txt). The Liberty models carry this.
+- Inside the block: setup at SS in func mode +19.2 ps at 909 ps (1.2: +47.5
+  ps at 1,000 ps), hold +8.0 ps at FF (+4.5) and +25.5 ps at SS (+26.1).
+- Power at SS over the workload: 226.0 mW (1.2: 205.4), of which the SRAMs
+  191.7 mW (174.5) with the read power scaled to 1.1 GHz, standard cells
+  34.3 mW (30.9) and their leakage 0.545 mW (0.506).
+- Static drop at SS over the workload, with the SoC's feed points every
+  40 um along each M9 strap: 2.05% of VDD (12.9 mV) and 1.94% of VSS (1.2:
+  1.80% and 1.78%). VDD is 0.3 mV over the block's 2% share, at one clock
+  leaf buffer beside the coarse bank column (x 193 um, y 109 um); elsewhere
+  it stays under 12.4 mV. The SoC's grid up to the feed points may then drop
+  0.95% of VDD, not 1%, for the 3% of the specification. At an 80 um pitch
+  the layout tool's analysis gives 2.78% and 2.59% (1.2: 2.54% and 2.36%),
+  so the 40 um feed stays a requirement on the SoC.
+
 Measured
 --------
 

@@ -14,7 +14,11 @@ runs/signoff.csv holds the figures of route-25's sign-off run (name mvi),
 of eco-1's, the functional ECO of release 1.1 on route-25 (name mvi_eco),
 and of power-1's, the power and area recovery of release 1.2 on eco-1 (name
 mvi_power), written by the sign-off command's --record; power-1 was built again byte for
-byte and signed off in release mode at ac95dff, the release 1.2 commit. For
+byte and signed off in release mode at ac95dff, the release 1.2 commit.
+It also holds the figures of fast-2, the 1.1 GHz grade of release 2.0
+(name mvi_fast, recorded at 9541c92); for fast-1 and fast-2 WNS and hold
+are after the closure stage, fast-1's from the router's timing of its
+extraction and fast-2's from sign-off. For
 eco-1 and power-1 overflow does not apply, since only the changed nets were routed
 again. Area is
 standard-cell area, macros aside: from synthesis for trial-1 and from the
@@ -49,4 +53,6 @@ route-24    trial      GDS           n/a       n/a        n/a    4        n/a   
 route-25    6f5a74d    GDS, sign-off +71.5     0          +3.2   5        0     17,746 um2   outline_closure.rst
 eco-1       279fe94    ECO, sign-off +71.5     0          +3.6   n/a      0     17,763 um2   functional_eco.rst
 power-1     3f25dd0    ECO, sign-off +47.5     0          +4.5   n/a      0     17,634 um2   power_recovery.rst
+fast-1      6e8896e    GDS, closure  +19.1     0          +6.5   4        n/a   n/a          speed_grade.rst
+fast-2      9541c92    GDS, sign-off +19.2     0          +8.0   87       0     17,625 um2   speed_grade.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
