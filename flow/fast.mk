@@ -35,8 +35,10 @@ fast-layout: eco-sources
 fast-check-place: eco-sources
 	$(FAST_FLOW) check-place
 
-# The placement checks must fail on damaged copies of the 2.0 placement.
-fast-test-checks: eco-sources
+# The placement checks must fail on damaged copies of the 2.0 placement. It
+# waits for the checks above, since both build the 2.0 placement through
+# make calls of their own, which must not run side by side.
+fast-test-checks: fast-check-place
 	$(FAST_FLOW) test-checks
 
 $(FAST)/final.gds: fast-layout
