@@ -16,7 +16,8 @@ and of power-1's, the power and area recovery of release 1.2 on eco-1 (name
 mvi_power), written by the sign-off command's --record; power-1 was built again byte for
 byte and signed off in release mode at ac95dff, the release 1.2 commit.
 It also holds the figures of fast-2, the 1.1 GHz grade of release 2.0
-(name mvi_fast, recorded at 9541c92); for fast-1 and fast-2 WNS and hold
+(name mvi_fast, recorded at 9541c92 and built again byte for byte and
+signed off in release mode at that commit, the release 2.0 commit); for fast-1 and fast-2 WNS and hold
 are after the closure stage, fast-1's from the router's timing of its
 extraction and fast-2's from sign-off. For
 eco-1 and power-1 overflow does not apply, since only the changed nets were routed

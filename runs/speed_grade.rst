@@ -304,6 +304,17 @@ or a strap there, is the fix that we would try; it needs a new layout and
 was not tried in this release. At the 80 um pitch the router's analysis
 reads 2.78% and 2.59% (1.2: 2.54% and 2.36%).
 
+Release run
+~~~~~~~~~~~
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` on a clean clone of
+9541c92 with nothing built rebuilt route-25 and eco-1 (checksums OK), then
+fast-2, whose routed and closed DEFs came out byte for byte as in the work
+folder (7a68fe19... and 24f13d62...). **SIGNOFF PASS mvi_fast in release
+mode, 31 checks** (record 19 of 19, goals 27 of 27; antenna, levels and
+faults not applicable), and every project check passed, with the same
+figures as below; it exited 0 after 122 minutes.
+
 Project checks
 ~~~~~~~~~~~~~~
 
@@ -324,7 +335,7 @@ Floors
 ===================================== ==================== ======================== =======================
 floor                                 limit                2.0 (fast-2)             1.2 (power-1)
 ===================================== ==================== ======================== =======================
-sign-off, func and shift, SS/TT/FF    SIGNOFF PASS         PASS                     PASS
+sign-off, func and shift, SS/TT/FF    SIGNOFF PASS         PASS (release mode)      PASS (release mode)
 setup, func, SS                       0 ps or more         +19.2 ps at 909 ps       +47.5 ps at 1,000 ps
 hold, both modes, SS and FF           +3 ps or more        +25.5 / +8.0 ps          +26.1 / +4.5 ps
 core_clk insertion (clock report)     350 ps or less       337.9 ps at SS           333.4 ps at SS
