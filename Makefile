@@ -108,7 +108,7 @@ check-power-scan: $(POWER)/checked
 # flow through placement runs on 2.0's.
 test: check-model check-bench check-bench-assert check-units check-reset-x \
   check-eco-model check-eco-bench check-eco-stream check-eco-mutants test-check-mutant-kills check-locks \
-  fast-check-place fast-test-checks
+  fast-place-checks
 
 # SIGN-OFF
 # Release 2.0, the 1.1 GHz grade, is signed off. From a clean checkout, make

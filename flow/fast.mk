@@ -10,7 +10,7 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST) RTL_FILES="$(ECO_RTL)" FU
 
 ifeq ($(BUILD),build/mvi)
 
-.PHONY: fast-synth fast-place fast-cts fast-grt fast-route fast-layout fast-check-place fast-test-checks
+.PHONY: fast-synth fast-place fast-cts fast-grt fast-route fast-layout fast-check-place fast-test-checks fast-place-checks
 
 fast-synth: eco-sources
 	$(FAST_FLOW) $(FAST)/synth.v
@@ -35,11 +35,15 @@ fast-layout: eco-sources
 fast-check-place: eco-sources
 	$(FAST_FLOW) check-place
 
-# The placement checks must fail on damaged copies of the 2.0 placement. It
-# waits for the checks above, since both build the 2.0 placement through
-# make calls of their own, which must not run side by side.
-fast-test-checks: fast-check-place
+# The placement checks must fail on damaged copies of the 2.0 placement.
+fast-test-checks: eco-sources
 	$(FAST_FLOW) test-checks
+
+# Both of the above in one make call, which builds the 2.0 placement once
+# and runs the checks side by side under the calling make's job slots; two
+# calls of their own would race on the placement's stamps under make -j.
+fast-place-checks: eco-sources
+	$(FAST_FLOW) check-place test-checks
 
 $(FAST)/final.gds: fast-layout
 
