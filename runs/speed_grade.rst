@@ -399,3 +399,14 @@ What is open or unchecked
 - Carried over: rtl check with 139 compare points on random cycles, mutant
   survivors 4, 8, 18, 92 and 101 (92 unobservable by reasoning), the short
   core reset and late pair partner as SoC requirements.
+
+CI
+--
+
+``.ci/run`` alone on a clean clone with an empty HOME passed in 23.4
+minutes at 760a1bd and in 26.0 minutes at 11ffc7a, both over the 20-minute
+aim. The 2.0 placement is reached after about 16 minutes, and sign-off's
+early check on it takes 7.7 minutes on one core; running the placement
+checks' failure test beside the other checks (11ffc7a) did not shorten the
+run, since the placement then started later. Not yet tried: starting the
+2.0 placement first and the function benches beside it.
