@@ -105,10 +105,19 @@ check-power-scan: $(POWER)/checked
 
 # EVERYTHING THAT CI RUNS
 # The function checks of 1.0 stay, since its sources differ from 1.1's; the
-# flow through placement runs on 2.0's.
-test: check-model check-bench check-bench-assert check-units check-reset-x \
-  check-eco-model check-eco-bench check-eco-stream check-eco-mutants test-check-mutant-kills check-locks \
-  fast-place-checks
+# flow through placement runs on 2.0's. Under make -j the jobs start in the
+# order listed: the 2.0 synthesis, placement and early check are the longest
+# chain, so they go first, then the two benches with their mutants, then the
+# short checks in the slots that are left.
+test: fast-place-checks check-bench check-eco-bench \
+  check-model check-bench-assert check-units check-reset-x \
+  check-eco-model check-eco-stream check-eco-mutants test-check-mutant-kills check-locks
+
+# The checks that do not read the patched copy wait for it too, or they would
+# fill every slot while it is made and hold the 2.0 chain back.
+ifneq ($(filter test,$(MAKECMDGOALS)),)
+check-bench check-model check-bench-assert check-units check-reset-x test-check-mutant-kills: | eco-sources
+endif
 
 # SIGN-OFF
 # Release 2.0, the 1.1 GHz grade, is signed off. From a clean checkout, make

@@ -42,8 +42,10 @@ fast-test-checks: eco-sources
 # Both of the above in one make call, which builds the 2.0 placement once
 # and runs the checks side by side under the calling make's job slots; two
 # calls of their own would race on the placement's stamps under make -j.
+# The early check is named first, so that it takes the first free slot: it
+# is the longest of them.
 fast-place-checks: eco-sources
-	$(FAST_FLOW) check-place test-checks
+	$(FAST_FLOW) check-early check-place test-checks
 
 $(FAST)/final.gds: fast-layout
 

@@ -236,10 +236,12 @@ test-checks: $(BUILD)/placed.checked
 	  | grep -v "lies within the halo\|is in no chain" | cut -c1-120
 
 # Sign-off's early checks on the placed DEF: constraints against the locked
-# limits, exceptions and taps.
+# limits, exceptions and taps. It times each mode and corner in a session of
+# its own, so several cores let them run side by side.
 SIGNOFF_CONFIG ?= signoff/mvi.toml
+EARLY_CORES ?= 3
 check-early: $(BUILD)/placed.checked
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j $(EARLY_CORES)
 
 # Supply feed points for sign-off's drop analysis, from the placed grid.
 power-sources: $(BUILD)/placed.checked
