@@ -47,6 +47,29 @@ fast-place-checks: eco-sources
 
 $(FAST)/final.gds: fast-layout
 
+# TRIAL OF THE NEXT LAYOUT
+# The settings of the layout after fast-2 (flow/config_fast_next.mk) up to
+# global route, in a folder of their own, so that fast-2 rebuilds as it is.
+# The overflow is counted in the congestion reports of the first global
+# route, of each repair and of the route as detailed routing would start
+# (overflowed gcells, and the tracks by which they exceed capacity), beside
+# the setup slack at global route.
+FAST_NEXT = build/fast-next
+FAST_NEXT_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_NEXT) RTL_FILES="$(ECO_RTL)" FUNC_SDC=$(FAST_SDC) \
+  FLOW_CONFIG=flow/config_fast_next.mk SIGNOFF_CONFIG=signoff/mvi_fast.toml \
+  FLOORPLAN_EXTRA="flow/config_fast.mk flow/floorplan_fast.tcl flow/pins_fast.tcl views/eco/mvi.lef" \
+  PLACE_EXTRA="flow/config_fast.mk flow/strip_density.tcl flow/strip_density_end.tcl"
+FAST_NEXT_REPORTS = $(FAST_NEXT)/orfs/reports/asap7/mvi/base
+
+.PHONY: fast-grt-trial
+fast-grt-trial: eco-sources
+	$(FAST_NEXT_FLOW) $(FAST_NEXT)/grt.odb
+	for report in congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power; do \
+	  echo "$$report.rpt: $$(grep -c '^violation type' $(FAST_NEXT_REPORTS)/$$report.rpt) overflowed gcells," \
+	    "$$(sed -n 's/.*congestion:\([0-9]*\)$$/\1/p' $(FAST_NEXT_REPORTS)/$$report.rpt | awk '{sum += $$1} END {print sum + 0}')" \
+	    "tracks over capacity"; done
+	grep "^worst slack max" $(FAST_NEXT_REPORTS)/5_global_route.rpt
+
 # ANALYSIS BEFORE THE LAYOUT
 # eco-1, as routed and extracted for 1.2 (build/power/eco1.spef), timed with
 # core_clk at 909 ps at SS in both modes, with the failing paths' cells tried
