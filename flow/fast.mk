@@ -70,6 +70,32 @@ fast-grt-trial: eco-sources
 	    "tracks over capacity"; done
 	grep "^worst slack max" $(FAST_NEXT_REPORTS)/5_global_route.rpt
 
+# OVERFLOW ANALYSIS
+# Where a build's global route overflowed, the nets through those gcells by
+# kind, the cell density of the strips at the macro column ends, the nets
+# that pass those ends and the length of the scan hops, from the global
+# placement, the tree (which the first global route reads) and global route.
+define overflow_analysis
+mkdir -p $(1)/overflow
+LAYOUT_DB=$(1)/global_placed.odb OVERFLOW_OUT=$(1)/overflow/placed $(PNR_EXE) -exit -no_init flow/overflow_data.tcl \
+  > $(1)/overflow/data.log 2>&1
+LAYOUT_DB=$(1)/cts.odb OVERFLOW_OUT=$(1)/overflow/cts $(PNR_EXE) -exit -no_init flow/overflow_data.tcl \
+  >> $(1)/overflow/data.log 2>&1
+LAYOUT_DB=$(1)/grt.odb OVERFLOW_OUT=$(1)/overflow/grt $(PNR_EXE) -exit -no_init flow/overflow_data.tcl \
+  >> $(1)/overflow/data.log 2>&1
+python3 flow/overflow_nets.py --label $(1) --placed $(1)/overflow/placed --first $(1)/overflow/cts \
+  --routed $(1)/overflow/grt --reports $(1)/orfs/reports/asap7/mvi/base \
+  --guide $(1)/orfs/results/asap7/mvi/base/route.guide > $(1)/overflow.txt
+cat $(1)/overflow.txt
+endef
+
+.PHONY: fast-overflow fast-next-overflow
+fast-overflow: fast-grt
+	$(call overflow_analysis,$(FAST))
+
+fast-next-overflow: fast-grt-trial
+	$(call overflow_analysis,$(FAST_NEXT))
+
 # ANALYSIS BEFORE THE LAYOUT
 # eco-1, as routed and extracted for 1.2 (build/power/eco1.spef), timed with
 # core_clk at 909 ps at SS in both modes, with the failing paths' cells tried
