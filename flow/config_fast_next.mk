@@ -4,11 +4,10 @@
 include $(MVI_ROOT)/flow/config_fast.mk
 
 # PLACEMENT
-# Partial blockages over the strips between the field banks and the core
-# edge hold global placement there to half its density. They come off after
-# global placement, because legalization would treat them as full blockages,
-# so legalization and the repairs may still use the strips. After the tree,
-# run fast-2 had these strips filled to 39% (south) and 48% (north), the
-# trial to 24% and 22%.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(MVI_ROOT)/flow/strip_density.tcl
-export POST_GLOBAL_PLACE_TCL = $(MVI_ROOT)/flow/strip_density_end.tcl
+# The chains are stitched after the global placement that sees the pins, not
+# after the first one, which places without them. Stitched on the first
+# placement, the chains of fast-2 stretched to 121 mm of scan hops, and global
+# route overflowed at the ends of the field and row bank columns (run record
+# "Global route overflow of fast-2").
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_TCL = $(MVI_ROOT)/flow/scan_stitch_late.tcl

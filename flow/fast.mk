@@ -53,12 +53,13 @@ $(FAST)/final.gds: fast-layout
 # The overflow is counted in the congestion reports of the first global
 # route, of each repair and of the route as detailed routing would start
 # (overflowed gcells, and the tracks by which they exceed capacity), beside
-# the setup slack at global route.
+# the setup slack at global route. The placement hook of the trial stands
+# with the floorplan's inputs, so that a change to it redoes the layout.
 FAST_NEXT = build/fast-next
 FAST_NEXT_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_NEXT) RTL_FILES="$(ECO_RTL)" FUNC_SDC=$(FAST_SDC) \
   FLOW_CONFIG=flow/config_fast_next.mk SIGNOFF_CONFIG=signoff/mvi_fast.toml \
-  FLOORPLAN_EXTRA="flow/config_fast.mk flow/floorplan_fast.tcl flow/pins_fast.tcl views/eco/mvi.lef" \
-  PLACE_EXTRA="flow/config_fast.mk flow/strip_density.tcl flow/strip_density_end.tcl"
+  FLOORPLAN_EXTRA="flow/config_fast.mk flow/floorplan_fast.tcl flow/pins_fast.tcl views/eco/mvi.lef \
+  flow/scan_stitch_late.tcl"
 FAST_NEXT_REPORTS = $(FAST_NEXT)/orfs/reports/asap7/mvi/base
 
 .PHONY: fast-grt-trial

@@ -12,8 +12,6 @@ FLOW_CONFIG ?= flow/config.mk
 FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
 # Scripts and files that a grade's own settings add to the floorplan.
 FLOORPLAN_EXTRA ?=
-# Scripts and files that a grade's own settings add to placement.
-PLACE_EXTRA ?=
 SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/mvi.sdc
 MACROS = fakeram7_64x256 fakeram7_128x64 fakeram7_2048x39 fakeram_256x128
 
@@ -69,7 +67,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(BUILD)/floorplan.odb
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD)/floorplan.odb $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/pins.tcl $(PLACE_EXTRA)
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/pins.tcl
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(DONT_USE)))
 
 $(BUILD)/placed.odb: $(STAMPS)/place.sha
