@@ -26,7 +26,10 @@ standard-cell area, macros aside: from synthesis for trial-1 and from the
 layout for the routed runs. eco-1's layout was built again, byte for byte,
 and signed off in release mode with route-25's by ``make signoff`` at commit
 dc2267f, the release 1.1 commit. Each run has its record beside
-this file.
+this file. Next-1 and next-2 are trials of the layout after fast-2, built
+to global route at four threads; their overflow, like fast-2's, counts the
+overflowed gcells of the last congestion report, and their slack is the
+flow's at global route.
 
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
 run         commit     stage reached WNS (ps)  TNS (ns)   hold   overflow DRC   cell area    record
@@ -56,4 +59,6 @@ eco-1       279fe94    ECO, sign-off +71.5     0          +3.6   n/a      0     
 power-1     3f25dd0    ECO, sign-off +47.5     0          +4.5   n/a      0     17,634 um2   power_recovery.rst
 fast-1      6e8896e    GDS, closure  +19.1     0          +6.5   4        n/a   n/a          speed_grade.rst
 fast-2      9541c92    GDS, sign-off +19.2     0          +8.0   87       0     17,625 um2   speed_grade.rst
+next-1      42a9ff7    global route  +20.4     0          n/a    7        n/a   n/a          grt_overflow.rst
+next-2      18a0362    global route  +18.9     0          n/a    2        n/a   n/a          grt_overflow.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================

@@ -382,7 +382,9 @@ What is open or unchecked
   columns, in nets that the repairs at the tree and at global route had
   buffered; detailed routing ended with 0 violations and sign-off's routing
   and DRC checks passed. We routed against the rule of routing only
-  without overflow and did not find the cause.
+  without overflow. The cause, the scan chains stitched before the pins
+  existed, and a fix tried up to global route for the next layout are in
+  the run record "Global route overflow of fast-2".
 - The goals of hold cells and SLVT share are the closure's stops, since
   sign-off has no figure for them; the hold cell target was raised once
   (900 to 1,100) and the shift FF setup goal lowered once (0.750 to
