@@ -267,3 +267,4 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/recovery.mk
 include flow/fast.mk
+include flow/drop.mk

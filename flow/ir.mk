@@ -11,6 +11,8 @@ IR_FEED_PITCH ?= 40
 IR_POWER ?= build/signoff/mvi/power/instances.tsv
 IR_RC ?= kit
 IR_SUPPLY ?= 0.63
+# A drop over this share of the supply, in percent, fails the run.
+IR_MAX_PCT ?=
 IR_DIR ?= $(BUILD)/ir/pitch$(IR_FEED_PITCH)
 IR_EXE ?= $(PNR_EXE)
 IR_DB ?= $(BUILD)/final.odb
@@ -27,7 +29,7 @@ ir-flow: $(BUILD)/final.gds
 	    $(PNR_EXE) -exit -no_init flow/power_sources.tcl > $(IR_DIR)/sources.log 2>&1 || (tail -5 $(IR_DIR)/sources.log; exit 1); fi
 	LAYOUT_DB=$(IR_DB) IR_DIR=$(IR_DIR) IR_LIBS="$(call corner_libs,SS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  IR_SOURCES=$(if $(filter 0,$(IR_FEED_PITCH)),,$(IR_DIR)/sources.toml) IR_POWER=$(IR_POWER) \
-	  IR_MACRO_MW="$(IR_MACRO_MW)" IR_RC=$(IR_RC) IR_SUPPLY=$(IR_SUPPLY) \
+	  IR_MACRO_MW="$(IR_MACRO_MW)" IR_RC=$(IR_RC) IR_SUPPLY=$(IR_SUPPLY) IR_MAX_PCT=$(IR_MAX_PCT) \
 	  IR_SDC=$(RESULTS)/6_final.sdc IR_SPEF=$(RESULTS)/6_final.spef \
 	  $(IR_EXE) -threads $(THREADS) -exit -no_init flow/ir_drop.tcl > $(IR_DIR)/ir.log 2>&1 \
 	  || (grep -v "^read \|STA-1" $(IR_DIR)/ir.log | tail -10; exit 1)

@@ -150,4 +150,20 @@ foreach net {VDD VSS} {
   close $file
   puts [format "IR %s %.2f%% %.2f mV at %s, %s, %s" $net [expr {100 * $worst / $supply}] \
     [expr {1e3 * $worst}] $where $note($net) $power_note]
+  set percent($net) [expr {100 * $worst / $supply}]
+}
+
+# SHARE
+# With IR_MAX_PCT set, a drop over it on either supply stops the run.
+set over {}
+if {[info exists ::env(IR_MAX_PCT)] && $::env(IR_MAX_PCT) ne ""} {
+  foreach net {VDD VSS} {
+    if {$percent($net) > $::env(IR_MAX_PCT)} {
+      lappend over [format "%s %.2f%%" $net $percent($net)]
+    }
+  }
+  if {[llength $over]} {
+    utl::error FLW 45 "drop over the block's share of $::env(IR_MAX_PCT)% of the supply: [join $over {, }]"
+  }
+  puts "IR within the block's share of $::env(IR_MAX_PCT)% on VDD and VSS"
 }

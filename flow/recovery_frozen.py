@@ -8,7 +8,9 @@ same master, except
   - the removed hold cells, which must be gone, and
   - the Vt swaps, whose master must be the listed one.
 No cell may be added, except those that --added lists (release 2.0's hold
-buffers), which must stand in the final DEF. Where a sign-off configuration is given (1.2), its
+buffers), which must stand in the final DEF, and no cell may move, except
+those that --moved lists (release 2.1's cells moved onto the rail stacks),
+which must have moved. Where a sign-off configuration is given (1.2), its
 [frozen] except list must name exactly the removed cells; release 2.0's
 configuration freezes only the SoC's view, against another layout. The
 release's targets on the final cells are checked too: at most
@@ -66,6 +68,7 @@ def main():
     parser.add_argument("--swaps", required=True, help="table of cell, from, to")
     parser.add_argument("--config", help="sign-off configuration whose [frozen] except list to compare")
     parser.add_argument("--added", help="cells that the stage may add, one a line")
+    parser.add_argument("--moved", help="cells that the stage may move, one a line")
     parser.add_argument("--resized", help="table of cell, from, to: cells that may take a new master and move")
     parser.add_argument("--hold-pattern", default="hold", help="name prefix of the hold cells")
     parser.add_argument("--max-hold-cells", type=int, required=True)
@@ -122,12 +125,22 @@ def main():
         fault(f"cell {name} ({final[name][0]}) was added")
     for name in sorted(set(start) - set(final) - removed):
         fault(f"cell {name} ({start[name][0]}) is gone but not listed as removed")
+    may_move = set()
+    if args.moved:
+        may_move = {line.strip() for line in open(args.moved) if line.strip()}
+    for name in sorted(may_move - (set(start) & set(final))):
+        fault(f"moved cell {name} is not in both layouts")
     moved = resized = 0
     for name in sorted(set(start) & set(final)):
         old = start[name]
         new = final[name]
         if old[1:] != new[1:] and name in resized_moving:
             print(f"Resized cell {name} moved from ({old[1]} {old[2]}) to ({new[1]} {new[2]}), as it may")
+        elif old[1:] != new[1:] and name in may_move:
+            moved += 1
+            print(f"Listed cell {name} moved from ({old[1]} {old[2]}) to ({new[1]} {new[2]}), as it may")
+        elif name in may_move:
+            fault(f"listed cell {name} did not move")
         elif old[1:] != new[1:]:
             moved += 1
             fault(f"cell {name} moved from ({old[1]} {old[2]}) {old[3]} to ({new[1]} {new[2]}) {new[3]}")
