@@ -10,7 +10,7 @@ TESTS = build/tests
 
 include flow/flow.mk
 
-.PHONY: test signoff signoff-1.2 signoff-1.1 check-locks check-power-scan signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
+.PHONY: test signoff signoff-2.0 signoff-1.2 signoff-1.1 check-locks check-power-scan signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
   test-check-scan cases check-eco-model check-eco-bench check-eco-stream check-eco-scan check-eco-mutants \
   test-check-mutant-kills
 
@@ -89,13 +89,14 @@ check-eco-scan: $(ECO)/final.gds
 	  LAYOUT_NETLIST=$(CURDIR)/$(ECO)/final.v SCAN_BUILD=$(CURDIR)/$(TESTS)/eco_scan_shift tests/scan_shift/run.sh
 
 # LOCK CHECKS
-# The lock comparison of the 1.2 and 2.0 configurations, with the design
+# The lock comparison of the 1.2, 2.0 and 2.1 configurations, with the design
 # check of the sources that each names, since a run that judges nothing
 # fails where no lock folder stands beside the checkout. Those of 1.0 and
 # 1.1 run with their benches above.
 check-locks: eco-sources
 	signoff run signoff/mvi_power.toml --only lock,design -j 2 --out $(TESTS)/signoff_power_lock
 	signoff run signoff/mvi_fast.toml --only lock,design -j 2 --out $(TESTS)/signoff_fast_lock
+	signoff run signoff/mvi_fast_eco.toml --only lock,design -j 2 --out $(TESTS)/signoff_drop_lock
 
 # RELEASE 1.2
 # The chains of the 1.2 layout.
@@ -120,14 +121,36 @@ check-bench check-model check-bench-assert check-units check-reset-x test-check-
 endif
 
 # SIGN-OFF
-# Release 2.0, the 1.1 GHz grade, is signed off. From a clean checkout, make
+# Release 2.1, the 1.1 GHz grade, is signed off. From a clean checkout, make
 # builds the 1.0 layout and the 1.1 ECO on it, whose final DEF is the SoC's
-# view that the 2.0 configuration's frozen table compares with (route-25 and
-# eco-1 must come out byte for byte as they were signed off), and the 2.0
-# layout with its closure stage. signoff/mvi_fast.toml then runs on the 2.0
-# layout, with its hand-off views, and the project's checks follow on the
-# 2.0 layout and its sources (1.1's). The target fails if any check failed.
-signoff: $(ECO)/final.gds $(CLOSE)/checked fast-handoff
+# view (route-25 and eco-1 must come out byte for byte as they were signed
+# off), the 2.0 layout with its closure stage, and the drop ECO on it, whose
+# [frozen] start is the closed 2.0 layout. signoff/mvi_fast_eco.toml then
+# runs on the 2.1 layout, with its hand-off views, and the project's checks
+# follow on the 2.1 layout and its sources (1.1's), the drop at 40 um within
+# the block's share among them. The target fails if any check failed.
+signoff: $(ECO)/final.gds $(DROP)/checked drop-handoff
+	status=0; \
+	$(MAKE) --no-print-directory check-frozen-database || status=1; \
+	$(MAKE) --no-print-directory check-eco1-database || status=1; \
+	signoff run signoff/mvi_fast_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(DROP)/signoff.log 2>&1 || status=1; \
+	tail -60 $(DROP)/signoff.log; \
+	$(MAKE) --no-print-directory drop-check-ir || status=1; \
+	$(MAKE) --no-print-directory drop-check-handoff || status=1; \
+	$(MAKE) --no-print-directory drop-check-lef-equal || status=1; \
+	$(MAKE) --no-print-directory drop-check-clock || status=1; \
+	$(MAKE) --no-print-directory drop-check-final || status=1; \
+	$(MAKE) --no-print-directory drop-check-ir80 || status=1; \
+	$(MAKE) --no-print-directory eco-check-units || status=1; \
+	$(MAKE) --no-print-directory eco-check-reset-x || status=1; \
+	$(MAKE) --no-print-directory check-drop-scan || status=1; \
+	exit $$status
+
+# Release 2.0 alone, as it was signed off: the 1.0 layout, the 1.1 ECO on it
+# and the 2.0 layout with its closure stage, each where its inputs changed,
+# then signoff/mvi_fast.toml on the 2.0 layout with its hand-off views, and
+# the project's checks on the 2.0 layout and the 1.1 sources.
+signoff-2.0: $(ECO)/final.gds $(CLOSE)/checked fast-handoff
 	status=0; \
 	$(MAKE) --no-print-directory check-frozen-database || status=1; \
 	$(MAKE) --no-print-directory check-eco1-database || status=1; \
