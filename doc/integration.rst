@@ -520,6 +520,45 @@ views/fast/ holds the LEF and the Liberty models. What changes for the SoC:
   the layout tool's analysis gives 2.78% and 2.59% (1.2: 2.54% and 2.36%),
   so the 40 um feed stays a requirement on the SoC.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with one clock buffer moved by
+0.594 um along its row, so that the static drop stays within the block's 2%
+share of the supply (run record "Drop at the 1.1 GHz grade, release 2.1",
+run drop-1). The buffer, clkbuf_leaf_4_clock_trunk18004, stood at a row end
+beside the coarse bank column, 4 um from its nearest rail stack. The two
+nets that it drives and receives are routed again. Everything else is
+2.0's: cells, placement, the rest of the clock tree, routing, the outline,
+pins and M8 and M9 straps, and the LEF abstract (views/drop/mvi.lef equals
+views/eco/mvi.lef).
+
+The SoC replaces the GDS, the netlist, the SPEF, the Liberty models and the
+SDC, which ``make drop-handoff`` builds into build/fast/drop/handoff;
+views/drop/ holds the LEF and the Liberty models. What changes for the SoC:
+
+- Static drop at SS over the workload, with the SoC's feed points every
+  40 um along each M9 strap: 1.97% of VDD (12.42 mV, at a coarse bank SRAM
+  supply pin) and 1.92% of VSS (12.10 mV), within the block's 2% share on
+  both rails (2.0: 2.05% and 1.94%). The SoC's own grid up to the feed
+  points keeps its 1% for the 3% of the specification. At an 80 um pitch
+  OpenROAD reads 3.02% of VDD and 3.07% of VSS (2.0 in the same analysis:
+  3.11% and 3.07%), over the 3% itself, so the 40 um feed stays a
+  requirement on the SoC.
+- Clock insertion: core_clk reaches the registers at 295.6 to 338.8 ps at
+  SS (2.0: 337.9 at most) and 192.3 to 232.1 ps at FF (231.2), with a mean
+  arrival of 313.3 ps at SS and 209.8 ps at FF in sign-off (2.0: 313.0 and
+  209.6). The registers and SRAMs behind the moved buffer arrive up to
+  1.1 ps later. The SRAM clock offsets are 28.2 to 52.8 ps at SS and 23.9
+  to 47.3 ps at FF, and the skew over registers and SRAM clock pins is
+  74.1 ps at SS (2.0: 73.3). cfg_clk does not change.
+- Timing models: the worst port slack of each group moved by at most 0.7 ps
+  in flat timing at SS and FF (make drop-check-handoff). A SoC closed on
+  2.0's models may take 2.1's without a new balance of its tree.
+- Inside the block, setup and hold in sign-off are within 0.6 ps of 2.0's
+  at every corner (+19.2 ps setup at SS, +8.0 ps hold at FF), and power is
+  226.0 mW at SS as in 2.0.
+
 Measured
 --------
 

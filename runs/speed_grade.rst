@@ -329,6 +329,70 @@ bound 7), the four-state reset check (2,050 core cycles) and the scan shift
 simulation through all 17 chains (22,102 flip-flops). The run took 80
 minutes.
 
+Targets and results
+-------------------
+
+The README's table of release 2.0, as it stood until release 2.1 replaced
+its column. Each figure is from ``make signoff`` on fast-2, recorded at
+9541c92 and repeated in release mode there.
+
+===================== ====================== ======================== ==============================
+item                  target                 2.0 (fast-2)             source
+===================== ====================== ======================== ==============================
+core_clk period       1.0 ns (1.x), 0.909 ns 0.909 ns                 sign-off
+                      (2.x)
+cfg_clk               200 MHz, asynchronous  5 ns, CDC pass           sign-off
+scan shift clock      100 MHz                10 ns                    sign-off
+modes                 func and shift         both, SS, TT, FF         sign-off
+setup WNS, func       0 ps or more at SS,    +19.2 ps                 sign-off
+                      0.63 V, 100 C, 5% OCV,
+                      30 ps setup
+                      uncertainty
+setup WNS, shift      as func                +591.1 ps                sign-off
+hold WNS, both modes  0 ps or more at SS and +25.5 ps SS, +8.0 ps FF  sign-off
+                      FF, 10 ps uncertainty
+scan                  full scan, with clock  17 chains, 22,102 flip-  scan shift simulation
+                      gating                 flops
+core_clk insertion    350 ps or less         295.6 to 337.9 ps at SS  clock report
+core_clk skew         80 ps or less, every   73.3 ps at SS            clock report
+                      register and SRAM
+                      clock pin
+``est_*`` ports       550 ps in and out      setup +42.3 in, +75.1    hand-off check (flat timing at
+                                             out (ps)                 SS)
+``ren_*`` ports       550 ps in and out      setup +23.7 in, +81.0    hand-off check
+                                             out (ps)
+``pnl_*`` ports       400 ps in and out      setup +188.5 in, +109.8  hand-off check
+                                             out (ps)
+``reg_*`` ports       2.5 ns in and out      setup +1,854.2 in,       hand-off check
+                                             +2,256.9 out (ps)
+SLVT share            35% of cells or less   1.8%                     floorplan and Vt check
+routing layers        signals M1 to M7, M8   met                      floorplan check, sign-off
+                      and M9 supply
+pins and outline      1.1's (SoC floorplan)  1.1's, LEF equal         sign-off frozen check, make
+                                                                      fast-check-lef-equal
+static IR drop, 40 um 3% per rail, block     2.05% VDD (over the      sign-off
+                      share 2%               share), 1.94% VSS
+static IR drop, 80 um reported               2.78% VDD, 2.59% VSS     make fast-check-ir80
+                                             (router)
+render access         5 cycles or less,      5 cycles, 128 of 128     unit bench of the 1.1 sources,
+                      every lane to every                             in make signoff
+                      row bank
+estimator loop        7 cycles or less       6 cycles at most         unit bench of the 1.1 sources,
+                                                                      in make signoff
+sustained output      1.6 subpixels a cycle  3.152                    sign-off (bench_line_subpixels
+                      or more over each                               _per_cycle)
+                      panel line
+renderer lanes        3 to 6                 4                        RTL (LANES)
+synthesized cells     100,000 planned        97,180                   sign-off
+outline, die          111,022 um2, 543.186 x as 1.x                   sign-off (frozen check)
+                      204.390 um
+power_mw              reported, SS, workload 225.99 mW                sign-off
+standard-cell leakage reported, SS           0.545 mW                 sign-off
+hold cells            reported (1,600 or     1,014                    clock report
+                      fewer for 2.x)
+sign-off command      SIGNOFF PASS           PASS, 31 checks          release run at 9541c92
+===================== ====================== ======================== ==============================
+
 Floors
 ------
 
@@ -377,6 +441,8 @@ What is open or unchecked
 -------------------------
 
 - The drop at 40 um is 0.29 mV over the block's share on VDD (above).
+  Release 2.1 brings it within the share by an ECO (run record "Drop at
+  the 1.1 GHz grade, release 2.1").
 - Global route of fast-2 left 87 gcell edges one track over as detailed
   routing began (fast-1: 4), at the north and south ends of the macro
   columns, in nets that the repairs at the tree and at global route had
