@@ -63,6 +63,11 @@ Why this spot:
   neighbours add little. The rows stop 2 um from each macro (MACRO_ROWS_HALO_X), which is
   what leaves the strap without a rail.
 
+In the window x 186 to 203 um, y 103 to 116 um, the standard cells draw
+106.9 uW over the workload (sign-off's power table), 41.6 of it in this
+buffer. The next are three BUFx4 clock buffers 8 um east, beyond the stack
+(6.6, 6.4 and 4.2 uW), and every other cell draws under 2 uW.
+
 The other spot of the same kind is clkbuf_5_8_0 at (404.2, 73.7), 10.53 mV
 (1.67%) in sign-off, inside the share.
 

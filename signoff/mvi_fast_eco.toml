@@ -19,7 +19,7 @@ gds = "build/fast/drop/final.gds"
 start = "build/fast/close/final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-reason = "the clock trunk buffer at the west end of its row beside the coarse bank column moves 0.594 um east toward the VDD and VSS rail stacks, which brings the drop at it from 2.05% to within the block's share; its two nets are routed again"
+reason = "the clock trunk buffer at the west end of its row beside the coarse bank column moves 0.594 um east toward the VDD and VSS rail stacks, which brings the drop at it from 2.05% to within the block's share; its two nets, clknet_2_0__f_clock_trunk18004 and clknet_leaf_4_clock_trunk18004, are routed again; no kept item covers routing, so they need no entry of their own"
 except = ["clkbuf_leaf_4_clock_trunk18004"]
 
 # RELEASE 2.1 TARGETS
