@@ -85,8 +85,7 @@ buffer and three SRAM clock buffers.
 - B, a short M5 VDD strap at x 193.0 over the rows 104.4 to 115 um, with
   stacks into the rails. It gives at the node what the full move gives, and
   nothing on VSS. It crosses 75 M4, 15 M3 and 11 M5 signal wires in that
-  window, so it needs those nets routed again, and the M5 track at 193.0
-  is taken. Measured once by hand on a copy; its script was not kept, so
+  window, so it needs those nets routed again. Measured once by hand on a copy; its script was not kept, so
   this is not repeatable from the repository.
 - C, extend the rails into the 2.03 um gap and put stacks under the strap at
   191.6. The gap carries the SRAM's pin wires (M3 at x 191.28 to 192.11,
@@ -112,15 +111,18 @@ west edge (um)      VDD (mV)     VSS (mV)     worst VDD node elsewhere
 
 The figures are at the buffer's own supply pins. The router reads about
 1 mV under OpenROAD at this node and 5 mV under it at the SRAM pins, whose
-12.42 mV it puts at 7.47 mV, so a move of 0.6 um is enough.
+12.42 mV it puts at 7.47 mV, so a move of 0.6 um is enough: OpenROAD then
+reads 11.03 mV at the buffer (Results).
 
 A full move onto the stack (west edge 196.128) was routed as a first trial
-of the ECO stage. Its stops failed on the clock report: both trunk nets
+of the ECO stage, in an earlier form of flow/drop_layout.tcl that moved the
+cell onto the stack. Its stops failed on the clock report: both trunk nets
 grew by about 4 um of M4 and M2 stubs, the latest register at SS arrived
 4.2 ps later (342.1 ps), the skew over registers and SRAM pins rose to
 77.2 ps against the clock report's 75 ps, and two SRAM clock offsets at FF
 fell to 21.1 and 20.6 ps, under the 23 ps of the window. A move of 1.188 um
-(centre 2.9 um from the stack) passed every limit but moved two SRAM clock
+(centre 2.9 um from the stack, make fast-drop DROP_STACK_DISTANCE=2.9)
+passed every limit but moved two SRAM clock
 pins by 2.1 ps against 2.0's report, over the stage's tolerance of 2.0 ps,
 because the router reached the moved output pin with a 1.19 um M2 stub.
 The ECO moves the buffer 0.594 um (11 sites), which puts the node below the
@@ -160,6 +162,19 @@ modes                        the closure kept
 clock report and 2.0's       SS report with the latest register 5 ps late test-drop-clock
 drop within the 2% share     the closed 2.0 layout                        test-drop-ir
 ============================ ============================================ ==========================
+
+Their messages, in that order (the slack test found 447 endpoints under
+the hold margin at FF):
+
+.. code-block:: text
+
+   FAIL cell clkbuf_leaf_4_clock_trunk18004 moved from (192186 109080) N to (192780 109080) N
+   FAIL FF func: hold slack -5.63 ps at g_lane[0].u_lane.rd_bank[3]$_DFFE_PP_/SI (other) under its margin of 4.10 ps
+   FAIL SS core_clk max insertion: 343.8 ps against 337.9 ps
+   [ERROR FLW-0045] drop over the block's share of 2.0% of the supply: VDD 2.05%
+
+The clock stop also stopped the two earlier ECO runs above, on the real
+layouts.
 
 Results
 -------
@@ -245,6 +260,20 @@ counted 112,709 cells of the start (fill left out): 0 removed, 0 with a new
 master, 1 moved, 0 added. Port slack in flat timing moved by at most 0.7 ps
 (make drop-check-handoff), and the LEF is 1.1's file (make
 drop-check-lef-equal).
+
+CI
+--
+
+``.ci/run`` on a clean clone of 6b1b683 with an empty HOME, with nothing
+else running, passed in 8.9 minutes (535 s). The test target now starts
+the 2.0 placement chain first, its early sign-off check first among the
+placement checks and on three cores, and the checks that do not read the
+patched sources wait for them, under make -j 4; no check was dropped. The
+earlier 23.4 and 26.0 minutes were measured on a slower machine (this one
+rebuilt route-25, eco-1 and fast-2 in 11 minutes), so the gain cannot be
+credited to the new order alone. A first attempt of this measurement, with
+the whole environment cleared, stopped in synthesis because FLOW_HOME was
+unset; CI keeps the machine's environment and empties only HOME.
 
 What failed or went unchecked
 -----------------------------

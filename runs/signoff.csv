@@ -46,6 +46,23 @@ mvi_fast,std_cell_power_mw,34.3043
 mvi_fast,synth_cells,97180
 mvi_fast,timed_endpoints,118850
 mvi_fast,wire_length_um,1.32769e+06
+mvi_fast_eco,bench_cycles,519352
+mvi_fast_eco,bench_line_subpixels_per_cycle,3.152
+mvi_fast_eco,cell_area_um2,17625.4
+mvi_fast_eco,core_area_um2,107811
+mvi_fast_eco,die_area_um2,111022
+mvi_fast_eco,excepted_endpoints,66940
+mvi_fast_eco,exceptions,9
+mvi_fast_eco,hold_slack_ns,0.007957
+mvi_fast_eco,max_delays_ns,11
+mvi_fast_eco,period_ns,0.909
+mvi_fast_eco,power_mw,225.99
+mvi_fast_eco,setup_slack_ns,0.019214
+mvi_fast_eco,std_cell_leakage_mw,0.544997
+mvi_fast_eco,std_cell_power_mw,34.305
+mvi_fast_eco,synth_cells,97180
+mvi_fast_eco,timed_endpoints,118850
+mvi_fast_eco,wire_length_um,1.3277e+06
 mvi_power,bench_cycles,519525
 mvi_power,bench_line_subpixels_per_cycle,3.152
 mvi_power,cell_area_um2,17633.5
