@@ -261,6 +261,27 @@ master, 1 moved, 0 added. Port slack in flat timing moved by at most 0.7 ps
 (make drop-check-handoff), and the LEF is 1.1's file (make
 drop-check-lef-equal).
 
+Record and release runs
+-----------------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` in the work folder gave
+SIGNOFF PASS mvi_fast_eco (30 checks passed; antenna, levels, faults and
+record not applicable), and every project check passed: the drop at 40 um
+within the share on both rails, the hand-off check, the LEF equal to 1.1's,
+the clock report and its comparison with 2.0's, the final floorplan and Vt
+check, the drop at 80 um, the unit benches of the 1.1 sources, the
+four-state reset check and the scan shift simulation through all 17 chains.
+Its figures went to runs/signoff.csv at ac52fc1, the release commit.
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` on a clean clone of
+ac52fc1 with nothing built rebuilt route-25 and eco-1 (checksums OK), fast-2
+and its closure, and drop-1, whose final DEF came out byte for byte as in
+the work folder (sha256 8f701c8e0f57...; fast-2's routed and closed DEFs
+7a68fe19baeb... and 24f13d62b064..., as released in 2.0). **SIGNOFF PASS
+mvi_fast_eco in release mode, 31 checks** (record 19 of 19, goals 32 of 32,
+frozen 10 of 10), every project check passed, and it exited 0 after 73
+minutes.
+
 CI
 --
 

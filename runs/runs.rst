@@ -19,8 +19,9 @@ It also holds the figures of fast-2, the 1.1 GHz grade of release 2.0
 (name mvi_fast, recorded at 9541c92 and built again byte for byte and
 signed off in release mode at that commit, the release 2.0 commit); for fast-1 and fast-2 WNS and hold
 are after the closure stage, fast-1's from the router's timing of its
-extraction and fast-2's from sign-off. For
-eco-1 and power-1 overflow does not apply, since only the changed nets were routed
+extraction and fast-2's from sign-off. It holds those of drop-1 too, the drop ECO of release 2.1 on fast-2
+(name mvi_fast_eco), recorded at ac52fc1. For
+eco-1, power-1 and drop-1 overflow does not apply, since only the changed nets were routed
 again. Area is
 standard-cell area, macros aside: from synthesis for trial-1 and from the
 layout for the routed runs. eco-1's layout was built again, byte for byte,
@@ -61,4 +62,5 @@ fast-1      6e8896e    GDS, closure  +19.1     0          +6.5   4        n/a   
 fast-2      9541c92    GDS, sign-off +19.2     0          +8.0   87       0     17,625 um2   speed_grade.rst
 next-1      42a9ff7    global route  +20.4     0          n/a    7        n/a   n/a          grt_overflow.rst
 next-2      18a0362    global route  +18.9     0          n/a    2        n/a   n/a          grt_overflow.rst
+drop-1      ac52fc1    ECO, sign-off +19.2     0          +8.0   n/a      0     17,625 um2   drop_eco.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
