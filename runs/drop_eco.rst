@@ -286,7 +286,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 6b1b683 with an empty HOME, with nothing
-else running, passed in 8.9 minutes (535 s). The test target now starts
+else running, passed in 8.9 minutes (535 s), and at f2ce6aa, the release
+commit with its documents, in 9.0 minutes (538 s). The test target now starts
 the 2.0 placement chain first, its early sign-off check first among the
 placement checks and on three cores, and the checks that do not read the
 patched sources wait for them, under make -j 4; no check was dropped. The
