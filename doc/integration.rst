@@ -116,9 +116,10 @@ that field must be complete when the render frame starts, and the next field
 must not yet be. We ask the SoC for the following:
 
 - Offer the first beat of render frame n-1 only after the block has accepted
-  the first beat of estimation frame n. An estimation frame starts only once
-  the previous one is complete, so this beat shows that the field of frame n-1
-  is ready.
+  the third beat of estimation frame n on both estimation streams. Each stream
+  takes the tuser beat and one more before its frame starts, and an
+  estimation frame starts only once the previous one is complete, so the third
+  beat shows that the field of frame n-1 is ready.
 - Start render frame n-1 before estimation frame n completes. Sending the two
   frames together meets this easily, because estimation of frame n cannot
   complete before its last rows arrive.
@@ -405,7 +406,8 @@ change, in all four stream inputs alike:
 
 - A PAIR_WAIT written below the length of a wait under way now ends that wait
   at the second core_clk edge after the core captures the new value, so
-  tready rises 7 to 8 core cycles after the master sees reg_ack. In 1.0 the
+  tready rises 10 to 11 core cycles after the cfg_clk edge at which reg_ack
+  rises. In 1.0 the
   wait went on until its 20-bit counter wrapped, 2^20 + 16 x PAIR_WAIT cycles
   after it began.
 - A last row of W pixels without tlast, followed at once by the next frame's

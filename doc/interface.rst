@@ -87,13 +87,15 @@ field estimated at the new size.
 A stream that has waited at tuser for PAIR_WAIT x 16 cycles, counted only
 while its partner is neither at tuser nor discarding a frame, times out. It
 raises tready again, takes and drops the rest of that frame at full rate, and
-sets the pair timeout bit of its pair in STATUS. With PAIR_WAIT at 0 a stream
+sets the pair timeout bit of its pair in STATUS. With the partner absent,
+tready rises again 16 x PAIR_WAIT + 2 core cycles after the edge that takes
+the tuser beat. With PAIR_WAIT at 0 a stream
 times out in its first cycle at tuser unless its partner is at tuser or
 discarding. The limit is the PAIR_WAIT that the core holds in each cycle. A
 stream that has already waited as long as a newly captured, lower limit times
 out at the second core_clk edge after the capture, and its tready rises at that
-edge, 7 to 8 core cycles after the master sees the reg_ack of the write (see
-Configuration in the core).
+edge, 10 to 11 core cycles after the cfg_clk edge at which the write's reg_ack
+rises (see Configuration in the core).
 
 The timeout brings the views back together when the waiting stream is one
 frame behind its partner, as after a core reset (Beavertail-MVI
@@ -123,7 +125,9 @@ more than W / 2 beats in a row               the extra beats up to and including
 no tlast on a row other than the last        the row ends after W / 2 beats, and the next row up   long row,
                                              to and including its tlast is dropped as too long.    short frame
                                              Later rows move up by one, and the frame is padded
-                                             at the next tuser
+                                             at the next tuser. If the next beat is the next
+                                             frame's tuser, nothing is dropped and only the short
+                                             frame is reported
 no tlast on the last row of a frame          the frame as sent. If the next beat is the next       long row
                                              frame's tuser, nothing is dropped. Other beats are
                                              dropped as a long row up to a tlast and then as a
@@ -138,6 +142,11 @@ a second tuser in one frame                  as a tuser before H rows           
 beats before the first tuser after a core    taken and dropped                                     none
 reset
 partner not at tuser in time                 as described under Stream inputs                      pair timeout
+                                                                                                   only, no
+                                                                                                   other error
+                                                                                                   of the
+                                                                                                   discarded
+                                                                                                   frame
 ============================================ ===================================================== ===========
 
 A short frame ends only when the next tuser arrives, so its estimation or
@@ -181,8 +190,8 @@ estimation streams stop as follows:
   estimation frame that writes the other field pair runs and completes during
   the stall. The next one, which targets the pair that the stalled frame
   reads, waits at its tuser with two beats taken until the last panel beat of
-  the render frame has been taken. In our run it went on 20 cycles after that
-  beat.
+  the render frame has been taken. Its third beat was taken 5 core cycles
+  after that beat.
 
 Nothing is lost. A render frame stalled from its first beat gave the same line
 CRCs as the same frame sent without a stall, and no pair timeout came, because
@@ -213,7 +222,8 @@ Registers
 ---------
 
 Addresses are byte addresses. Unlisted addresses read zero and ignore writes,
-and so do the read-only registers. The meaning of each field is given in
+and so do the read-only registers. Bits outside the listed fields read zero
+and ignore writes. The meaning of each field is given in
 Beavertail-MVI specification.
 
 ======= =========== ====== ========================================================== ==========
@@ -227,7 +237,8 @@ address name        access fields                                               
 0x20    STATUS      RW1C   [17:0] sticky errors, see below                            0
 0x24    FRAME_COUNT RO     [15:0] estimation frames done, [31:16] render frames done  0
 0x28    FIELD_STATE RO     [1:0] valid, [4] latest, [8] est busy, [9] render busy,    0x10
-                           [12] render pair
+                           [12] render pair, of the running or last render
+                           frame
 0x30    DEBUG_ADDR  RW     [6:0] bx, [14:8] by, [16] pair                             0
 0x34    DEBUG_DATA  RO     [18:0] field entry at DEBUG_ADDR                           0
 ======= =========== ====== ========================================================== ==========
@@ -257,9 +268,9 @@ Configuration in the core
 
 The register file sends a copy of CTRL, FRAME_SIZE, EST_PARAM, PAIR_WAIT and
 DEBUG_ADDR to the core whenever one of them differs from the copy last sent,
-and the core captures the whole copy at once. A write reached the core 5 to 6
-core cycles after the master saw its reg_ack, and 20 to 21 cycles when the
-handshake of the write before it was still under way. Each register then
+and the core captures the whole copy at once. A write reaches the core 8 to 9
+core cycles after the cfg_clk edge at which its reg_ack rises, and at most 24
+when the handshake of the write before it is still under way. Each register then
 takes effect as follows:
 
 ============= ================================== ===================================================
@@ -302,16 +313,15 @@ edge, so the two halves of FRAME_COUNT always belong together, while two reads
 can see two different snapshots. A read whose reg_ack comes at the edge that
 loads a snapshot returns the value from before it.
 
-An error reached STATUS 22 to 46 core cycles after the beat that caused it.
+An error reaches STATUS 13 to 46 core cycles after the stream input takes up
+the beat that caused it.
 Errors of several streams, or several errors of one stream, that fall into one
 snapshot set all their bits at the same edge.
 
 A STATUS write clears the bits that are written as one, at the edge of its
 reg_ack. A bit that the snapshot of the same edge sets stays set. An error
-whose snapshot has not yet arrived sets its bit again after the clear. Errors
-taken up to 29 core cycles before the reg_ack of the clearing write always
-came back in our sweep, and errors taken more than 38 cycles before never did.
-A testbench that clears STATUS after a malformed frame should wait at least 50
+whose snapshot has not yet arrived sets its bit again after the clear. A
+testbench that clears STATUS after a malformed frame should wait at least 50
 core cycles after the last beat of that frame.
 
 The field store reads the entry at DEBUG_ADDR once every 64 core cycles. The
@@ -320,8 +330,8 @@ check's writes, the vector fetch and the previous-frame reads, so it can wait a
 few cycles, and it never delays those. After a DEBUG_ADDR write, DEBUG_DATA
 keeps showing the entry at the previous address until the first snapshot that
 carries the new one. In our runs a read right after the write returned the
-previous entry every time, and the new entry could be read 46 to 122 core
-cycles after the reg_ack of the write. The top testbench waits 600 core cycles,
+previous entry every time, and the new entry could be read 45 to 121 core
+cycles after the cfg_clk edge at which the write's reg_ack rises. The top testbench waits 600 core cycles,
 which we take as the bound.
 
 DEBUG_DATA reads the pair that DEBUG_ADDR[16] names, whether it is valid or
@@ -349,7 +359,7 @@ est_*_tready, ren_*_tready          low from the third core_clk edge after      
                                     captured after the release
 pnl_tvalid, pnl_tlast, pnl_tuser    low from the same edge until the first beat      unchanged
                                     of a new render frame
-pnl_tdata                           holds, not reset                                 unchanged
+pnl_tdata                           not reset, no meaning while pnl_tvalid is low     unchanged
 reg_ack                             unchanged                                        low from the third cfg_clk edge after
                                                                                      cfg_rst_n falls, and high again at the
                                                                                      fourth edge after it rises at the earliest
@@ -375,8 +385,8 @@ Core reset
   keeps its bits, but error events that the core had collected and not yet
   sent are lost.
 - Every tready stays low after the release until the configuration that the
-  register file sends again has been captured, 32 to 34 core cycles after
-  core_rst_n rose in our runs. It then rises on all four streams in the same
+  register file sends again has been captured, 29 to 35 core cycles after
+  core_rst_n rose at the clocks above. It then rises on all four streams in the same
   cycle, and the captured values apply at once. A beat offered from the first
   cycle after the release simply waits for tready.
 - Each stream then takes and drops beats up to a tuser. A pair of frames whose

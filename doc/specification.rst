@@ -62,8 +62,9 @@ consumer, whatever arrives:
   row error. A last row of ``W`` pixels without tlast is a long row also when
   the next frame's tuser follows at once.
 - A tuser before ``H`` rows are complete ends the frame early. The missing
-  pixels are filled with the last received pixel, then the new frame starts
-  with that beat. Short frame error.
+  pixels are filled with the last pixel delivered to the consumer (dropped
+  beats do not count), then the new frame starts with that beat. Short frame
+  error.
 - Beats after ``H`` rows are dropped up to the next tuser. Long frame error.
 - A beat with tuser always starts a frame, also in the middle of a row.
 

@@ -160,9 +160,9 @@ testbench keeps twelve runs and adds to two of them:
 
 - pair_restart continues, after a core reset, with est_l waiting at a stub's
   tuser while est_r is held. PAIR_WAIT falls from 4,096 to 8 after 2,000
-  cycles, and est_l_tready must rise 7 to 8 core cycles after the master sees
-  reg_ack. est_l then drops the stub, frame 0 pairs, and STATUS shows the
-  estimation pair timeout.
+  cycles, and est_l_tready must rise 7 to 8 core cycles after the master,
+  which samples at the falling edge of cfg_clk, sees reg_ack. est_l then drops
+  the stub, frame 0 pairs, and STATUS shows the estimation pair timeout.
 - malformed continues, after a core reset, with est_l frame 0 sent without
   tlast on its last row and frame 1's tuser right behind it. Both fields
   match the model, and STATUS shows est_l's long row alone.
