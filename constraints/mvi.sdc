@@ -12,7 +12,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they get twice the margin.
+# The SRAM macros have a typical view only, so their delay arcs get twice the
+# margin. A -cell_delay derate leaves check arcs as they are: the setup and
+# hold that an SRAM input needs get their 10% in constraints/sram_checks.sdc,
+# which the constraints of release 2.2 add.
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram7_2048x39 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells

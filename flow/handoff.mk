@@ -11,6 +11,8 @@ HANDOFF_VIEWS = $(HANDOFF)/mvi.gds $(HANDOFF)/mvi.v $(HANDOFF)/mvi.lef \
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The shift mode's constraints: release 2.2 adds the SRAM check derate.
+SHIFT_SDC ?= constraints/shift.sdc
 # The open tools read the layout as DEF, as sign-off does.
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
@@ -54,7 +56,7 @@ $(HANDOFF)/mvi_%.lib: $(HANDOFF)/mvi_%.spef $(SDC_FILES) flow/timing_model.tcl
 	  || (tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1)
 
 $(HANDOFF)/mvi_%.sdc: $(HANDOFF)/mvi_SS.spef $(SDC_FILES) flow/write_constraints.tcl
-	CONSTRAINT_MODE=$* CONSTRAINT_SDC=$(if $(filter func,$*),$(FUNC_SDC),constraints/$*.sdc) CONSTRAINT_CORNER=SS CONSTRAINT_LIBS="$(call corner_libs,SS)" CONSTRAINT_LEFS="$(HANDOFF_LEFS)" \
+	CONSTRAINT_MODE=$* CONSTRAINT_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) CONSTRAINT_CORNER=SS CONSTRAINT_LIBS="$(call corner_libs,SS)" CONSTRAINT_LEFS="$(HANDOFF_LEFS)" \
 	  LAYOUT_DEF=$(BUILD)/final.def CONSTRAINT_SPEF=$< CONSTRAINT_FILE=$@ \
 	  $(OPENROAD) flow/write_constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
