@@ -10,7 +10,7 @@ TESTS = build/tests
 
 include flow/flow.mk
 
-.PHONY: test signoff signoff-2.0 signoff-1.2 signoff-1.1 check-locks check-power-scan signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
+.PHONY: test signoff signoff-2.1 signoff-2.0 signoff-1.2 signoff-1.1 check-locks check-power-scan signoff-frozen check-model check-bench check-bench-assert check-units check-reset-x check-scan \
   test-check-scan cases check-eco-model check-eco-bench check-eco-stream check-eco-scan check-eco-mutants \
   test-check-mutant-kills
 
@@ -121,15 +121,42 @@ check-bench check-model check-bench-assert check-units check-reset-x test-check-
 endif
 
 # SIGN-OFF
-# Release 2.1, the 1.1 GHz grade, is signed off. From a clean checkout, make
+# Release 2.2, the 1.1 GHz grade, is signed off. From a clean checkout, make
 # builds the 1.0 layout and the 1.1 ECO on it, whose final DEF is the SoC's
 # view (route-25 and eco-1 must come out byte for byte as they were signed
-# off), the 2.0 layout with its closure stage, and the drop ECO on it, whose
-# [frozen] start is the closed 2.0 layout. signoff/mvi_fast_eco.toml then
-# runs on the 2.1 layout, with its hand-off views, and the project's checks
-# follow on the 2.1 layout and its sources (1.1's), the drop at 40 um within
-# the block's share among them. The target fails if any check failed.
-signoff: $(ECO)/final.gds $(DROP)/checked drop-handoff
+# off), the 2.0 layout with its closure stage, the drop ECO on it (2.1, whose
+# DEF must come out byte for byte as signed off), and the 2.2 ECO on that,
+# with the 2.2 copy of the sources and its synthesis. signoff/mvi_rdata.toml
+# then runs on the 2.2 layout, with its hand-off views, and the project's
+# checks follow on the 2.2 layout and sources: the drop at 40 um within the
+# block's share among them, and the unit benches with the read held through a
+# configuration reset, which must fail on 2.1's sources. The target fails if
+# any check failed.
+signoff: $(ECO)/final.gds $(RDATA)/checked rdata-handoff rdata-synth
+	status=0; \
+	$(MAKE) --no-print-directory check-frozen-database || status=1; \
+	$(MAKE) --no-print-directory check-eco1-database || status=1; \
+	$(MAKE) --no-print-directory check-drop1-database || status=1; \
+	signoff run signoff/mvi_rdata.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(RDATA)/signoff.log 2>&1 || status=1; \
+	tail -60 $(RDATA)/signoff.log; \
+	$(MAKE) --no-print-directory rdata-check-ir || status=1; \
+	$(MAKE) --no-print-directory rdata-check-handoff || status=1; \
+	$(MAKE) --no-print-directory rdata-check-lef-equal || status=1; \
+	$(MAKE) --no-print-directory rdata-check-clock || status=1; \
+	$(MAKE) --no-print-directory rdata-check-final || status=1; \
+	$(MAKE) --no-print-directory rdata-check-ir80 || status=1; \
+	$(MAKE) --no-print-directory rdata-check-units || status=1; \
+	$(MAKE) --no-print-directory test-rdata-bench || status=1; \
+	$(MAKE) --no-print-directory rdata-check-reset-x || status=1; \
+	$(MAKE) --no-print-directory check-rdata-scan || status=1; \
+	exit $$status
+
+# Release 2.1 alone, as it was signed off: the 1.0 layout, the 1.1 ECO on it,
+# the 2.0 layout with its closure stage and the drop ECO on it, each where its
+# inputs changed, then signoff/mvi_fast_eco.toml on the 2.1 layout with its
+# hand-off views, and the project's checks on the 2.1 layout and the 1.1
+# sources.
+signoff-2.1: $(ECO)/final.gds $(DROP)/checked drop-handoff
 	status=0; \
 	$(MAKE) --no-print-directory check-frozen-database || status=1; \
 	$(MAKE) --no-print-directory check-eco1-database || status=1; \

@@ -268,3 +268,4 @@ include flow/eco.mk
 include flow/recovery.mk
 include flow/fast.mk
 include flow/drop.mk
+include flow/rdata.mk
