@@ -89,14 +89,15 @@ check-eco-scan: $(ECO)/final.gds
 	  LAYOUT_NETLIST=$(CURDIR)/$(ECO)/final.v SCAN_BUILD=$(CURDIR)/$(TESTS)/eco_scan_shift tests/scan_shift/run.sh
 
 # LOCK CHECKS
-# The lock comparison of the 1.2, 2.0 and 2.1 configurations, with the design
+# The lock comparison of the 1.2, 2.0, 2.1 and 2.2 configurations, with the design
 # check of the sources that each names, since a run that judges nothing
 # fails where no lock folder stands beside the checkout. Those of 1.0 and
 # 1.1 run with their benches above.
-check-locks: eco-sources
+check-locks: eco-sources rdata-sources
 	signoff run signoff/mvi_power.toml --only lock,design -j 2 --out $(TESTS)/signoff_power_lock
 	signoff run signoff/mvi_fast.toml --only lock,design -j 2 --out $(TESTS)/signoff_fast_lock
 	signoff run signoff/mvi_fast_eco.toml --only lock,design -j 2 --out $(TESTS)/signoff_drop_lock
+	signoff run signoff/mvi_rdata.toml --only lock,design -j 2 --out $(TESTS)/signoff_rdata_lock
 
 # RELEASE 1.2
 # The chains of the 1.2 layout.
@@ -109,10 +110,13 @@ check-power-scan: $(POWER)/checked
 # flow through placement runs on 2.0's. Under make -j the jobs start in the
 # order listed: the 2.0 synthesis, placement and early check are the longest
 # chain, so they go first, then the two benches with their mutants, then the
-# short checks in the slots that are left.
+# short checks in the slots that are left, among them the interface unit
+# bench of the 2.2 copy and the same bench on 2.1's sources, where its read
+# held through a configuration reset must fail.
 test: fast-place-checks check-bench check-eco-bench \
   check-model check-bench-assert check-units check-reset-x \
-  check-eco-model check-eco-stream check-eco-mutants test-check-mutant-kills check-locks
+  check-eco-model check-eco-stream check-eco-mutants test-check-mutant-kills check-locks \
+  rdata-check-interface test-rdata-bench
 
 # The checks that do not read the patched copy wait for it too, or they would
 # fill every slot while it is made and hold the 2.0 chain back.

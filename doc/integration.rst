@@ -377,8 +377,14 @@ What rests on typical-only SRAM views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM macros have one timing view, at typical. Every corner uses it, with
-10% derates in place of the cells' 5%. Resting on it are the SRAMs' setup and
-hold at their pins (the 50 ps hold that the SRAM clock offset and, on
+10% derates in place of the cells' 5%: on their delay arcs in every release,
+and on their setup and hold checks (50 ps each, timed as 55 ps) from release
+2.2 on (constraints/sram_checks.sdc). Releases 1.0 to 2.1 time those checks
+without a derate; 2.1's layout meets them with it, with hold +7.8 ps at FF
+at an SRAM data input and setup +30.8 ps at SS at an SRAM address input
+(run record "Release 2.2: reg_rdata through a configuration reset, and the
+SRAM check derate"). Resting on the view are the SRAMs' setup and hold at
+their pins (the 50 ps hold that the SRAM clock offset and, on
 route-25, 1,357 hold cells serve), their clock-to-output on the paths out of them, the SRAM
 clock offset window of 20 to 60 ps, the SRAM share of the power (174 mW of
 206 mW on route-20, with the specified read power) and so of the drop, and
@@ -407,9 +413,8 @@ change, in all four stream inputs alike:
 - A PAIR_WAIT written below the length of a wait under way now ends that wait
   at the second core_clk edge after the core captures the new value, so
   tready rises 10 to 11 core cycles after the cfg_clk edge at which reg_ack
-  rises. In 1.0 the
-  wait went on until its 20-bit counter wrapped, 2^20 + 16 x PAIR_WAIT cycles
-  after it began.
+  rises. In 1.0 the wait went on until its 20-bit counter wrapped, 2^20 +
+  16 x PAIR_WAIT cycles after it began.
 - A last row of W pixels without tlast, followed at once by the next frame's
   tuser, sets the stream's long row bit in STATUS. In 1.0 nothing was
   reported. The pixels delivered are the same.
@@ -560,6 +565,37 @@ views/drop/ holds the LEF and the Liberty models. What changes for the SoC:
 - Inside the block, setup and hold in sign-off are within 0.6 ps of 2.0's
   at every corner (+19.2 ps setup at SS, +8.0 ps hold at FF), and power is
   226.0 mW at SS as in 2.0.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's routed layout with one gate added by an ECO
+(run record "Release 2.2: reg_rdata through a configuration reset, and the
+SRAM check derate", run rdata-1), signed off with the SRAMs' setup and hold
+checks derated by 10%. Releases 1.0 to 2.1 change reg_rdata without reg_ack
+when a read is held into a configuration reset: the read is performed at
+the edge at which the reset takes hold, on the register values from before
+it, and again with its reg_ack after the release. In 2.2 reg_rdata holds
+through the reset, as Beavertail-MVI interface, section Resets, states.
+
+The gate, rdata_reset_gate, stands at the bottom edge under the register
+file. Three nets are routed again. Everything else is 2.1's: cells,
+placement, clock tree, routing, the outline, pins and M8 and M9 straps, and
+the LEF abstract (views/rdata/mvi.lef equals views/eco/mvi.lef). The SoC
+replaces the GDS, the netlist, the SPEF, the Liberty models and the SDC,
+which ``make rdata-handoff`` builds into build/fast/rdata/handoff;
+views/rdata/ holds the LEF and the Liberty models. What changes for the SoC:
+
+- reg_rdata in a configuration reset, as above. No other port behaves
+  differently.
+- The Liberty models are written with the 2.2 constraints. No port path
+  starts or ends at an SRAM, so the derate changes none of their arcs. The worst
+  setup slack of each port group in flat timing rounds to 2.1's (make
+  rdata-check-handoff).
+- Inside the block, setup and hold in sign-off are 2.1's (+19.2 ps setup at
+  SS), but for hold at FF, +7.8 ps at an SRAM data input with the derate
+  (2.1: +8.0 ps). Clock insertion, skew, power (226.0 mW at SS) and the drop
+  at the 40 um feed pitch (1.97% of VDD, 1.92% of VSS) are 2.1's.
 
 Measured
 --------

@@ -179,6 +179,25 @@ for release 1.1"). ``make check-eco-model``, ``make check-eco-bench`` and
 ``make check-eco-stream`` run them in CI, and ``make eco-check-units`` runs
 every unit bench of the copy in ``make signoff``.
 
+Release 2.2
+-----------
+
+Release 2.2 adds one patch to the RTL (eco/reg_rdata.patch) and one to the
+interface unit bench (eco/reg_rdata_test.patch), applied after 1.1's to a
+copy in build/fast/rdata/src (``make rdata-sources``). The bench step
+read_through_cfg_reset writes CTRL to 00000031 and reads ID, then holds a
+read of CTRL through a configuration reset of three cfg_clk cycles, raised
+at the falling edge at which cfg_rst_n falls or at one of the next three.
+After every rising edge of cfg_clk reg_rdata must keep its last value unless
+reg_ack is high; a reg_ack at the first or second edge must return
+00000031, one after the release CTRL's reset value, and none may come at
+the third. On 2.1's sources the step fails from the third edge on, with
+00000031 on reg_rdata and no reg_ack; ``make test-rdata-bench`` requires
+that failure, and ``make rdata-check-interface`` the pass on the copy, both
+in CI. ``make rdata-check-units`` runs every unit bench of the copy in
+``make signoff``. The top testbench is 1.1's: no top-level run holds a read
+through a configuration reset.
+
 Mutants that the runs do not catch
 ----------------------------------
 

@@ -297,6 +297,68 @@ credited to the new order alone. A first attempt of this measurement, with
 the whole environment cleared, stopped in synthesis because FLOW_HOME was
 unset; CI keeps the machine's environment and empties only HOME.
 
+Targets and results
+-------------------
+
+The README's table of release 2.1, as it stood until release 2.2 replaced
+its column. Each figure is from ``make signoff`` on drop-1, recorded at
+ac52fc1 and repeated in release mode there.
+
+===================== ====================== ==================== ==============================
+item                  target                 2.1 (drop-1)         source
+===================== ====================== ==================== ==============================
+core_clk period       1.0 ns (1.x), 0.909 ns 0.909 ns             sign-off
+                      (2.x)
+cfg_clk               200 MHz, asynchronous  5 ns, CDC pass       sign-off
+scan shift clock      100 MHz                10 ns                sign-off
+modes                 func and shift         both, SS, TT, FF     sign-off
+setup WNS, func       0 ps or more at SS,    +19.2 ps             sign-off
+                      0.63 V, 100 C, 5% OCV,
+                      30 ps setup
+                      uncertainty
+setup WNS, shift      as func                +590.8 ps            sign-off
+hold WNS, both modes  0 ps or more at SS and +25.5 ps SS, +8.0 ps sign-off
+                      FF, 10 ps uncertainty  FF
+scan                  full scan, with clock  17 chains, 22,102    scan shift simulation
+                      gating                 flip-flops
+core_clk insertion    350 ps or less         295.6 to 338.8 ps at clock report
+                                             SS
+core_clk skew         80 ps or less, every   74.1 ps at SS        clock report
+                      register and SRAM
+                      clock pin
+``est_*`` ports       550 ps in and out      setup +42.1 in,      hand-off check (flat, SS)
+                                             +75.4 out (ps)
+``ren_*`` ports       550 ps in and out      setup +24.2 in,      hand-off check
+                                             +80.3 out (ps)
+``pnl_*`` ports       400 ps in and out      setup +188.2 in,     hand-off check
+                                             +110.1 out (ps)
+``reg_*`` ports       2.5 ns in and out      setup +1,854.2 in,   hand-off check
+                                             +2,256.9 out (ps)
+SLVT share            35% of cells or less   1.8%                 floorplan and Vt check
+routing layers        signals M1 to M7, M8   met                  floorplan check, sign-off
+                      and M9 supply
+pins and outline      1.1's (SoC floorplan)  1.1's, LEF equal     frozen check, LEF compare
+static IR drop, 40 um 3% per rail, block     1.97% VDD, 1.92% VSS sign-off, drop-check-ir
+                      share 2%
+static IR drop, 80 um reported               3.02% VDD, 3.07% VSS drop-check-ir80 (OpenROAD)
+render access         5 cycles or less,      5 cycles, 128 of 128 unit bench, make signoff
+                      every lane to every
+                      row bank
+estimator loop        7 cycles or less       6 cycles at most     unit bench, make signoff
+sustained output      1.6 subpixels a cycle  3.152                sign-off (bench)
+                      or more over each
+                      panel line
+renderer lanes        3 to 6                 4                    RTL (LANES)
+synthesized cells     100,000 planned        97,180               sign-off
+outline, die          111,022 um2, 543.186 x as 1.x               sign-off (frozen)
+                      204.390 um
+power_mw              reported, SS, workload 225.99 mW            sign-off
+standard-cell leakage reported, SS           0.545 mW             sign-off
+hold cells            reported (1,600 or     1,014                clock report
+                      fewer for 2.x)
+sign-off command      SIGNOFF PASS           PASS, 31 checks      release run, ac52fc1
+===================== ====================== ==================== ==============================
+
 What failed or went unchecked
 -----------------------------
 

@@ -80,3 +80,20 @@ mvi_power,std_cell_power_mw,30.8578
 mvi_power,synth_cells,96963
 mvi_power,timed_endpoints,118850
 mvi_power,wire_length_um,1.25016e+06
+mvi_rdata,bench_cycles,519352
+mvi_rdata,bench_line_subpixels_per_cycle,3.152
+mvi_rdata,cell_area_um2,17625.5
+mvi_rdata,core_area_um2,107811
+mvi_rdata,die_area_um2,111022
+mvi_rdata,excepted_endpoints,66940
+mvi_rdata,exceptions,9
+mvi_rdata,hold_slack_ns,0.007835
+mvi_rdata,max_delays_ns,11
+mvi_rdata,period_ns,0.909
+mvi_rdata,power_mw,225.99
+mvi_rdata,setup_slack_ns,0.019214
+mvi_rdata,std_cell_leakage_mw,0.544998
+mvi_rdata,std_cell_power_mw,34.305
+mvi_rdata,synth_cells,97869
+mvi_rdata,timed_endpoints,118850
+mvi_rdata,wire_length_um,1.3277e+06
