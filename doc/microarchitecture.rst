@@ -98,7 +98,9 @@ reset being held for at least two cfg_clk cycles.
 The register port samples reg_req into a register and performs the access in
 the next cycle, so reg_ack and reg_rdata are registered and reg_ack rises two
 cycles after reg_req. A request that is up during a configuration reset is
-answered after it.
+answered after it. In the first cycle in which the reset holds, the access
+still carries a request sampled before it, so reg_rdata loads only outside
+the reset (release 2.2 on) and changes only with reg_ack.
 
 Pixel stream (mvi_stream_in to its consumer)
 --------------------------------------------

@@ -182,7 +182,29 @@ The sign-off run above was the record run: its figures went to
 runs/signoff.csv (name mvi_rdata) at the release commit, which the
 README's Releases list names. It ran at eight threads; drop-1's DEF came
 out byte for byte as released (eco/drop-1.sha256), as route-25's and
-eco-1's did. The release run follows on a clean clone of that commit.
+eco-1's did. ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` on a clean clone of
+4002c54 with nothing built rebuilt route-25, eco-1 and drop-1 (checksums OK)
+and rdata-1, whose final DEF came out byte for byte as in the work folder at
+eight threads (sha256 afb93e8a684a...). **SIGNOFF PASS mvi_rdata in release
+mode, 31 checks** (record 19 of 19, goals 33 of 33, frozen 8 of 8).
+Of the project checks that follow it, those that had ended when this
+record was written passed: the drop at 40 um (1.97% of VDD, 1.92% of
+VSS), the hand-off check at SS and FF, the LEF equal to 1.1's, and the
+clock report with its comparison with 2.1's. The final floorplan check,
+the drop at 80 um, the unit benches, the failing step on 2.1's sources,
+the four-state reset check and the scan shift simulation were still
+running, so the release run's exit status is not recorded here; the
+record run above passed all of them.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 4002c54 with an empty HOME passed in 21.5
+minutes (1,292 s). It ran while the release run's project checks (drop,
+hand-off, unit benches, scan shift) used the same machine, so this is not
+CI's time alone; 2.1's CI alone took 9.0 minutes on this kind of machine,
+and the 2.2 additions are one interface bench on two copies and one lock
+check.
 
 What failed or went unchecked
 -----------------------------

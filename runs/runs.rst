@@ -20,9 +20,10 @@ It also holds the figures of fast-2, the 1.1 GHz grade of release 2.0
 signed off in release mode at that commit, the release 2.0 commit); for fast-1 and fast-2 WNS and hold
 are after the closure stage, fast-1's from the router's timing of its
 extraction and fast-2's from sign-off. It holds those of drop-1 too, the drop ECO of release 2.1 on fast-2
-(name mvi_fast_eco), recorded at ac52fc1. For
-eco-1, power-1 and drop-1 overflow does not apply, since only the changed nets were routed
-again. Area is
+(name mvi_fast_eco), recorded at ac52fc1, and of rdata-1, the ECO of release
+2.2 on drop-1 (name mvi_rdata), recorded at 4002c54; rdata-1's hold is
+timed with the SRAMs' check derate. For eco-1, power-1, drop-1 and rdata-1
+overflow does not apply, since only the changed nets were routed again. Area is
 standard-cell area, macros aside: from synthesis for trial-1 and from the
 layout for the routed runs. eco-1's layout was built again, byte for byte,
 and signed off in release mode with route-25's by ``make signoff`` at commit
@@ -63,4 +64,5 @@ fast-2      9541c92    GDS, sign-off +19.2     0          +8.0   87       0     
 next-1      42a9ff7    global route  +20.4     0          n/a    7        n/a   n/a          grt_overflow.rst
 next-2      18a0362    global route  +18.9     0          n/a    2        n/a   n/a          grt_overflow.rst
 drop-1      ac52fc1    ECO, sign-off +19.2     0          +8.0   n/a      0     17,625 um2   drop_eco.rst
+rdata-1     4002c54    ECO, sign-off +19.2     0          +7.8   n/a      0     17,625 um2   rdata_eco.rst
 =========== ========== ============= ========= ========== ====== ======== ===== ============ ===================================
