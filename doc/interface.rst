@@ -13,11 +13,12 @@ tests/units/interface_tb.sv (``make check-units``) with core_clk at 1.0 GHz and
 cfg_clk at a period of 5.06 ns, so that the phase between the clocks sweeps
 over the run. Where another run gives a figure, we name it.
 
-This note describes release 1.1. Release 1.0 differs in two points, the wait
-at tuser after a lower PAIR_WAIT and the status of a last row without tlast
-(Beavertail-MVI integration notes, section Release 1.1). The unit and
-top-level testbenches of release 1.1 are the patched copies that ``make
-eco-sources`` writes.
+This note describes release 2.2. Releases 1.0 to 2.1 differ in reg_rdata
+when a read is held into a configuration reset (Beavertail-MVI integration
+notes, section Release 2.2), and release 1.0 also in the wait at tuser after a
+lower PAIR_WAIT and the status of a last row without tlast (section Release
+1.1). The unit and top-level testbenches of release 2.2 are the patched copies
+that ``make rdata-sources`` writes.
 
 Ports
 -----
